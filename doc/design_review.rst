@@ -1,0 +1,207 @@
+=============================
+Brambling-DEMOD design review
+=============================
+
+The plan of Brambling-DEMOD was reviewed before design work by reviewers who
+had no part in it and had only the statement of work and the plan. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show. Findings D1 to D14 come from that review, R1 to
+R6 from a second review of the revised plan, and R7 from the design team.
+*Brambling-DEMOD specification* and *Brambling-DEMOD ports and registers*
+contain every fix below.
+
+A finding stays open until the test or run that covers it has passed.
+Nothing has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 15 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - Every transform halved at each stage, so the inverse transform
+       returned the digital replica 256 times too small. A subcarrier
+       received at 518 LSB came back at about 2 LSB, and passes 1 to 3
+       removed almost nothing.
+     - high
+     - Only the forward transforms scale by one half a stage. The inverse
+       transform does not scale and saturates.
+     - amplitude test, model error sums falling pass over pass
+     - open
+   * - D2
+     - Measured from last sample to ``llr_last`` under saturated input, the
+       symbol time included a whole symbol of waiting (about 12,700 cycles
+       against 8,100), although the block keeps up.
+     - high
+     - ``symbol_cycles`` is the largest interval between consecutive
+       ``llr_last`` beats with saturated input and ``llr_ready`` high.
+       ``symbol_latency`` at the nominal rate is reported apart.
+     - workload and nominal runs
+     - open
+   * - D3
+     - With the east column flush against the core edge, the port 1
+       address pins on the macros' east edges could not be reached.
+     - high
+     - Every macro edge faces a channel. A 20 um east channel was added,
+       and the vertical channels count the port 1 address pins.
+     - floorplan check of pin clearance, global route without overflow
+     - open
+   * - D4
+     - The central channel held about 84% of the logic in 49% of the free
+       area, a local density near 77%.
+     - high
+     - Outer channels 60 um, central channel 116 um, and logic assigned by
+       region with no region above 60% at the start.
+     - region density after global placement, first congestion map
+     - open
+   * - D5
+     - An AHB transfer waiting when ``rst_n`` asserted stalled the bus for
+       at least 290 wait states and then completed with OKAY on freshly
+       reset registers.
+     - high
+     - Four-phase level handshake. While the core is not ready every
+       transfer, a waiting one included, ends with ERROR. The core's
+       request synchronizer resets to busy.
+     - core_reset and reset_sweep runs
+     - open
+   * - D6
+     - ``hresetn`` in the cycle after the core synchronized a request let
+       the core write cleared address and data (0 into ``CONTROL``). After
+       a short pulse a stale acknowledge was missed by about 5.5 ns.
+     - high
+     - Address, data and direction hold registers have no reset. A write in
+       flight may or may not take effect, as specified. The fabric's
+       acknowledge synchronizer resets to busy.
+     - fabric_reset and reset_sweep runs
+     - open
+   * - D7
+     - The first late change gated the tracker's word write, but a word
+       holds two subcarriers that can need different answers, and holding
+       the slot also froze its audio history.
+     - high
+     - The change selects the old coefficient per subcarrier, counts 0 to 2
+       skips a word and holds estimate words only. The base keeps old and
+       new coefficients at the write register.
+     - test of the first change on the patched testbench
+     - open
+   * - D8
+     - A bank function fixed for the butterflies alone put the equalizer's
+       two reads, and the host estimator's, in one bank, doubling those
+       steps to about 8,900 cycles a symbol.
+     - medium
+     - Bank of an element is the index's parity function XORed with a
+       constant for each array.
+     - bank map unit test
+     - open
+   * - D9
+     - Initialization over one write bus a row took 544 cycles,
+       because one row address mixed estimate and history words.
+     - medium
+     - Rows are ``u_est0`` to ``u_est2`` and ``u_est3`` to ``u_est5``, so
+       each row address holds one kind. Initialization takes 512 cycles and
+       a slot restart 16.
+     - core_reset run, ``smp_ready`` timing and first access
+     - open
+   * - D10
+     - The error sums read over AHB were the running accumulators, mid-update
+       42% of the time at the nominal rate, so a read could mix two
+       symbols.
+     - medium
+     - Four working accumulators, copied together with the slot when pass 3
+       ends.
+     - snapshot run
+     - open
+   * - D11
+     - A core reset during a symbol's LLR beats ended it without
+       ``llr_last``, and the decoder could not find the next symbol's start.
+     - medium
+     - ``llr_first`` added. The truncated symbol is specified.
+     - core_reset run, reset in an LLR burst
+     - open
+   * - D12
+     - The stage budget of 9.5 ns took 0.55 ns clock-to-output and 0.3 ns
+       setup, against about 0.7 ns each for scan flops at ss, and left out
+       the clock tree derate. The port budgets left out uncertainty and flop
+       overhead.
+     - medium
+     - About 8.7 ns a stage, ports 5.3, 4.9 and 9.2 ns. A stage above 8.5 ns
+       at placement is split in the RTL.
+     - placed timing at ss with scan flops, clock gates and OCV
+     - open
+   * - D13
+     - An added pipeline stage was said to cost 64 cycles a transform. It
+       costs 8 a transform, 64 a symbol.
+     - low
+     - Text corrected.
+     - none needed
+     - closed
+   * - D14
+     - The sizing table added to 35,500, not the 35,000 it stated.
+     - low
+     - Text corrected.
+     - first synthesis, cells by unit
+     - open
+   * - R1
+     - The re-encoder rebuilt the digital replica without the channel, so
+       subtracting it could worsen the host estimate. A subcarrier halved
+       and turned by 90 degrees left 1.12 P after subtraction, against
+       0.5 P without.
+     - high
+     - The slicer works on Yh times conj(G) with thresholds scaled by the
+       squared magnitude of G, and the re-encoder multiplies each decision
+       by G before the inverse transform.
+     - amplitude test with a channel of gain and rotation, error sums
+       falling pass over pass
+     - open
+   * - R2
+     - A host filter looking only backwards delayed the audio by 15 samples,
+       116 degrees at 1 kHz, which left 1.7 times the sideband.
+     - high
+     - Centred 29-tap window, 14 samples each side. Sample m goes to index
+       (m − 14) mod 256, samples 256 to 269 give the look-ahead and the
+       slot's history the look-behind.
+     - model check that a 1 kHz tone is cancelled, testbench vectors
+     - open
+   * - R3
+     - An AHB write in the first cycle after ``hresetn`` rose was lost with
+       OKAY, because an internal synchronizer still held the port in reset.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
+       requires, and is used directly, timed by recovery and removal.
+     - fabric_reset run, first-cycle write
+     - open
+   * - R4
+     - ``rst_n`` cleared the core-ready flag asynchronously while ``hclk``
+       logic used it.
+     - high
+     - The core's initialization-done level reaches the fabric through two
+       ``hclk`` flops reset by ``hresetn`` only.
+     - core_reset and reset_sweep runs, crossing check
+     - open
+   * - R5
+     - A slot restart while that slot's symbol was in process was undone or
+       corrupted the estimates.
+     - medium
+     - One pending bit a slot, applied between symbols. A symbol in process
+       finishes with the old estimates.
+     - restart run
+     - open
+   * - R6
+     - Software could read error sums of two symbols in one multi-word read.
+     - medium
+     - ``CONTROL.HOLD`` stops the copy, and ``ERR_SLOT`` carries a sequence
+       number.
+     - snapshot run
+     - open
+   * - R7
+     - The centred window reads only history samples 16 to 29, so the
+       30-sample history is larger than it needs.
+     - low
+     - None. The statement of work asks for 30 samples, and they are kept.
+     - none needed
+     - closed

@@ -1,0 +1,947 @@
+=============================
+Brambling-DEMOD specification
+=============================
+
+Brambling-DEMOD demodulates hybrid AM IBOC (NRSC-5) signals for 32 stations at
+once. It sits between a wideband channelizer, which delivers one station's
+symbol at a time, and the FEC decoder, which takes 4-bit LLRs. For every
+symbol the block removes the AM host by four passes of decision-directed
+regeneration, slices the 64-QAM and QPSK subcarriers, sends their LLRs and
+updates the station's channel estimates for its next symbol. A 32-bit
+AHB-Lite port carries control and status.
+
+The block is one flat level, top module ``demod``, in sky130hd
+(``sky130_fd_sc_hd`` cells) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros and about 37,000 placed cells. The core clock ``clk`` runs at
+89.30 MHz (11.198 ns), which is 1,920 times the 46.51 kHz sample rate, and
+the fabric clock ``hclk`` at 50 MHz, asynchronous to it. The ports, the
+registers and the outcome of every reset and collision that can be seen at
+the ports are specified in *Brambling-DEMOD ports and registers*. This
+document specifies the function, the arithmetic, the memories and the
+physical design.
+
+Nothing has been synthesized, placed or simulated yet. Every figure below is
+a derived budget or an estimate, and the section Verification names the test
+or run that will measure it.
+
+
+Processing
+==========
+
+A symbol is 270 samples: a 14-sample guard followed by the 256 samples of
+one transform period. Because the guard is a cyclic copy, the block
+transforms samples 0 to 255 and places sample *m* at time index
+(*m* − 14) mod 256. Samples 256 to 269 then repeat the guard and serve as the
+host estimator's look-ahead.
+
+The sample input fills two receive buffers alternately. Complete symbols are
+processed one at a time, in arrival order, while the next one is received.
+For each symbol the sequencer runs these steps:
+
+#. The receive transform takes the receive buffer to the received spectrum.
+#. Four passes (0 to 3) follow. In each, the host estimator filters the
+   in-phase residual (received samples less the digital replica, which is
+   zero in pass 0) into the host replica, the host transform takes that
+   replica to the frequency domain, and the equalizer subtracts the host
+   spectrum, applies the channel estimate, slices every digital subcarrier
+   and adds its squared errors to the pass's error sum.
+#. After passes 0 to 2 the equalizer writes the re-encoded decisions, and
+   the inverse transform turns them into the digital replica for the next
+   pass.
+#. In pass 3 the equalizer sends the LLRs of the final decisions, the
+   tracker writes the updated channel estimates, and the host estimator
+   rewrites the station's audio history.
+
+The receive buffer is released for new samples when pass 3's host estimate
+ends. Slot restarts requested by software are applied between symbols, never
+inside one.
+
+Every slot keeps 162 channel estimates and the last 30 residual samples of
+its previous symbol. The host filter is a centred 29-tap window, so it reads
+only history samples 16 to 29. The statement of work asks for 30 samples of
+history, and all 30 are kept.
+
+
+Cycle budget
+============
+
+A slot's symbol arrives every 16,200 cycles (270 samples, one sample of some
+slot every 60 cycles across the 32 slots), and one symbol must be processed in
+at most 8,100 cycles. The design aims at less than 7,000.
+
+A transform has eight stages. Each stage starts 128/``BUTTERFLIES`` pair
+operations, one group a cycle, and then waits the 7-cycle read to write-back
+latency, because the next stage reads what this one wrote. A stage therefore
+takes 64 + 7 = 71 cycles with two butterflies and 128 + 7 = 135 with one.
+
+.. list-table:: Cycles per symbol
+   :header-rows: 1
+
+   * - Step
+     - Count
+     - Two butterflies
+     - One butterfly
+   * - Transform (1 receive, 4 host, 3 inverse)
+     - 8
+     - 568 each, 4,544
+     - 1,080 each, 8,640
+   * - Host estimate (14 history and 270 residual samples, one a cycle,
+       plus the read and write latency)
+     - 4
+     - 284 to 300 each, at most 1,200
+     - at most 1,200
+   * - Equalize, slice and re-encode (256 bins, one a cycle, plus latency)
+     - 4
+     - about 264 each, 1,056
+     - 1,056
+   * - Sequencer and tracker tail
+     - 1
+     - 100
+     - 100
+   * - Total
+     -
+     - 6,836 to 6,900
+     - 10,932 to 10,996
+   * - Bound
+     -
+     - 8,100
+     - 12,000
+
+With two butterflies the margin is about 1,200 cycles (15%). Each pending
+slot restart adds 16 cycles before the next symbol starts. An added pipeline
+stage in the butterfly costs 8 cycles a transform and 64 a symbol. If the
+decoder holds ``llr_ready`` low, pass 3 waits for room in the output FIFO and
+the symbol takes longer.
+
+The figure ``symbol_cycles`` is the largest interval, in ``clk`` cycles,
+between the ``llr_last`` beats of consecutive symbols after the first, in
+the workload run with the input saturated and ``llr_ready`` held high. A
+complete symbol is then always waiting, so the interval is the processing
+time of one symbol. The figure ``symbol_latency`` is the largest time from a
+symbol's last accepted sample to its ``llr_last`` beat at the nominal rate of
+one sample every 60 cycles. It is reported and not bounded. The testbench
+prints both as ``FIGURE symbol_cycles N`` and ``FIGURE symbol_latency N``.
+
+
+Arithmetic
+==========
+
+All arithmetic is two's complement. In the formulas below ``>>>`` is an
+arithmetic right shift (it rounds towards minus infinity), and ``sat16``,
+``sat8`` and ``sat4`` clamp to the signed range of that width. ``sat32u``
+clamps to 0 to 2\ :sup:`32` − 1. ``bitrev(x)`` reverses the eight bits of an
+index. A complex word holds the real part (I) in bits 31:16 and the
+imaginary part (Q) in bits 15:0, 16-bit signed each. The reference model
+implements exactly these formulas, and the RTL must match it bit for bit.
+
+Transforms
+----------
+
+The transforms are radix-2, decimation in time, with bit-reversed input and
+natural-order output. Stage *s* (0 to 7) has span *h* = 2\ :sup:`s` and
+pairs every index *i* whose bit *s* is 0 with *i* + *h*. The twiddle
+exponent is *k* = (*i* mod *h*) · 2\ :sup:`7−s`. The twiddle ROM holds, for
+*k* = 0 to 127, in Q1.15::
+
+   wr[k] = floor(32767 * cos(2*pi*k/256) + 0.5)
+   wi[k] = floor(-32767 * sin(2*pi*k/256) + 0.5)
+
+The forward transforms use (wr, wi) and the inverse transform uses
+(wr, −wi). The ROM contents are generated by a script in the repository and
+committed with it. For a pair (a, b) with twiddle W::
+
+   tr = br*wr - bi*wi            (exact, 34 bits)
+   ti = br*wi + bi*wr
+
+   forward (receive and host), one half a stage:
+   a'r = sat16((ar*2^15 + tr + 2^15) >>> 16)
+   b'r = sat16((ar*2^15 - tr + 2^15) >>> 16)
+
+   inverse (digital replica), no scaling:
+   a'r = sat16((ar*2^15 + tr + 2^14) >>> 15)
+   b'r = sat16((ar*2^15 - tr + 2^14) >>> 15)
+
+The imaginary parts use ai and ti in the same way. a' is written to index
+*i* and b' to index *i* + *h*. The forward transforms divide by 256 in all,
+and the inverse transform does not divide, so a subcarrier re-encoded at the
+amplitude at which it was received returns at that amplitude in the time
+domain.
+
+Host estimator
+--------------
+
+The residual stream r[m] runs over m = −14 to 269::
+
+   m < 0:   r[m] = history sample j = 30 + m   (j = 16..29)
+   m >= 0:  r[m] = sat16(I(m) - dre(m))
+
+I(m) is the in-phase part of received sample m, and dre(m) is the real part
+of the digital replica (time domain, after the inverse transform) at index
+(m − 14) mod 256. In pass 0, dre = 0. The window and the host sample are::
+
+   S(n) = r[n-14] + ... + r[n+14]          (29 terms, n = 0..255)
+   h[n] = sat16((S(n) * 2260 + 2^15) >>> 16)
+
+(2260/65536 is close to 1/29.) The word {h[n], 16'h0000} is written to the
+host array at index bitrev((n − 14) mod 256). In pass 3 only, the slot's
+history is rewritten with history sample j = r[240 + j] for j = 0 to 29.
+
+Equalizer, slicer and LLRs
+--------------------------
+
+Bins k = 0 to 255 are visited in increasing order. The digital bins are 1
+to 81 and 175 to 255 (162 in all). Bin k carries subcarrier s = k − 1 for
+k ≤ 81 and s = k − 94 for k ≥ 175, so s runs from 0 to 161. A bin is 64-QAM
+when 57 ≤ k ≤ 81 or 175 ≤ k ≤ 199 (subcarriers 56 to 105) and QPSK
+otherwise. Non-digital bins produce no decision, error or LLR.
+
+For a digital bin with received spectrum Y = SPEC[k] and host spectrum
+H = HOST[k], the channel estimate G of subcarrier s is the half s & 1 of
+estimate word s >> 1 (bits 15:0 for even s, 31:16 for odd s). A half is
+{re[15:8], im[7:0]}, 8-bit signed, Q1.6 (64 is 1.0), and starts at 64 + 0j.
+The slicer works on U = Yh · conj(G) with thresholds scaled by the squared magnitude of G,
+so no division is needed::
+
+   Yh = sat16(Y - H)                           per part
+   ur = yr*gr + yi*gi
+   ui = yi*gr - yr*gi
+   U  = sat16((u + 32) >>> 6)                  per part
+   g2 = gr*gr + gi*gi                          unsigned
+   t  = (g2 + 64) >> 7                         one unit in the U domain
+
+For each axis value q (ur or ui of U) the decided point component P is::
+
+   64-QAM: L = number of j in {-3..3} with q >= 2*j*t    (0..7)
+           P = (2*L - 7) * 32
+   QPSK:   P = 128 if q >= 0, else -128
+
+The LLRs are each ``sat4((x + 4) >>> 3)`` of::
+
+   64-QAM, per axis:  la = q,   lb = 4*t - |q|,   lc = 2*t - ||q| - 4*t|
+   QPSK, per axis:    la = q
+
+Their packing into ``llr_data`` is given in *Brambling-DEMOD ports and
+registers*, section LLR output.
+
+Re-encoder, error sums and tracker
+----------------------------------
+
+The re-encoder multiplies each decided point by the channel estimate, so the
+replica is rebuilt through the channel::
+
+   Rr = sat16((gr*pr - gi*pi + 32) >>> 6)
+   Ri = sat16((gr*pi + gi*pr + 32) >>> 6)
+   er = sat16(yhr - Rr)
+   ei = sat16(yhi - Ri)
+   acc[pass] = sat32u(acc[pass] + er*er + ei*ei)
+
+In passes 0 to 2 the equalizer writes DIG[bitrev(k)] = R for every digital
+bin and 0 for every other bin (all 256), and the inverse transform follows.
+Pass 3 writes no digital replica.
+
+In pass 3 the tracker updates each estimate from the final error::
+
+   dr  = er*pr + ei*pi
+   di  = ei*pr - er*pi
+   G'r = sat8(gr + ((dr + 2048) >>> 12))
+   G'i = sat8(gi + ((di + 2048) >>> 12))
+
+After odd s = 2w + 1 the word {G'(2w+1), G'(2w)} is written back to estimate
+word w. Both the old and the new coefficient of each subcarrier are present
+at the tracker's write register, and ``wmask0`` stays all ones.
+
+The four accumulators are cleared when a symbol starts. When pass 3 has
+added its last term, the slot number and the four sums are copied together
+into the readable snapshot registers, unless ``CONTROL.HOLD`` is 1, in which
+case that symbol's copy is skipped.
+
+
+Memory maps
+===========
+
+All ten macros sit behind the wrapper ``sram_512x32``. Port 0 is used only
+for writes and port 1 only for reads, so every bank can take one read and one
+write each cycle. The design never lets a port 1 read and a port 0 write
+address the same word in the same cycle.
+
+Working banks
+-------------
+
+The working banks ``u_work0`` to ``u_work3`` hold five arrays at the same
+local addresses in every bank. 328 of the 512 words of each bank are used.
+
+.. list-table:: Working-bank arrays
+   :header-rows: 1
+
+   * - Array
+     - Contents
+     - Base
+     - Words a bank
+     - Bank constant C
+   * - RXA, RXB
+     - receive buffers A and B, 270 samples each
+     - 0, 68
+     - 68 each
+     - 0
+   * - SPEC
+     - received spectrum
+     - 136
+     - 64
+     - 2
+   * - HOST
+     - host replica, time then frequency domain
+     - 200
+     - 64
+     - 3
+   * - DIG
+     - digital replica, frequency then time domain
+     - 264
+     - 64
+     - 1
+
+Element index x (0 to 255) of an array lies in bank B(x) ^ C at local
+address base + x[7:2], where bit 1 of B(x) is the parity of the odd bits of
+x and bit 0 the parity of the even bits::
+
+   B(x) = { ^(x & 8'hAA), ^(x & 8'h55) }
+
+The four elements that share x[7:2] differ in bits 1 and 0, which feed
+different bits of B, so they fall in four different banks and every bank
+holds exactly one element at each local address.
+
+Receive sample m is written as index bitrev((m − 14) mod 256) of its buffer
+when m < 256. Samples 256 to 269 go to the bank of index bitrev(m − 14) at
+local address base + 64 + ((m − 254) >> 2). Each group of up to four of
+these samples that share an address differs in the low bits of m − 14,
+which become bits 7 and 6 of the index and so select different banks.
+
+The bank function is free of conflicts for every access pattern the units
+use:
+
+* **Butterflies, two at a time.** In stage *s* the four indices of a cycle
+  are base, base + 2\ :sup:`s`, base + 2\ :sup:`q` and
+  base + 2\ :sup:`q` + 2\ :sup:`s`, with q = s + 1 for s < 7 and q = 6 for
+  s = 7. Bits *s* and *q* have opposite parity in every stage, so flipping
+  one toggles bank bit 1 and flipping the other toggles bank bit 0. The four
+  reads fall in four banks, and so do the four writes, which go to the same
+  indices (stage 0 of the receive transform writes SPEC, whose constant is
+  the same for all four).
+* **Butterfly, one at a time.** The two indices of a pair differ only in
+  bit *s* and so in one bank bit.
+* **Host estimator.** It reads receive sample m at index bitrev(a) and the
+  digital replica at index a, with a = (m − 14) mod 256. Reversing the bits
+  moves odd bits to even positions, so B(bitrev(a)) is B(a) with its two bits
+  swapped. With B(a) = (p1, p0) the two reads fall in banks (p0, p1) and
+  (p1, ¬p0). These would be equal only if p0 = p1 and p1 = ¬p0, which is
+  impossible.
+* **Equalizer.** It reads SPEC[k] in bank B(k) ^ 2 and HOST[k] in bank
+  B(k) ^ 3, which differ in bit 0.
+
+Within a transform stage every index is read once and written back seven
+cycles later, and a stage starts only after the last write-back of the
+previous one, so a read and a write never meet on one word. The host
+estimator and the equalizer read arrays other than the one they write.
+
+A unit test checks the bank function over every stage of both butterfly
+counts and over every paired read.
+
+Sample writes share port 0 of the working banks at the lowest priority. A
+sample is written only in a cycle in which no other unit writes its bank,
+and a 16-entry FIFO at the input holds samples meanwhile. During a transform
+a bank is free for the 7 cycles at the start of each stage, 56 cycles a
+transform. At the nominal rate about ten samples arrive during one
+transform, well within the FIFO.
+
+Estimate banks
+--------------
+
+The estimate banks ``u_est0`` to ``u_est5`` hold 96 words a slot. Slot word
+w (0 to 95) is in bank w mod 6 at address 16 · slot + w / 6, so the 32 slots
+fill all 512 addresses.
+
+.. list-table:: Slot words
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Initial value
+   * - 0 to 80
+     - channel estimates, subcarrier 2w in bits 15:0 and 2w + 1 in bits 31:16
+     - 32'h4000_4000
+   * - 81 to 95
+     - audio history, word 81 + j/2 holds sample j in bits 15:0 and j + 1 in
+       bits 31:16 (even j)
+     - 0
+
+The banks ``u_est0`` to ``u_est2`` form the south row and share one write
+bus (``din0``, ``addr0``, ``wmask0``) with a chip select each. ``u_est3`` to
+``u_est5`` form the north row in the same way. At any address a row holds
+only estimates or only history (the south row holds estimates for local
+address a = 0 to 13 and the north row for a = 0 to 12), so initialization
+writes one value to a whole row.
+
+After ``rst_n`` is released the block writes address 16 · slot + a in both
+rows every cycle for 512 cycles. The south row gets 32'h4000_4000 when
+a ≤ 13 and 0 otherwise, and the north row 32'h4000_4000 when a ≤ 12 and 0
+otherwise. ``smp_ready`` stays low until this is done. A slot restart writes
+the same values to that slot's 16 addresses in 16 cycles.
+
+
+Transform engine
+================
+
+Each butterfly is radix-2 with a twiddle ROM and 16-bit complex arithmetic as
+given above. With two butterflies, stage *s* enumerates in cycle c (0 to 63)
+the six index bits other than *s* and *q*, with bit 0 of c on the lowest free
+bit. Butterfly 0 takes (base, base + 2\ :sup:`s`) and butterfly 1 takes
+(base + 2\ :sup:`q`, base + 2\ :sup:`q` + 2\ :sup:`s`). With one butterfly,
+c runs from 0 to 127 over the seven bits other than *s*.
+
+The read to write-back latency is 7 cycles, within the bound of 8. Edges are
+counted from the one at which the macro takes the read address.
+
+.. list-table:: Butterfly pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Placed in
+   * - 0
+     - macro takes the read address
+     - macro
+   * - 1
+     - read capture register, beside the macro's ``dout1`` pins
+     - central channel
+   * - 2
+     - bank-to-butterfly crossbar into the butterfly input register
+     - central channel
+   * - 3
+     - partial products of the four real multiplications (radix-4 Booth)
+     - butterfly
+   * - 4
+     - product sums (tr, ti)
+     - butterfly
+   * - 5
+     - add, subtract, round and saturate
+     - butterfly
+   * - 6
+     - write crossbar into the bank write register
+     - channel beside port 0
+   * - 7
+     - macro takes the write
+     - macro
+
+Every unit that uses the working banks presents its requests combinationally
+from its own registers in cycle c. The bank port logic registers them at the
+end of cycle c, the macro takes them at the end of cycle c + 1, and the read
+capture register loads at the end of cycle c + 2, so the word requested in
+cycle c is available to the unit during cycle c + 3. The transform, the host
+estimator and the equalizer are never active together, so their requests
+are merged by OR.
+
+A macro read gets half a period, wire included, because the macros drive
+read data after the falling edge of their clock. Nothing but wire lies
+between ``dout1`` and its capture register.
+
+
+Crossings and resets
+====================
+
+The AHB-Lite interface runs on ``hclk`` and reaches the register file on
+``clk`` through a four-phase request and acknowledge handshake. The request
+is a level, held with its word address, write data and direction until the
+acknowledge is seen, and the AHB side inserts wait states meanwhile. The
+hold registers for address, data and direction have no reset, so a request
+cut off by ``hresetn`` can never present cleared values to the core. Each
+side passes the other's level through a two-flop synchronizer
+(``sync_2ff``). The core answers a change of its synchronized request at the
+next ``clk`` edge, with the read data in a hold register that is stable
+while the acknowledge is high. Every path between the domains is bounded by
+``set_max_delay`` of 11.198 ns, and none is declared false.
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``
+(two flops on ``clk``). In ``test_mode`` the synchronizer is bypassed so that
+scan controls the reset. ``hresetn`` is released synchronously to ``hclk``,
+as AHB-Lite requires, and is used directly as the asynchronous reset of every
+``hclk`` flop. Its release is timed by recovery and removal checks against
+``hclk``, so a transfer in the first cycle after ``hresetn`` rises is taken.
+
+The fabric side learns whether the core is ready from the core's
+initialization-done level, which ``rst_n`` clears at once. It passes through
+a ``sync_2ff`` on ``hclk`` whose flops are reset by ``hresetn`` only, to
+ready, and the ``hclk`` logic uses only the synchronized level. While that
+level is low every AHB transfer, including one already waiting, ends with an
+ERROR response, changes nothing and drops its request. It rises two ``hclk``
+cycles after the core finishes initializing. Resetting the synchronizer to
+ready lets a transfer in the first cycle after ``hresetn`` proceed. If the
+core is not ready, the level falls two cycles later and that transfer ends
+with ERROR.
+
+Both handshake synchronizers reset to busy. After ``rst_n`` the core serves
+nothing until it has seen the request low. After ``hresetn`` the fabric
+raises no request until it has seen the acknowledge low. An acknowledge of a
+request cut off by ``hresetn`` ends at most three ``clk`` cycles (33.6 ns plus
+clock-to-output) after ``hresetn`` asserts, because the core answers within
+one cycle of its synchronizer. The first acknowledge sample that the fabric
+uses after the release is taken one ``hclk`` period (20 ns) after the
+release, and the next one, which guards the new request, 40 ns after it. The
+stale acknowledge is therefore over before the fabric can mistake it for the
+answer to a new request. This margin of about 5 ns depends on the core
+answering within one cycle. If that answer ever takes a second cycle, the
+fabric must instead wait for two low samples in a row.
+
+The outcome at the ports of each reset alone, and of each reset during a
+transfer, is specified in *Brambling-DEMOD ports and registers*, section
+Resets.
+
+
+Clocking
+========
+
+``clk`` enters at the west edge in line with the central channel, and its
+tree runs east along that channel. The 20 macro clock pins are on the same
+tree as the registers that feed and capture them. ``hclk`` enters at the
+west edge and serves only the AHB interface and the fabric half of the
+crossings in the west end.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the wrapper
+``clock_gate``) stop every register group and every macro port that is idle.
+Each macro port's clock is gated by its own chip select, which therefore
+comes from a register. The test enable of every clock gate is ``scan_en``,
+so every gate passes the clock in scan shift.
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 11.198 ns
+     - 50 ns
+     - 0.35 ns
+     - 0.05 ns
+   * - ``hclk``
+     - 20 ns
+     - 50 ns
+     - 0.6 ns
+     - 0.05 ns
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 20 MHz. Setup is met at ss, 1.60 V, 100 C with 5%
+OCV, and hold at ss and ff.
+
+
+Timing budget
+=============
+
+At ss, 1.60 V, 100 C a scan flop's clock-to-output is about 0.7 ns and its
+setup up to 0.7 ns. The logic and wire of one ``clk`` stage get::
+
+   (11.198 - 0.35 - 0.7 - 0.7) / 1.05 = 9.00 ns
+   less 0.1 to 0.35 ns of derated clock tree outside the common path
+   = about 8.7 ns
+
+A full adder takes about 1.2 ns at this corner, so a 16-bit multiplication is
+split over two stages (edges 3 and 4), and radix-4 Booth encoding keeps the
+first under 8.5 ns. A stage found above 8.5 ns at placement is split in the
+RTL, at the cost given in the section Cycle budget.
+
+The port budgets are the time left inside the block between the pin and the
+first or last flop:
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Derivation
+     - Budget
+   * - sample and LLR inputs
+     - 4.5 ns
+     - (11.198 − 4.5 − 0.35 − 0.7 setup) / 1.05
+     - 5.3 ns
+   * - sample and LLR outputs
+     - 5.0 ns
+     - (11.198 − 5.0 − 0.35 − 0.7 clock-to-output) / 1.05
+     - 4.9 ns
+   * - AHB-Lite in and out
+     - 9.0 ns
+     - (20 − 9.0 − 0.6 − 0.7) / 1.05
+     - 9.2 ns
+
+A port register whose clock arrives away from the mean insertion delay loses
+up to a further 0.5 ns. Every output is therefore driven straight from a
+flop, with buffers only, and every input reaches its first flop through at
+most the decode of its valid and ready.
+
+The macro read gets half a period: 5.60 ns less 0.35 ns of uncertainty,
+0.7 ns of setup at the capture register and about 0.58 ns of derated access
+time after the falling edge leaves about 3.9 ns for wire and skew between
+``dout1`` and its capture register. The access time comes from the only
+Liberty model of the macro, which is typical-only, so this figure is an
+estimate at the slow corner.
+
+
+Floorplan
+=========
+
+The core is a strip about 3.5 times as wide as it is tall, with the
+channelizer on the south edge, the decoder on the north and the AHB-Lite,
+clock, reset and scan pins on the west. The ten macros stand in two rows of
+five, and every macro edge faces a channel, because every edge carries pins.
+
+.. code-block:: text
+
+                        north edge: llr_* pins over columns 4 and 5
+   +----+---------------------------------------------------------------+--+
+   |    | north channel, 60 um                                          |  |
+   |    |  +-------+ V1 +-------+ V2 +-------+ V3 +-------+ V4 +-------+  |
+   | W  |  | work1 |    | work3 |    | est3  |    | est4  |    | est5  |  |E |
+   | 90 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
+   | um |  central channel, 116 um                                       |um|
+   |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
+   |    |  | work0 |    | work2 |    | est0  |    | est1  |    | est2  |  |  |
+   |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
+   |    | south channel, 60 um                                          |  |
+   +----+---------------------------------------------------------------+--+
+                        south edge: smp_* pins under columns 1 and 2
+
+Outline
+-------
+
+A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². Standard
+cells fill 45% of the area that the macros leave free, and the core is 3.5
+times as wide as it is tall. For a total cell area C::
+
+   core area  A = 2,845,385 um2 + C / 0.45
+   width      W = sqrt(3.5 * A)
+   height     H = sqrt(A / 3.5)
+
+The first estimate takes about 520,000 um² of cells (37,000 cells at about
+14 um² each), which gives A of about 4.0 mm² and the channel widths below.
+The widths then set the outline exactly:
+
+.. code-block:: text
+
+   W = 90 + 5 * 683.1 + 4 * 55 + 20   = 3,745.5 um   (about 3,746 um)
+   H = 2 * 60 + 116 + 2 * 416.54      = 1,069.1 um
+   W / H = 3.50, macros 71% of the core, free area 1,158,900 um2
+
+The outline is recomputed from the first synthesis's cell area, and the
+channel widths and region shares are then set from the congestion map of the
+first global route. Until then 3,746 um by 1,069 um stands as the estimate.
+
+Macro placement and channels
+----------------------------
+
+The south row is placed R0 and the north row MX, so port 1 (``dout1``,
+``addr1[1:0]``, ``clk1``) of every macro faces the central channel and
+port 0 (``din0``, ``wmask0``, ``addr0[1:0]``) faces an outer channel. The
+other port 0 controls (``addr0[8:2]``, ``csb0``, ``clk0``, ``web0``) sit on
+the macro's west edge near the outer channel, ``addr1[6:2]`` and ``csb1`` on
+its east edge, and ``addr1[8:7]`` on its port 0 edge. The working banks take
+the two west columns, next to the butterflies, and the estimate banks the
+three east columns, next to the equalizer and the tracker. Macros are placed
+so that their pins fall on the routing grid.
+
+The channel widths come from these needs:
+
+* **Central channel, 116 um.** It holds 18,000 cells (read capture
+  registers, crossbar, butterflies, equalizer and slicer). At 14 um² a cell
+  and a 60% starting density that needs 420,000 um², which over its length
+  of 3,636 um is 116 um.
+* **Outer channels, 60 um.** The south channel holds 9,000 cells, which at
+  60% need 56 um over the full width. The north channel uses the same width
+  for symmetry and for the port 0 buses of its row.
+* **Vertical channels V1 to V4, 55 um.** Each carries the 10 port 0 controls
+  of both macros of the column to its east, the 6 port 1 address and select
+  pins of both macros of the column to its west, and the write buses that
+  run between the central and outer channels (46 signals a bank). Its two
+  vertical layers give about 55/0.46 + 55/0.92 = 179 tracks, less the few
+  met4 straps. The write buses of the two working columns are divided
+  between the west end, V1 and V2, so no channel carries more than two,
+  and the north estimate row's bus from the tracker crosses in V2 to V4.
+  The worst channel then needs 32 + 92 = 124 tracks, about 70%. This is the
+  tightest point of the floorplan, and the congestion map of the first
+  global route decides whether a channel must widen.
+* **East channel, 20 um.** It gives the last column's east-edge pins room to
+  turn and reach the central channel.
+* **West end, 90 um.** It holds the AHB interface, the crossings, the
+  register file and the reset synchronizers, about 2,500 cells, and takes
+  the 108 west-edge pins.
+
+.. list-table:: Regions (first estimate)
+   :header-rows: 1
+
+   * - Region
+     - Area (um²)
+     - Units
+     - Cells
+     - Density
+   * - Central channel
+     - 421,700
+     - read capture registers and crossbar, butterflies (west half),
+       equalizer and slicer (east half)
+     - 18,000
+     - 60%
+   * - South channel
+     - 224,700
+     - sample input and FIFO, host estimator, write registers of the south
+       row, tracker
+     - 9,000
+     - 56%
+   * - North channel
+     - 224,700
+     - LLR output and FIFO, re-encoder, transform control, sequencer, write
+       registers of the north row
+     - 5,500
+     - 34%
+   * - West end
+     - 85,400
+     - AHB interface, crossings, register file, reset synchronizers
+     - 2,500
+     - 41%
+   * - Vertical and east channels
+     - 202,300
+     - buffers and routing
+     - about 2,000
+     - 14%
+
+Placement guides or soft blockages keep each unit in its region. No region
+may start above 60%, and a script of the project measures each region's
+density after global placement.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Position
+   * - South
+     - ``smp_*``
+     - 40
+     - under columns 1 and 2
+   * - North
+     - ``llr_*``
+     - 34
+     - over columns 4 and 5
+   * - West
+     - AHB-Lite (86), ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 108
+     - ``clk`` in line with the central channel
+
+Pins are on met2 on the north and south edges and on met3 on the west edge.
+Signals route on met1 to met4.
+
+
+Power grid
+==========
+
+The grid uses met1 rails along the cell rows, met4 straps in the channels
+and met5 straps running east to west across the whole core. The met5 straps
+reach each macro's met4 ring through via4. The met5 straps of each rail are
+at most 60 um apart. Few met4 straps are placed in the vertical channels,
+which are short of vertical tracks. Supply enters only at the west and east
+ends of the met5 straps, where the chip's straps continue, and the IR-drop
+analysis feeds it there alone. Each macro is counted at 5 mW on top of its
+Liberty power.
+
+The static drop is dominated by the met5 straps. The estimate takes 50 mW
+for the ten macros and about 30 mW for the logic and clock tree, 80 mW in
+all or 44 mA at 1.8 V. It takes straps 3.2 um wide and the sparser pitch
+of 70 um a rail, so the 60 um grid drops less. There are then 15
+straps a rail, each 3,746 um long, carrying 2.9 mA spread along its length
+and fed at both ends. Such a strap drops I · R / 8 at its middle::
+
+   R  = 0.0285 ohm/sq * 3,746 um / 3.2 um = 33.4 ohm
+   dV = 2.9 mA * 33.4 ohm / 8            = 12 mV, about 0.7% of 1.8 V
+
+The met1 rails add microvolts between met4 straps. The estimate is 0.7% per
+rail (0.8% at 1.60 V) against the limit of 3%. It scales with the strap
+pitch and inversely with the strap width. It is an estimate, and the static
+IR analysis with the workload run's activity replaces it.
+
+
+Scan and test
+=============
+
+Full scan uses ``sky130_fd_sc_hd__sdfrtp`` and ``sdfxtp`` flops in eight
+chains stitched by location. Chains 0 to 6 hold the ``clk`` flops and chain
+7 the ``hclk`` flops, so no chain mixes clocks. No chain ends on the first
+stage of a synchronizer. In ``shift`` (``scan_en`` = 1, ``test_mode`` = 1)
+both clocks run at 50 ns, every clock gate passes the clock, the reset
+synchronizer is bypassed and the macro wrappers hold both chip selects
+inactive. The scan ports stand in the RTL with ``scan_out`` tied low and are
+rewired when the chains are stitched. A scan shift simulation checks every
+chain.
+
+
+Sizing
+======
+
+.. list-table:: Cells by unit (estimate, before scan and repair)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Butterfly, each
+     - 5,500
+   * - Transform control and twiddle ROM
+     - 1,500
+   * - Bank crossbar and capture registers
+     - 3,500
+   * - Host estimator
+     - 2,500
+   * - Equalizer and slicer
+     - 5,000
+   * - Tracker
+     - 4,500
+   * - LLR output
+     - 1,500
+   * - Re-encoder
+     - 800
+   * - Sequencer
+     - 1,200
+   * - Sample input
+     - 1,000
+   * - AHB interface, crossings, register file
+     - 2,500
+   * - Wrappers, clock gates, resets
+     - 500
+   * - Total with two butterflies
+     - 35,500
+
+The first synthesis is counted by unit, and ``BUTTERFLIES`` is then set to
+the value that comes nearest 37,000 placed cells. With one butterfly the
+bound is 12,000 cycles.
+
+.. list-table:: RTL modules
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``demod``
+     - top level
+   * - ``demod_pkg``
+     - constants, bank function, bit reversal, local addresses
+   * - ``sram_512x32``
+     - macro wrapper, gates each port clock by its chip select, holds the
+       chip selects inactive while ``scan_en`` is 1
+   * - ``clock_gate``
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
+   * - ``sync_2ff``, ``reset_sync``
+     - two-flop synchronizer, reset synchronizer with ``test_mode`` bypass
+   * - ``ahb_port``, ``reg_file``
+     - AHB-Lite slave and fabric half of the handshake, register file and
+       core half
+   * - ``sample_input``
+     - FIFO, framing, receive buffer writes
+   * - ``sequencer``
+     - step schedule, passes, buffer release, slot restarts
+   * - ``work_ports``, ``est_ports``
+     - working-bank and estimate-bank ports, initialization and restart
+       writes
+   * - ``transform_ctrl``, ``twiddle_rom``, ``butterfly``
+     - transform engine
+   * - ``host_estimator``, ``equalizer``, ``tracker``
+     - signal processing
+   * - ``llr_output``
+     - output FIFO with credits, LLR port
+
+
+Later changes
+=============
+
+Two changes follow netlist freeze as engineering change orders on the routed
+database, each at most 250 added or moved cells, with new flops on existing
+clock leaves and scan chains. Neither has been built yet. The tracker and
+the register file are placed beside whitespace to receive them.
+
+#. The tracker skips its update on any subcarrier whose slicer error exceeds
+   a quarter of the constellation spacing, and it holds the slot's remaining
+   estimate words once 24 subcarriers are skipped. A word holds two
+   subcarriers, so the tracker selects the old coefficient per subcarrier at
+   its write register and counts 0, 1 or 2 skips a word in a 5-bit counter.
+   From the 24th skip it holds the remaining estimate words, while the
+   history words are still written. The estimate is about 110 cells. The
+   change awaits the customer's field trials.
+#. A sticky status bit with a slot field is set when the last pass's error
+   sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
+   130 cells. It belongs to the next stepping.
+
+The exact comparisons and the status bit positions are fixed when each
+change is specified. Each is an RTL patch and a script on the routed
+database, proved equivalent to the patched RTL and signed off again.
+
+
+Verification
+============
+
+The reference model implements the arithmetic above and writes the test
+vectors. The self-checking testbench drives ``demod`` from them and compares
+every LLR beat and error-sum snapshot.
+
+Each case is a folder under ``tests/cases/`` with four files in hexadecimal,
+one value a line, read with ``$readmemh``:
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``meta.hex``
+     - number of samples, number of expected LLR beats, number of expected
+       error-sum records, sample spacing in ``clk`` cycles (0 is saturated)
+   * - ``stim.hex``
+     - one sample a line, 10 digits: {2'b0, sos, slot[4:0], i[15:0], q[15:0]}
+   * - ``llr.hex``
+     - one expected beat a line, 8 digits: {first, last, qam, slot[4:0],
+       data[23:0]}
+   * - ``err.hex``
+     - five lines per completed symbol in completion order: slot and sums 0 to 3
+
+The model rewrites every case deterministically with fixed seeds.
+
+.. list-table:: Tests and runs
+   :header-rows: 1
+
+   * - Test or run
+     - What it covers
+   * - workload
+     - saturated input, at least six symbols over several slots with repeats,
+       bit-exact LLRs and error sums, ``symbol_cycles``, activity for power
+   * - nominal
+     - one sample every 60 cycles, three symbols, ``symbol_latency``
+   * - malformed
+     - early and late ``smp_sos``, slot change inside a symbol, stray samples,
+       then good symbols and ``DROPS``
+   * - restart
+     - a slot restarted between two of its symbols
+   * - amplitude
+     - one subcarrier through re-encoding and the inverse transform returns
+       its received amplitude, also under a channel of gain and rotation
+   * - snapshot
+     - error sums read during the next symbol, ``HOLD`` and the sequence
+       number
+   * - core_reset, fabric_reset, reset_sweep
+     - each reset alone, in mid-traffic, at every cycle of a handshake, as a
+       two-cycle pulse, and an access in the first cycle after it ends
+   * - bank map unit test
+     - every butterfly stage and every paired read
+   * - four-state simulation
+     - no control output unknown after reset
+   * - scan shift simulation
+     - every chain
+   * - synthesis, placement, routing and sign-off runs
+     - cell count, region densities, stage and port timing, macro read
+       timing, IR drop, pin sides, routing layers
+
+None of these has been run yet.
