@@ -1,0 +1,18 @@
+// Clock gate cell wrapper
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Latch the enable while clk is low, so enable must settle before the rising edge
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

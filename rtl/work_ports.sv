@@ -1,0 +1,175 @@
+// Working bank ports
+
+module work_ports (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [3:0]      tf_rd_en,
+  input  logic [3:0][8:0] tf_rd_addr,
+  input  logic [3:0]      tf_wr_en,
+  input  logic [3:0][8:0] tf_wr_addr,
+  input  logic [3:0][31:0] tf_wr_data,
+
+  input  logic [3:0]      he_rd_en,
+  input  logic [3:0][8:0] he_rd_addr,
+  input  logic [3:0]      he_wr_en,
+  input  logic [3:0][8:0] he_wr_addr,
+  input  logic [3:0][31:0] he_wr_data,
+
+  input  logic [3:0]      eq_rd_en,
+  input  logic [3:0][8:0] eq_rd_addr,
+  input  logic [3:0]      eq_wr_en,
+  input  logic [3:0][8:0] eq_wr_addr,
+  input  logic [3:0][31:0] eq_wr_data,
+
+  input  logic [3:0]      si_wr_en,
+  input  logic [3:0][8:0] si_wr_addr,
+  input  logic [3:0][31:0] si_wr_data,
+
+  output logic [3:0][31:0] rd_data,
+  output logic [3:0]      rx_wr_free
+);
+
+  logic [3:0] read_request;
+  logic [3:0][8:0] read_request_addr;
+  logic [3:0] write_request;
+  logic [3:0][8:0] write_request_addr;
+  logic [3:0][31:0] write_request_data;
+
+  logic [3:0] read_select;
+  logic [3:0][8:0] read_addr;
+  logic [3:0] capture_valid;
+  logic [3:0] write_select;
+  logic [3:0][8:0] write_addr;
+  logic [3:0][31:0] write_data;
+  logic [3:0][31:0] read_word;
+
+  // Merge the processing units, which are never active together
+  assign read_request = tf_rd_en | he_rd_en | eq_rd_en;
+  assign read_request_addr = tf_rd_addr | he_rd_addr | eq_rd_addr;
+  assign write_request = tf_wr_en | he_wr_en | eq_wr_en;
+
+  // Give receive writes only the banks that no unit writes this cycle
+  assign rx_wr_free = ~write_request;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic address_clk;
+    logic capture_clk;
+    logic write_clk;
+    logic [8:0] read_address;
+    logic [31:0] captured_word;
+    logic [8:0] write_address;
+    logic [31:0] write_word;
+
+    // Select the unit's write, else a receive write
+    assign write_request_addr[bank] = write_request[bank] ? (tf_wr_addr[bank] | he_wr_addr[bank] | eq_wr_addr[bank]) : si_wr_addr[bank];
+    assign write_request_data[bank] = write_request[bank] ? (tf_wr_data[bank] | he_wr_data[bank] | eq_wr_data[bank]) : si_wr_data[bank];
+
+    // Gate each register group by its own request
+    clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    (read_request[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (address_clk)
+    );
+
+    clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (capture_valid[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_request[bank] | si_wr_en[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    // Register the selects, which also drive the macro's port clock gates
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select[bank] <= 1'b0;
+        capture_valid[bank] <= 1'b0;
+        write_select[bank] <= 1'b0;
+      end else begin
+        read_select[bank] <= read_request[bank];
+        capture_valid[bank] <= read_select[bank];
+        write_select[bank] <= write_request[bank] | si_wr_en[bank];
+      end
+    end
+
+    // Register the read address
+    always_ff @(posedge address_clk) begin
+      read_address <= read_request_addr[bank];
+    end
+
+    // Capture the read word straight from the macro pins
+    always_ff @(posedge capture_clk) begin
+      captured_word <= read_word[bank];
+    end
+
+    // Register the write
+    always_ff @(posedge write_clk) begin
+      write_address <= write_request_addr[bank];
+      write_word <= write_request_data[bank];
+    end
+
+    assign read_addr[bank] = read_address;
+    assign rd_data[bank] = captured_word;
+    assign write_addr[bank] = write_address;
+    assign write_data[bank] = write_word;
+  end
+
+  // Working banks
+  sram_512x32 u_work0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (~write_select[0]),
+    .wmask0  (4'hF),
+    .addr0   (write_addr[0]),
+    .din0    (write_data[0]),
+    .csb1    (~read_select[0]),
+    .addr1   (read_addr[0]),
+    .dout1   (read_word[0])
+  );
+
+  sram_512x32 u_work1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (~write_select[1]),
+    .wmask0  (4'hF),
+    .addr0   (write_addr[1]),
+    .din0    (write_data[1]),
+    .csb1    (~read_select[1]),
+    .addr1   (read_addr[1]),
+    .dout1   (read_word[1])
+  );
+
+  sram_512x32 u_work2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (~write_select[2]),
+    .wmask0  (4'hF),
+    .addr0   (write_addr[2]),
+    .din0    (write_data[2]),
+    .csb1    (~read_select[2]),
+    .addr1   (read_addr[2]),
+    .dout1   (read_word[2])
+  );
+
+  sram_512x32 u_work3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (~write_select[3]),
+    .wmask0  (4'hF),
+    .addr0   (write_addr[3]),
+    .din0    (write_data[3]),
+    .csb1    (~read_select[3]),
+    .addr1   (read_addr[3]),
+    .dout1   (read_word[3])
+  );
+
+endmodule
