@@ -1,0 +1,131 @@
+# Build of demod
+
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+DESIGN = demod
+BUTTERFLIES ?= 2
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+STAMP_DIR = $(FLOW_DIR)/stamps
+MACRO_DIR = $(FLOW_DIR)/macros
+RESULTS = $(FLOW_DIR)/results/sky130hd/$(DESIGN)/base
+SIGNOFF = signoff run signoff/$(DESIGN).toml
+
+RTL_FILES = $(shell grep -Ev '^[[:space:]]*(\#|//|$$)' rtl/files.f)
+LAYOUT_FILES = $(sort $(shell find flow -type f)) constraints/func.sdc scripts/flow_sdc.sh
+
+# Run-time SRAM views for the flow
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB = $(abspath $(MACRO_DIR)/$(SRAM).lib)
+SRAM_LEF = $(abspath $(MACRO_DIR)/$(SRAM).lef)
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=4 \
+    SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
+
+.PHONY: all synth place route gds signoff eqcheck early ci ci-flow clean FORCE
+.PHONY: check-floorplan check-regions check-channels picture
+.DELETE_ON_ERROR:
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/synth.sum: FORCE
+	@scripts/stamp.sh $@ BUTTERFLIES=$(BUTTERFLIES) rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/synth.sum
+	@echo "make: synthesis with BUTTERFLIES=$(BUTTERFLIES)"
+	rm -rf $(SYNTH_DIR)/stages
+	start=$$SECONDS; \
+	$(SYNTHESIS) $(BUTTERFLIES) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	echo "make: synthesis took $$((SECONDS - start)) s" | tee -a $(SYNTH_DIR)/synth.log
+	scripts/cells_by_unit.py $@ $(SYNTH_DIR)/cells_by_unit_summary.txt
+
+# SRAM views
+$(STAMP_DIR)/macros.sum: FORCE
+	@scripts/stamp.sh $@ scripts/macro_views.py
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(STAMP_DIR)/macros.sum
+	scripts/macro_views.py $(MACRO_DIR)
+
+# Flow constraints, with scan_en free for hold repair of the shift paths
+$(FLOW_DIR)/flow.sdc: constraints/func.sdc scripts/flow_sdc.sh
+	scripts/flow_sdc.sh $< $@
+
+# Flow stages
+# A stage runs again only when the content of its starting result, the layout scripts or the
+# constraints change. The flow's own dates are not consulted: only its do- targets are called.
+define flow_stage
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	@scripts/stamp.sh $$@ $(2) $$(LAYOUT_FILES)
+
+$(RESULTS)/$(1).odb: $(STAMP_DIR)/$(1).sum
+	@echo "make: flow stage $(1)"
+	$$(FLOW) $(3)
+endef
+
+$(eval $(call flow_stage,1_synth,$(SYNTH_DIR)/$(DESIGN).v $(SRAM_LIB) $(SRAM_LEF) $(FLOW_DIR)/flow.sdc,$(FLOW_SYNTH_STEPS)))
+$(eval $(call flow_stage,2_floorplan,$(RESULTS)/1_synth.odb,do-floorplan))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(RESULTS)/2_floorplan.odb,do-3_1_place_gp_skip_io))
+$(eval $(call flow_stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop))
+$(eval $(call flow_stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call flow_stage,3_place,$(RESULTS)/3_3_place_gp.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,4_cts,$(RESULTS)/3_place.odb,do-cts))
+$(eval $(call flow_stage,5_route,$(RESULTS)/4_cts.odb,do-route))
+$(eval $(call flow_stage,6_final,$(RESULTS)/5_route.odb,do-finish))
+
+# Global placement and its views
+place: $(FLOW_DIR)/$(DESIGN)_placed.def $(FLOW_DIR)/$(DESIGN)_placed.v
+
+$(FLOW_DIR)/$(DESIGN)_placed.def: $(RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$< DEF_FILE=$@ $(WRITE_DEF)
+
+$(FLOW_DIR)/$(DESIGN)_placed.v: $(RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(WRITE_NETLIST)
+
+# Later stages
+route: $(RESULTS)/5_route.odb
+
+gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
+
+signoff: gds
+	$(SIGNOFF)
+
+# Floorplan checks in the flow's environment
+check-channels: $(RESULTS)/2_floorplan.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/macro_channels.tcl RUN_LOG_NAME_STEM=check_channels
+
+check-regions: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=check_regions
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Placement picture, drawn by the open viewer from the DEF of the placement stage
+picture: $(RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture OPENROAD_EXE=$(shell command -v openroad)
+
+# Checks of the placed design
+eqcheck: $(FLOW_DIR)/$(DESIGN)_placed.v
+	$(EQUIVALENCE) $< $(SYNTH_DIR)/stages $(BUTTERFLIES) $(FLOW_DIR)/eqcheck
+
+early: $(FLOW_DIR)/$(DESIGN)_placed.def
+	$(SIGNOFF) --early $< --out build/signoff/early
+
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) ci-flow
+
+ci-flow: place early eqcheck
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,114 @@
+# Brambling-DEMOD layout settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_DIR := $(PROJECT_DIR)/flow
+
+# Design
+export PLATFORM = sky130hd
+export NUM_CORES = 4
+export DESIGN_NAME = demod
+export DESIGN_NICKNAME = demod
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell cat $(PROJECT_DIR)/rtl/files.f 2>/dev/null))
+
+# Constraints
+# The flow takes a copy of the functional constraints without the case analysis on scan_en and
+# test_mode, so that shift paths get hold repair. scripts/flow_sdc.sh writes it.
+export FLOW_SDC_FILE ?= $(WORK_HOME)/flow.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# SRAM views
+# The build may point SRAM_LEF and SRAM_LIB at run-time copies that carry antenna areas
+# and drop the 0.04 ns pin slew limit.
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_LEF ?= $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_LIB ?= $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+# Floorplan outline
+# Channels in um. The macros block met1 to met4, so east-west wires cross a column only in the
+# central and outer channels. The central channel is sized for that traffic (about 1,000 nets
+# where the butterflies meet the equalizer), not for its cells, which fill it to under 50% where
+# they gather and about 20% overall.
+# The outer channels hold the row's port 0 registers, one FIFO and the buses to the pins. The
+# aspect ratio then sets the vertical channels, which need 40 um for their crossings.
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
+export OUTLINE_UTILIZATION = 0.45
+export OUTLINE_ASPECT_RATIO = 3.5
+export OUTLINE_UTILIZATION_TOLERANCE = 0.03
+export FLOORPLAN_CHANNELS = west 60 vertical 40 east 20 south 60 central 300 north 60
+
+# Scan swap
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+
+# Macros, west to east
+# The working banks keep the two west columns. In the middle columns they split the estimate rows
+# over both ends, and the cut counts and overflow rose.
+export MACRO_SOUTH_ROW = u_work0 u_work2 u_est0 u_est1 u_est2
+export MACRO_NORTH_ROW = u_work1 u_work3 u_est3 u_est4 u_est5
+export MACRO_KEEPOUT = 5
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export MACRO_CHANNEL_WIDTH = 20
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+
+# Outer channel fences and channel blockages
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/regions.tcl
+export OUTER_CHANNEL_CELLS = south u_input.g_entry north u_llr.g_entry
+
+# Units by region, for the density report
+export UNIT_REGIONS = \
+  west {u_ahb u_reset} \
+  central {u_butterfly0 g_second.u_butterfly1 u_transform u_work_ports u_est_ports u_host u_eq u_tracker u_seq u_regs} \
+  south {u_input} \
+  north {u_llr}
+
+# Taps
+export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl
+export TAP_DISTANCE = 14
+
+# Power grid
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export PDN_MET4_PITCH = 55
+export PDN_MET5_PITCH = 54.4
+export POST_PDN_TCL = $(LAYOUT_DIR)/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Global placement and scan stitching
+# Chains are stitched after the final global placement, so that their links follow it.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_SYNC_FIRST_STAGE = *first_stage*
+export PLACE_DENSITY = 0.55
+export REGION_DENSITY_LIMIT = 0.60
+
+# Detailed placement
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/placed.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(LAYOUT_DIR)/clock.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.2
