@@ -58,8 +58,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=nominal",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep",
+      "+test=ahb",
+      "+test=malformed",
+      "+test=restart",
+      "+test=snapshot",
+      "+test=amplitude"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/demod_model.py",

@@ -175,7 +175,7 @@ module demod_tb;
     scan_in = 8'h00;
   end
 
-  // Report helpers
+  // Report tasks
   task automatic fail(input string message);
     error_count = error_count + 1;
     if (error_count <= 25)
@@ -907,7 +907,12 @@ module demod_tb;
     int error_replies;
     rst_n = 1'b1;
     hresetn = 1'b1;
-    #(2.0);
+
+    // Let the core reset synchronizer release before asserting rst_n. A
+    // two-state simulator starts its output low, and only its falling edge
+    // resets the registers whose clock gates are closed.
+    repeat (4) @(posedge clk);
+    #(DRIVE_SKEW);
     rst_n = 1'b0;
     hresetn = 1'b0;
     ready_after_reset = 1'b0;

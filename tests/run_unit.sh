@@ -1,0 +1,63 @@
+#!/bin/bash
+# Unit tests of the demodulator
+set -u
+cd "$(dirname "$0")/.."
+
+work=build/tb/unit
+mkdir -p "$work"
+flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MODDUP -j 4)
+design=($(cat rtl/files.f) tests/unit/sdlclkp_model.sv tb/models/sram_2kbyte_model.sv)
+passed=0
+failed=0
+
+# Build one bench with Verilator
+build() {
+  local name=$1 top=$2
+  shift 2
+  echo "building $name"
+  if ! verilator "${flags[@]}" --Mdir "$work/$name" --top-module "$top" -o bench -Irtl "$@" > "$work/$name.build.log" 2>&1; then
+    grep -m 3 "%Error" "$work/$name.build.log"
+    return 1
+  fi
+}
+
+# Run one bench and judge its last line
+run() {
+  local name=$1
+  shift
+  echo "running $name"
+  "$work/$@" > "$work/$name.log" 2>&1
+  grep -v "^- " "$work/$name.log" | sed "s/^/  /"
+  if grep -v "^- " "$work/$name.log" | grep -v "^FIGURE" | tail -n 1 | grep -qx "BENCH PASS"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# Count a bench that does not build as failed
+built_or_failed() {
+  if ! build "$@"; then
+    echo "FAIL $1 (build)"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+if built_or_failed bank_map bank_map_tb rtl/demod_pkg.sv tests/unit/bank_map_tb.sv; then
+  run bank_map bank_map/bench
+fi
+
+if built_or_failed butterfly_latency butterfly_latency_tb "${design[@]}" tests/unit/butterfly_latency_tb.sv; then
+  run butterfly_latency butterfly_latency/bench
+fi
+
+if built_or_failed demod_tb demod_tb "${design[@]}" tb/demod_tb.sv; then
+  run amplitude_bin2 demod_tb/bench +test=amplitude +case=amplitude_bin2 +period_ns=11.198
+  run amplitude_bin5 demod_tb/bench +test=amplitude +case=amplitude_bin5 +period_ns=11.198
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
