@@ -26,8 +26,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=4 \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
-.PHONY: all synth place route gds signoff eqcheck early ci ci-flow clean FORCE
-.PHONY: check-floorplan check-regions check-channels picture
+.PHONY: all synth place route gds final signoff eqcheck early ci ci-flow clean FORCE
+.PHONY: check-place check-floorplan check-regions check-channels picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,8 +79,11 @@ $(eval $(call flow_stage,4_cts,$(RESULTS)/3_place.odb,do-cts))
 $(eval $(call flow_stage,5_route,$(RESULTS)/4_cts.odb,do-route))
 $(eval $(call flow_stage,6_final,$(RESULTS)/5_route.odb,do-finish))
 
-# Global placement and its views
-place: $(FLOW_DIR)/$(DESIGN)_placed.def $(FLOW_DIR)/$(DESIGN)_placed.v
+# Global placement, its check and its views
+place: check-place $(FLOW_DIR)/$(DESIGN)_placed.def $(FLOW_DIR)/$(DESIGN)_placed.v
+
+check-place: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
 
 $(FLOW_DIR)/$(DESIGN)_placed.def: $(RESULTS)/3_3_place_gp.odb
 	ODB_FILE=$< DEF_FILE=$@ $(WRITE_DEF)
@@ -91,10 +94,21 @@ $(FLOW_DIR)/$(DESIGN)_placed.v: $(RESULTS)/3_3_place_gp.odb
 # Later stages
 route: $(RESULTS)/5_route.odb
 
-gds: $(RESULTS)/6_final.odb
+# The flow streams pin shapes on datatype 16 alone, so they are copied to the drawing datatype
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/gds_pins.py
 	$(FLOW) do-gds
+	$(PYTHON_EXE) scripts/gds_pins.py $@
 
-signoff: gds
+gds: $(RESULTS)/6_final.gds
+
+# Views that the sign-off configuration names
+final: $(RESULTS)/6_final.gds
+	@for view in 6_final.def 6_final.odb 6_final.v 6_final.gds; do \
+	  test -s $(RESULTS)/$$view || { echo "make: $(RESULTS)/$$view is missing"; exit 1; }; \
+	  echo "make: $(RESULTS)/$$view"; \
+	done
+
+signoff: final
 	$(SIGNOFF)
 
 # Floorplan checks in the flow's environment

@@ -60,16 +60,16 @@ export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export MACRO_CHANNEL_WIDTH = 20
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 
-# Outer channel fences and channel blockages
+# Port 0 fences and channel blockages
+# Only the write registers of each bank are fenced, in the outer channel in front of its column.
+# Both FIFOs are left free: the sample FIFO writes all four working banks, and the LLR queue takes
+# its beats from the equalizer, so placement puts their storage in the central channel.
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/regions.tcl
-export OUTER_CHANNEL_CELLS = south u_input.g_entry north u_llr.g_entry
 
 # Units by region, for the density report
 export UNIT_REGIONS = \
   west {u_ahb u_reset} \
-  central {u_butterfly0 g_second.u_butterfly1 u_transform u_work_ports u_est_ports u_host u_eq u_tracker u_seq u_regs} \
-  south {u_input} \
-  north {u_llr}
+  central {u_butterfly0 g_second.u_butterfly1 u_transform u_work_ports u_est_ports u_host u_eq u_tracker u_seq u_regs u_input u_llr}
 
 # Taps
 export TAPCELL_TCL = $(LAYOUT_DIR)/tapcell.tcl

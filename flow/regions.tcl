@@ -1,4 +1,4 @@
-# Outer channel fences and channel blockages
+# Port 0 fences and channel blockages
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -8,55 +8,70 @@ set block [ord::get_db_block]
 set banks [bank_macros]
 set regions [dict get $geometry regions]
 
-# Return the cells whose hierarchical names begin with a prefix
-proc cells_named {block prefix} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] eq "CORE" && [string first $prefix [$inst getName]] == 0 } {
-      lappend cells $inst
-    }
-  }
-  return $cells
+# Split each outer channel at the middle of the vertical channels, one fence a column
+# Each fence holds the port 0 registers of its column's bank, so that only wire lies between a
+# write register and its macro. The FIFOs stay out of the fences, because both feed logic in
+# the central channel.
+set sites [dict get $geometry sites]
+set macro_width [dict get $geometry macro_width]
+array set channel [dict get $geometry channels]
+set columns [llength $::env(MACRO_SOUTH_ROW)]
+lassign [dict get $geometry core] - - core_x1 -
+for {set column 0} {$column < $columns} {incr column} {
+  set bank_x [lindex [dict get $sites [lindex $::env(MACRO_SOUTH_ROW) $column]] 0]
+  set west($column) [expr { $column == 0 ? [lindex [dict get $regions south] 0] : $bank_x - $channel(vertical) / 2 }]
+  set east($column) [expr { $column == $columns - 1 ? $core_x1 : $bank_x + $macro_width + $channel(vertical) / 2 }]
 }
 
-# Fence each outer channel for the port 0 registers of its row and for its FIFO's storage
-# The computing logic stays in the central channel and the west end. An outer channel meets the
-# others only through the vertical channels, so logic placed there pulls its buses through them.
-array set fifo $::env(OUTER_CHANNEL_CELLS)
+# Find the columns whose port 0 pins each driver reaches
+set driver_columns [dict create]
+set driver_row [dict create]
+set driver_inst [dict create]
 foreach row {south north} {
-  set members [dict create]
-  foreach bank $::env(MACRO_[string toupper $row]_ROW) {
-    foreach iterm [[dict get $banks $bank] getITerms] {
+  set row_banks $::env(MACRO_[string toupper $row]_ROW)
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach iterm [[dict get $banks [lindex $row_banks $column]] getITerms] {
       if { ![regexp {^(din0|wmask0|addr0|csb0|web0|clk0)} [[$iterm getMTerm] getName]] } {
         continue
       }
       foreach inst [pin_drivers $iterm] {
-        dict set members [$inst getName] $inst
+        dict set driver_row [$inst getName] $row
+        dict set driver_inst [$inst getName] $inst
+        dict lappend driver_columns [$inst getName] $column
       }
     }
   }
-  set port_registers [dict size $members]
-  foreach inst [cells_named $block $fifo($row)] {
-    dict set members [$inst getName] $inst
-  }
-  if { [dict size $members] == $port_registers } {
-    utl::error FLW 9061 "No cell name begins with $fifo($row) for the $row channel."
-  }
+}
 
-  lassign [dict get $regions $row] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $row]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $row]
-  set area 0.0
-  dict for {name inst} $members {
-    $group addInst $inst
-    set area [expr { $area + [[$inst getMaster] getArea] }]
+# Give a driver shared by a row's banks to the middle one of them
+set members [dict create]
+dict for {name used_columns} $driver_columns {
+  set used_columns [lsort -integer -unique $used_columns]
+  set middle [lindex $used_columns [expr { [llength $used_columns] / 2 }]]
+  dict lappend members "[dict get $driver_row $name] $middle" [dict get $driver_inst $name]
+}
+
+# Fence each column's stretch of the outer channels
+foreach row {south north} {
+  lassign [dict get $regions $row] - y0 - y1
+  for {set column 0} {$column < $columns} {incr column} {
+    set x0 $west($column)
+    set x1 $east($column)
+    set name "${row}_[expr { $column + 1 }]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set fence [odb::dbGroup_create $region $name]
+    set area 0.0
+    set cells [expr { [dict exists $members "$row $column"] ? [dict get $members "$row $column"] : {} }]
+    foreach inst $cells {
+      $fence addInst $inst
+      set area [expr { $area + [[$inst getMaster] getArea] }]
+    }
+    puts [format "Regions: %-7s %4d port 0 drivers, %5.0f um2 in %.0f x %.0f um (%.1f%%)" $name [llength $cells] \
+      [expr { $area / $dbu / $dbu }] [expr { ($x1 - $x0) / double($dbu) }] [expr { ($y1 - $y0) / double($dbu) }] \
+      [expr { 100.0 * $area / (double($x1 - $x0) * ($y1 - $y0)) }]]
   }
-  puts [format "Regions: %-5s channel %5d cells (%d port 0 drivers, %s), %6.0f um2 in %.0f x %.0f um (%.0f%%)" \
-    $row [dict size $members] $port_registers $fifo($row) [expr { $area / $dbu / $dbu }] \
-    [expr { ($x1 - $x0) / double($dbu) }] [expr { ($y1 - $y0) / double($dbu) }] \
-    [expr { 100.0 * $area / (double($x1 - $x0) * ($y1 - $y0)) }]]
 }
 
 # Keep general logic out of the vertical and east channels

@@ -90,6 +90,24 @@ proc serpentine {flops band} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Run a chain east along the southern half of its flip-flops and back west along the northern half
+# Every scan port is on the west edge, so a chain that ended at the east end of its band left a
+# wire of up to 4 mm to its scan_out port, timed at the core period.
+proc out_and_back {flops band} {
+  set heights [lsort -integer [lmap inst $flops { lindex [centre $inst] 1 }]]
+  set middle [lindex $heights [expr { [llength $heights] / 2 }]]
+  set outward {}
+  set inward {}
+  foreach inst $flops {
+    if { [lindex [centre $inst] 1] < $middle } {
+      lappend outward $inst
+    } else {
+      lappend inward $inst
+    }
+  }
+  return [concat [serpentine $outward $band] [lreverse [serpentine $inward $band]]]
+}
+
 # Share the clk flip-flops among the first chains by columns, west to east, and give hclk the last
 set band [expr { 20 * [$block getDbUnitsPerMicron] }]
 set core_flops {}
@@ -103,7 +121,7 @@ set core_chains [expr { $chain_count - 1 }]
 set per_chain [expr { int(ceil([llength $core_flops] / double($core_chains))) }]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [serpentine [lrange $core_flops [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]] $band]
+  lappend chains [out_and_back [lrange $core_flops [expr { $chain * $per_chain }] [expr { ($chain + 1) * $per_chain - 1 }]] $band]
 }
 set fabric_flops {}
 foreach inst [dict get $domain hclk] {
@@ -111,7 +129,7 @@ foreach inst [dict get $domain hclk] {
     lappend fabric_flops $inst
   }
 }
-lappend chains [serpentine $fabric_flops $band]
+lappend chains [out_and_back $fabric_flops $band]
 
 # Put each second stage straight after its first stage
 set ordered {}
@@ -198,3 +216,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "Scan stitch: chain %d on %s, %d flip-flops, %.0f um of links, tail %s" \
     $chain $clock [llength $links] [expr { $length / double([$block getDbUnitsPerMicron]) }] [[lindex $links end] getName]]
 }
+
+# Connect the supplies of the scan_out buffers
+global_connect
