@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
 .PHONY: all synth place route gds final signoff eqcheck early ci ci-flow clean FORCE
-.PHONY: check-place check-floorplan check-regions check-channels picture
+.PHONY: check-place check-floorplan check-regions check-channels picture xstate scan-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -109,7 +109,8 @@ final: $(RESULTS)/6_final.gds
 	done
 
 signoff: final
-	$(SIGNOFF)
+	$(SIGNOFF) --out build/signoff/demod
+	$(MAKE) xstate scan-check
 
 # Floorplan checks in the flow's environment
 check-channels: $(RESULTS)/2_floorplan.odb
@@ -133,11 +134,21 @@ eqcheck: $(FLOW_DIR)/$(DESIGN)_placed.v
 early: $(FLOW_DIR)/$(DESIGN)_placed.def
 	$(SIGNOFF) --early $< --out build/signoff/early
 
+# Own simulations: no unknown control output after reset, and a flush of every scan chain
+xstate: $(SYNTH_DIR)/$(DESIGN).v
+	tests/xstate/run.sh
+
+scan-check: $(RESULTS)/6_final.odb
+	tests/scan/run.sh
+
+# Continuous integration: bench, mutants, unit benches, model checks, then the flow through placement
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	tests/run_unit.sh
+	python3 model/check_model.py
 	$(MAKE) ci-flow
 
-ci-flow: place early eqcheck
+ci-flow: place check-floorplan check-regions check-channels early eqcheck
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -4,11 +4,32 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set failures {}
 
+# Read the listed misses
+set listed {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { [file exists $pending_file] } {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*([^#\s:]+)\s+\S} $line -> key] } {
+      lappend listed $key
+    }
+  }
+  close $handle
+}
+
 # Report one check and keep the names of those that fail
+# A miss listed in signoff/pending under the check's name stays open and does not fail the run,
+# but a listed check that passes fails, so that the row is removed.
 proc check {name passed detail} {
-  global failures
-  if { $passed } {
+  global failures listed
+  set is_listed [expr { [lsearch -exact $listed $name] >= 0 }]
+  if { $passed && !$is_listed } {
     puts "Floorplan check: PASS $name: $detail"
+  } elseif { $passed } {
+    puts "Floorplan check: FAIL $name: $detail, but signoff/pending still lists it"
+    lappend failures $name
+  } elseif { $is_listed } {
+    puts "Floorplan check: OPEN $name: $detail, listed in signoff/pending"
   } else {
     puts "Floorplan check: FAIL $name: $detail"
     lappend failures $name

@@ -30,3 +30,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[timing.macro_pin]]
+name = ["u_work_ports.u_work*.u_macro/addr0*", "u_work_ports.u_work*.u_macro/addr1*", "u_work_ports.u_work*.u_macro/wmask0*",
+        "u_est_ports.u_est*.u_macro/addr0*", "u_est_ports.u_est*.u_macro/addr1*", "u_est_ports.u_est*.u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that no kit cell meets; held to the SDC's limit instead"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave answers IDLE like BUSY and SEQ like NONSEQ, so only htrans[1] decides whether a transfer starts"
