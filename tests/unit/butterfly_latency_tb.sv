@@ -48,7 +48,7 @@ module sram_access_probe (
   always @(posedge clk0)
     if (working && csb0 === 1'b0 && web0 === 1'b0 && addr0 >= 9'd136 && read_seen[addr0]) begin
       int cycles;
-      cycles = int'(($realtime - read_time[addr0]) / clock_period + 0.5);
+      cycles = int'(($realtime - read_time[addr0]) / clock_period);
       if (cycles <= 16) begin
         histogram[cycles] = histogram[cycles] + 1;
         if (cycles > 7)
@@ -174,7 +174,8 @@ module butterfly_latency_tb;
     // Reset both domains
     rst_n = 1'b1;
     hresetn = 1'b1;
-    #2.0;
+    repeat (4) @(posedge clk);
+    #1.0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (5) @(posedge hclk);
@@ -217,6 +218,10 @@ module butterfly_latency_tb;
              array_longer[1], array_longer[2]);
     if (pair_count == 0)
       $display("BENCH FAIL butterfly_latency: no transform stage seen");
+    else if (longest != 7 || histogram[7] != pair_count)
+      $display("BENCH FAIL butterfly_latency: not every pair written back 7 cycles after the read");
+    else if (beats != 162)
+      $display("BENCH FAIL butterfly_latency: %0d beats out, 162 expected", beats);
     else if (longest > BOUND)
       $display("BENCH FAIL butterfly_latency: write-back %0d cycles after the read, over %0d", longest, BOUND);
     else if (pair_count < symbol_pairs)
