@@ -43,13 +43,21 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
-# Scan chains 0 to 6 and the core ports; rst_n is driven by the tester like any input here
-set core_inputs [get_ports {rst_n smp_valid smp_i smp_q smp_slot smp_sos llr_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Scan chains 0 to 6 and the core ports
+set core_inputs [get_ports {smp_valid smp_i smp_q smp_slot smp_sos llr_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$clk_outside -max 20.0 $core_inputs
 set_input_delay {*}$clk_outside -min 0.0 $core_inputs
 set core_outputs [get_ports {smp_ready llr_valid llr_data llr_qam llr_slot llr_first llr_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -max 20.0 $core_outputs
 set_output_delay {*}$clk_outside -min 0.0 $core_outputs
+
+# Core reset
+# The tester holds rst_n steady while it shifts and changes it only with the clocks stopped, so it
+# stays asynchronous here as in the functional mode: bound its wire from the pin and skip removal.
+set_input_delay {*}$clk_outside -max 20.0 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
+set_max_delay 11.198 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Scan chain 7, which holds the hclk flops, and the AHB-Lite ports
 set bus_inputs [get_ports {hresetn hsel hwrite hready haddr htrans hsize hwdata scan_in[7]}]

@@ -40,3 +40,18 @@ reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that 
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave answers IDLE like BUSY and SEQ like NONSEQ, so only htrans[1] decides whether a transfer starts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_est_ports.init_done"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the core's initialization-done level for the fabric's core-ready flag; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write"]
+reason = "hold registers that the fabric side keeps steady from before it raises the request until it sees the acknowledge; the core reads them only when its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+reason = "read data that the core keeps steady from before it raises the acknowledge until the request falls; the fabric samples it only when its synchronized acknowledge is high"
