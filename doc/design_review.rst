@@ -7,15 +7,19 @@ had no part in it and had only the statement of work and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show. Findings D1 to D14 come from that review, R1 to
 R6 from a second review of the revised plan, and R7 from the design team.
-*Brambling-DEMOD specification* and *Brambling-DEMOD ports and registers*
-contain every fix below.
+R8 to R12 are weaknesses that the reference model showed in the arithmetic,
+and F1 and F2 came from the layout runs, which changed the floorplan. *Brambling-DEMOD specification* and
+*Brambling-DEMOD ports and registers* contain every fix below.
 
-A finding stays open until the test or run that covers it has passed.
-Nothing has been run yet.
+A finding is closed when the test or run that covers it has passed, and the
+status names that run. Runs marked f19f1da are the eleven testbench runs of
+the sign-off bench at that commit. The final run is the layout run recorded
+under ``runs/``, and timing from it is an estimate, because the SRAMs have a
+typical-only view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 7 30 15 5
+   :widths: 5 32 7 28 14 14
 
    * - Id
      - Failing case
@@ -32,7 +36,7 @@ Nothing has been run yet.
      - Only the forward transforms scale by one half a stage. The inverse
        transform does not scale and saturates.
      - amplitude test, model error sums falling pass over pass
-     - open
+     - closed by the amplitude runs (f19f1da) and the model check of falling error sums
    * - D2
      - Measured from last sample to ``llr_last`` under saturated input, the
        symbol time included a whole symbol of waiting (about 12,700 cycles
@@ -42,7 +46,7 @@ Nothing has been run yet.
        ``llr_last`` beats with saturated input and ``llr_ready`` high.
        ``symbol_latency`` at the nominal rate is reported apart.
      - workload and nominal runs
-     - open
+     - closed by the workload run (6,704 cycles) and the nominal run (6,700 cycles), f19f1da
    * - D3
      - With the east column flush against the core edge, the port 1
        address pins on the macros' east edges could not be reached.
@@ -50,15 +54,17 @@ Nothing has been run yet.
      - Every macro edge faces a channel. A 20 um east channel was added,
        and the vertical channels count the port 1 address pins.
      - floorplan check of pin clearance, global route without overflow
-     - open
+     - closed by the final run, with every macro pin facing a channel of 20 um or more and 0 DRC
    * - D4
      - The central channel held about 84% of the logic in 49% of the free
        area, a local density near 77%.
      - high
      - Outer channels 60 um, central channel 116 um, and logic assigned by
-       region with no region above 60% at the start.
+       region with no region above 60% at the start. That floorplan did not
+       route (F1), and the built one spreads the logic over a 300.84 um
+       central channel.
      - region density after global placement, first congestion map
-     - open
+     - closed by the final run, densest span 48.0% after global placement
    * - D5
      - An AHB transfer waiting when ``rst_n`` asserted stalled the bus for
        at least 290 wait states and then completed with OKAY on freshly
@@ -68,7 +74,7 @@ Nothing has been run yet.
        transfer, a waiting one included, ends with ERROR. The core's
        request synchronizer resets to busy.
      - core_reset and reset_sweep runs
-     - open
+     - closed by the core_reset and reset_sweep runs (f19f1da)
    * - D6
      - ``hresetn`` in the cycle after the core synchronized a request let
        the core write cleared address and data (0 into ``CONTROL``). After
@@ -78,7 +84,7 @@ Nothing has been run yet.
        flight may or may not take effect, as specified. The fabric's
        acknowledge synchronizer resets to busy.
      - fabric_reset and reset_sweep runs
-     - open
+     - closed by the fabric_reset and reset_sweep runs (f19f1da)
    * - D7
      - The first late change gated the tracker's word write, but a word
        holds two subcarriers that can need different answers, and holding
@@ -97,7 +103,7 @@ Nothing has been run yet.
      - Bank of an element is the index's parity function XORed with a
        constant for each array.
      - bank map unit test
-     - open
+     - closed by the bank map unit test and ``symbol_cycles`` of 6,704
    * - D9
      - Initialization over one write bus a row took 544 cycles,
        because one row address mixed estimate and history words.
@@ -106,7 +112,7 @@ Nothing has been run yet.
        each row address holds one kind. Initialization takes 512 cycles and
        a slot restart 16.
      - core_reset run, ``smp_ready`` timing and first access
-     - open
+     - closed by the core_reset run (f19f1da)
    * - D10
      - The error sums read over AHB were the running accumulators, mid-update
        42% of the time at the nominal rate, so a read could mix two
@@ -115,14 +121,14 @@ Nothing has been run yet.
      - Four working accumulators, copied together with the slot when pass 3
        ends.
      - snapshot run
-     - open
+     - closed by the snapshot run (f19f1da)
    * - D11
      - A core reset during a symbol's LLR beats ended it without
        ``llr_last``, and the decoder could not find the next symbol's start.
      - medium
      - ``llr_first`` added. The truncated symbol is specified.
      - core_reset run, reset in an LLR burst
-     - open
+     - closed by the core_reset run (f19f1da)
    * - D12
      - The stage budget of 9.5 ns took 0.55 ns clock-to-output and 0.3 ns
        setup, against about 0.7 ns each for scan flops at ss, and left out
@@ -132,7 +138,8 @@ Nothing has been run yet.
      - About 8.7 ns a stage, ports 5.3, 4.9 and 9.2 ns. A stage above 8.5 ns
        at placement is split in the RTL.
      - placed timing at ss with scan flops, clock gates and OCV
-     - open
+     - closed by the final run, setup +0.78 ns at ss, placement WNS 0. Setup
+       and hold met in every mode and corner at sign-off (038ca54)
    * - D13
      - An added pipeline stage was said to cost 64 cycles a transform. It
        costs 8 a transform, 64 a symbol.
@@ -145,7 +152,7 @@ Nothing has been run yet.
      - low
      - Text corrected.
      - first synthesis, cells by unit
-     - open
+     - closed by the synthesized count by unit in the specification, section Sizing
    * - R1
      - The re-encoder rebuilt the digital replica without the channel, so
        subtracting it could worsen the host estimate. A subcarrier halved
@@ -157,7 +164,7 @@ Nothing has been run yet.
        by G before the inverse transform.
      - amplitude test with a channel of gain and rotation, error sums
        falling pass over pass
-     - open
+     - closed by the model check of the inverse amplitude and the bit-exact bench runs (f19f1da)
    * - R2
      - A host filter looking only backwards delayed the audio by 15 samples,
        116 degrees at 1 kHz, which left 1.7 times the sideband.
@@ -166,7 +173,7 @@ Nothing has been run yet.
        (m − 14) mod 256, samples 256 to 269 give the look-ahead and the
        slot's history the look-behind.
      - model check that a 1 kHz tone is cancelled, testbench vectors
-     - open
+     - closed by the model check (72.4 dB below the tone) and the bit-exact bench runs (f19f1da)
    * - R3
      - An AHB write in the first cycle after ``hresetn`` rose was lost with
        OKAY, because an internal synchronizer still held the port in reset.
@@ -174,7 +181,7 @@ Nothing has been run yet.
      - ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
        requires, and is used directly, timed by recovery and removal.
      - fabric_reset run, first-cycle write
-     - open
+     - closed by the first-cycle write of the fabric_reset run (f19f1da)
    * - R4
      - ``rst_n`` cleared the core-ready flag asynchronously while ``hclk``
        logic used it.
@@ -182,7 +189,7 @@ Nothing has been run yet.
      - The core's initialization-done level reaches the fabric through two
        ``hclk`` flops reset by ``hresetn`` only.
      - core_reset and reset_sweep runs, crossing check
-     - open
+     - open. core_reset and reset_sweep pass (f19f1da), but the crossing check at commit 038ca54 failed on unlisted crossings, which are listed since and await the next run
    * - R5
      - A slot restart while that slot's symbol was in process was undone or
        corrupted the estimates.
@@ -190,14 +197,14 @@ Nothing has been run yet.
      - One pending bit a slot, applied between symbols. A symbol in process
        finishes with the old estimates.
      - restart run
-     - open
+     - closed by the restart run (f19f1da)
    * - R6
      - Software could read error sums of two symbols in one multi-word read.
      - medium
      - ``CONTROL.HOLD`` stops the copy, and ``ERR_SLOT`` carries a sequence
        number.
      - snapshot run
-     - open
+     - closed by the snapshot run (f19f1da)
    * - R7
      - The centred window reads only history samples 16 to 29, so the
        30-sample history is larger than it needs.
@@ -205,3 +212,71 @@ Nothing has been run yet.
      - None. The statement of work asks for 30 samples, and they are kept.
      - none needed
      - closed
+   * - R8
+     - Every estimate starts at 1 + 0j without training. A channel of gain
+       0.5 at 40 degrees across the 64-QAM band gives 29% wrong decisions,
+       and the tracker cannot recover from them.
+     - high
+     - None in this design, which has no training symbols. The limit is
+       stated in the specification, and the stimulus keeps the 64-QAM band
+       within 2% and 2 degrees of 1 + 0j.
+     - reference model, generator check
+     - open
+   * - R9
+     - At a slot's first symbol after reset or restart the history is empty.
+       Under a steady 10,000 LSB carrier the host estimate of samples 0 to
+       13 is short by up to 4,828 LSB, and 5 QPSK decisions are wrong.
+     - low
+     - Proposed: a history-valid flag a slot, and samples 242 to 255 of the
+       current symbol in place of an empty history. Until then the stimulus
+       raises each carrier over its first symbol.
+     - reference model
+     - open
+   * - R10
+     - The 29-tap window has a gain of 0.473 at 1 kHz, so a 1 kHz tone is
+       cancelled by 5.6 dB. More than 20 dB is reached only below about
+       400 Hz.
+     - high
+     - None yet. The passband is stated as a limit, and the stimulus uses
+       tones of 60 to 170 Hz.
+     - reference model
+     - open
+   * - R11
+     - QPSK LLRs take the same shift (``>>> 3``) as 64-QAM, and 92% to 100%
+       of them are at full scale.
+     - medium
+     - Proposed: shift QPSK LLRs by 5 instead.
+     - reference model
+     - open
+   * - R12
+     - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
+       estimates settle up to 4 LSB away from the channel.
+     - low
+     - Proposed: a shift of 10, which narrows the error to 1 LSB.
+     - reference model
+     - open
+   * - F1
+     - The plan's floorplan (3,746 um by 1,069 um, 116 um central channel,
+       55 um vertical channels) overflowed global routing by 80,869 with the
+       first synthesized netlist, and by 67,222 without fences. The macros
+       block met1 to met4, so east-west wires have only met1 and met3 in the
+       horizontal channels.
+     - high
+     - The central channel is sized by the east-west wire count
+       (300.84 um). The outer channels hold only each bank's write
+       registers, and all other logic moved to the central channel. The
+       vertical channels take what 3.5:1 leaves (223.34 um).
+     - run records Plan floorplan overflow, Central channel and bank
+       columns, FIFO placement
+     - closed by the final run, with no edge over its physical tracks (30 over the
+       capacity derated by 20%), 0 DRC
+   * - F2
+     - With 244,000 um² of synthesized cells, 45% starting utilization and
+       3.5:1 cannot both hold. At 3.5:1 the cells fill 12.7% of the free
+       area, and even 40 um vertical channels would reach only 19.4% at
+       2.9:1.
+     - medium
+     - None in the floorplan, because the channels are set by their wires.
+       The miss is listed with its figure and cause in ``signoff/pending``.
+     - final run, floorplan check
+     - open

@@ -5,13 +5,16 @@ Brambling-DEMOD integration notes
 Brambling-DEMOD (``demod``) is a hard block for one column of the receiver,
 between the wideband channelizer to its south and the FEC decoder to its
 north. The fabric's AHB-Lite interconnect, the clocks, the resets and the
-scan ports reach it from the west. It is a strip of about 3,746 um by
-1,069 um, which is recomputed from the first synthesis, and contains ten
-SRAM macros and about 37,000 cells. The function of every port is specified
-in *Brambling-DEMOD ports and registers*.
+scan ports reach it from the west. Its die is 4,399.90 um by 1,264.80 um
+around a core of 4,388.86 um by 1,253.92 um, and it contains ten SRAM
+macros and about 31,000 placed cells. The function of every port is
+specified in *Brambling-DEMOD ports and registers*.
 
-None of the figures below has been measured yet. The hand-off views (GDS,
-LEF, Liberty, netlist, SPEF and SDC) will carry the measured values.
+The figures below come from the final layout run recorded under ``runs/``
+and from the first whole sign-off run (commit 038ca54). Timing and power
+that touch the SRAMs rest on their typical-only view and are estimates. The
+block is not yet signed off, and the open items are named where they
+concern you. Coordinates are in um from the die's south-west corner.
 
 
 Pins and edges
@@ -30,13 +33,13 @@ Pins and edges
      - ``smp_valid``, ``smp_ready``, ``smp_i[15:0]``, ``smp_q[15:0]``,
        ``smp_slot[4:0]``, ``smp_sos``
      - 40
-     - met2, under the two west macro columns
+     - met2, x = 64.83 to 1,655.05, under the two west macro columns
    * - North
      - FEC decoder
      - ``llr_valid``, ``llr_ready``, ``llr_data[23:0]``, ``llr_qam``,
        ``llr_slot[4:0]``, ``llr_first``, ``llr_last``
      - 34
-     - met2, over the two east macro columns
+     - met2, x = 2,784.35 to 4,373.65, over the two east macro columns
    * - West
      - AHB-Lite interconnect
      - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
@@ -48,15 +51,21 @@ Pins and edges
      - clock and reset sources
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
      - 4
-     - met3, ``clk`` in line with the central channel
+     - met3, ``clk`` and ``rst_n`` at y = 486.98 to 777.82, in line with
+       the central channel
    * - West
      - scan controller
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3
+   * - West and east
+     - your supply straps
+     - ``VDD``, ``VSS``
+     - one at each strap end
+     - met5, as wide as the strap, at both ends of every met5 strap
    * - East
      - none
-     - none
+     - no signal pin
      - 0
      -
 
@@ -89,9 +98,10 @@ Neither clock is divided or generated inside the block, and every port is
 timed against the clock at the block's own pin. The internal trees are
 built from the pins, and every register group and macro port is gated by
 ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is ``scan_en``. The
-insertion delay of each tree will be reported after clock tree synthesis,
-and your chip-level tree must balance the channelizer and decoder flops
-against it. The block assumes 0.35 ns of setup uncertainty on ``clk``,
+insertion delay of the ``clk`` tree is 2.9 to 4.7 ns and that of ``hclk``
+0.9 ns, as estimated by the clock tree step of the final run before routing.
+Your chip-level tree must balance the channelizer and decoder flops against
+it. The block assumes 0.35 ns of setup uncertainty on ``clk``,
 0.6 ns on ``hclk`` and 0.05 ns of hold uncertainty on both.
 
 All crossings between ``clk`` and ``hclk`` are inside the block and bounded
@@ -118,17 +128,19 @@ Each reset acts on its own domain only. The core keeps processing while the
 fabric is in reset, and the AHB-Lite port answers every transfer with ERROR
 while the core is in reset or initializing. In ``test_mode`` the ``rst_n``
 synchronizer is bypassed so that the tester controls the core reset
-directly.
+directly. The tester must then change ``rst_n`` only while both clocks are
+stopped, because nothing synchronizes its release.
 
 
 Power
 =====
 
-The block's grid is met5 straps running east to west across the whole
-core, at most 60 um apart on each rail, with met4 straps in the channels and
+The block's grid is met5 straps 3.2 um wide running east to west across the
+whole die, 54.4 um apart on each rail, with met4 straps at a 56 um pitch and
 met1 rails in the cell rows. Supply enters only at the west and east ends of
-the met5 straps. Your met5 straps must continue from every strap end on both
-edges, and both ends must be fed. The supply nets are ``VDD`` and ``VSS``,
+the met5 straps, where a ``VDD`` or ``VSS`` pin stands on every strap end.
+Your met5 straps must continue from every strap end on both edges, and both
+ends must be fed. The supply nets are ``VDD`` and ``VSS``,
 which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
 ``vssd1``.
 
@@ -138,11 +150,12 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Item
      - Value
    * - Power, estimate
-     - about 80 mW, of which 50 mW for the ten macros at 5 mW each
+     - 86.5 mW, with the ten macros counted at 5 mW each
    * - Current, estimate
-     - about 44 mA at 1.8 V
+     - about 48 mA at 1.8 V
    * - Static IR drop inside the block, estimate
-     - about 0.7% per rail from the feed points, limit 3%
+     - 0.46% per rail from the feed points (8.2 mV on ``VDD``, 8.4 mV on
+       ``VSS``), limit 3%
 
 The 3% limit is the block's own, measured from its feed points. The drop of
 the chip's grid up to those points adds to it, so your grid must keep its
@@ -186,7 +199,10 @@ driving each input and 20 fF on each output:
      -
 
 The time left inside shrinks by up to 0.5 ns where a port register's clock
-arrives away from the mean insertion delay. Hold at the inputs is met with
+arrives away from the mean insertion delay. Every setup and hold check
+passed in both modes and at every corner in the first whole sign-off run. That
+run found the output slew of ``llr_first`` at 2.03 ns at ss, against the
+0.75 ns limit, and this is still open. Hold at the inputs is met with
 the 0 ns minimum delay measured from the clock at the block's pin. If your
 clock reaches the neighbours' flops later than the block's pin, add that
 difference to the hold check at chip level.
@@ -227,5 +243,7 @@ From the test controller:
 
 * ``scan_en`` and ``test_mode`` tied to 0 in functional mode.
 * Both clocks driven at 20 MHz in scan shift, with ``scan_en`` and
-  ``test_mode`` at 1. Chain 7 holds the ``hclk`` flops, chains 0 to 6 the
-  ``clk`` flops.
+  ``test_mode`` at 1. Chain 7 holds the 83 ``hclk`` flops, chains 0 to 6 the
+  5,330 ``clk`` flops (764 in chain 0, 762 in chains 1 to 5 and 756 in
+  chain 6).
+* ``rst_n`` changed only while the clocks are stopped in test mode.

@@ -194,9 +194,8 @@ FIFO's delay.
      - the symbol is dropped, and this sample and every following one are
        discarded until the next sample with ``smp_sos`` = 1
      - + 1 for the symbol, none for the discarded samples
-   * - a sample with ``smp_sos`` = 0 while no symbol is open (after a
-       complete symbol, after a drop that did not start a new symbol, or
-       before the first ``smp_sos``)
+   * - a sample with ``smp_sos`` = 0 while no symbol is open, after a
+       complete symbol or before the first ``smp_sos`` after ``rst_n``
      - discarded. Such samples in a row form one stray run, which the next
        sample with ``smp_sos`` = 1 ends.
      - + 1 for each stray run
@@ -205,8 +204,12 @@ FIFO's delay.
        starts is processed normally
      - + 1
 
-A dropped symbol produces no LLR beat and no error-sum snapshot, leaves the
-slot's estimates and history unchanged and is not counted in ``SYMBOLS``.
+``DROPS`` therefore counts one for every dropped symbol and one for every
+stray run, however long. The samples discarded after a slot change belong to
+the dropped symbol and add nothing until the next sample with ``smp_sos`` =
+1. A dropped symbol produces no LLR beat and no error-sum snapshot, leaves
+the slot's estimates and history unchanged and is not counted in
+``SYMBOLS``.
 
 
 LLR output
@@ -252,7 +255,9 @@ enough fills the receive buffers, and ``smp_ready`` then falls.
      - lc of the imaginary axis
      - 0
 
-Each field is a signed 4-bit LLR.
+Each field is a signed 4-bit LLR. Note that the QPSK fields are nearly
+always at full scale, because they take the same scaling as the 64-QAM
+fields (*Brambling-DEMOD specification*, section Limits of operation).
 
 
 AHB-Lite port
@@ -333,7 +338,8 @@ the core clock domain and takes its reset value when ``rst_n`` is asserted.
      - ``DROPS``
      - RO
      - 0
-     - dropped symbols and stray runs, wraps at 2\ :sup:`32`
+     - dropped symbols and stray runs, one count each, wraps at
+       2\ :sup:`32`
    * - 0x018
      - ``ERR_SLOT``
      - RO
@@ -373,6 +379,21 @@ every slot's estimates and history in 512 cycles. ``hresetn`` is asserted
 asynchronously and must be released synchronously to ``hclk``, as AHB-Lite
 requires. The ``hclk`` logic leaves reset at once, so a transfer in the
 first cycle after ``hresetn`` rises is taken.
+
+The fabric side keeps its own copy of the core's ready level, through a
+two-flop synchronizer that ``hresetn`` alone resets, and it resets to ready.
+A transfer in the first cycle after ``hresetn`` rises therefore waits for the
+core instead of ending with ERROR. If the core is in reset or initializing,
+the copy falls two ``hclk`` cycles later and that transfer ends with ERROR.
+The reset value can never send a request to a core that is not ready,
+because no request is raised until the acknowledge synchronizer, which
+resets to busy, has seen the acknowledge low. That happens on the same
+``hclk`` edge at which the ready copy first shows the core's true state.
+
+In ``test_mode`` the core reset synchronizer is bypassed, and ``rst_n``
+reaches the core directly. The core then enters and leaves reset with the
+pin, without the two ``clk`` edges of synchronization, so the tester must
+change ``rst_n`` only while both clocks are stopped.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

@@ -12,7 +12,7 @@ AHB-Lite port carries control and status.
 
 The block is one flat level, top module ``demod``, in sky130hd
 (``sky130_fd_sc_hd`` cells) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros and about 37,000 placed cells. The core clock ``clk`` runs at
+macros and about 31,000 placed cells. The core clock ``clk`` runs at
 89.30 MHz (11.198 ns), which is 1,920 times the 46.51 kHz sample rate, and
 the fabric clock ``hclk`` at 50 MHz, asynchronous to it. The ports, the
 registers and the outcome of every reset and collision that can be seen at
@@ -20,9 +20,11 @@ the ports are specified in *Brambling-DEMOD ports and registers*. This
 document specifies the function, the arithmetic, the memories and the
 physical design.
 
-Nothing has been synthesized, placed or simulated yet. Every figure below is
-a derived budget or an estimate, and the section Verification names the test
-or run that will measure it.
+The block has been synthesized, placed and routed to GDS, and the testbench
+passes on the RTL. The section Verification lists each result with the run
+that made it. Timing and power figures that rest on the SRAMs' typical-only
+Liberty view are estimates, and the sign-off checks that have not yet passed
+are listed there as well.
 
 
 Processing
@@ -121,6 +123,10 @@ time of one symbol. The figure ``symbol_latency`` is the largest time from a
 symbol's last accepted sample to its ``llr_last`` beat at the nominal rate of
 one sample every 60 cycles. It is reported and not bounded. The testbench
 prints both as ``FIGURE symbol_cycles N`` and ``FIGURE symbol_latency N``.
+
+The sign-off bench run at commit f19f1da measured ``symbol_cycles`` at 6,704
+cycles against the bound of 8,100, which is 132 cycles below the lower end of
+the estimate above. ``symbol_latency`` was 6,700 cycles.
 
 
 Arithmetic
@@ -254,6 +260,48 @@ The four accumulators are cleared when a symbol starts. When pass 3 has
 added its last term, the slot number and the four sums are copied together
 into the readable snapshot registers, unless ``CONTROL.HOLD`` is 1, in which
 case that symbol's copy is skipped.
+
+
+Limits of operation
+===================
+
+The reference model shows five limits of the arithmetic above. The block
+works as specified inside them, and every test case keeps its stimulus
+inside them: the 64-QAM band stays within 2% and 2 degrees of 1 + 0j, the
+audio tones lie between 60 and 170 Hz, and each station's carrier rises from
+zero over its first symbol. Each limit is an open finding of *Brambling-DEMOD
+design review* (R8 to R12), where its proposed fix is given.
+
+.. list-table:: Limits of operation
+   :header-rows: 1
+
+   * - Limit
+     - Outcome outside it
+     - Finding
+   * - Channel acquisition. Every estimate starts at 1 + 0j without
+       training, so at a slot's first symbol the channel across the 64-QAM
+       band must be within a few percent of 1 + 0j.
+     - A channel of gain 0.5 at 40 degrees gives 29% wrong decisions, and the
+       tracker cannot follow the channel from wrong decisions.
+     - R8
+   * - First symbol after reset or restart. The slot's history is empty, so
+       the window reads zeros in place of the previous symbol's samples.
+     - Under a steady 10,000 LSB carrier the host estimate of samples 0 to 13
+       is short by up to 4,828 LSB, and about five QPSK decisions of that
+       symbol are wrong.
+     - R9
+   * - Host filter passband. The 29-tap window has a gain of 0.473 at 1 kHz.
+     - The host is cancelled by more than 20 dB only below about 400 Hz. A
+       1 kHz tone is cancelled by 5.6 dB.
+     - R10
+   * - QPSK LLR scale. QPSK LLRs take the same shift (``>>> 3``) as 64-QAM.
+     - 92% to 100% of QPSK LLRs are at full scale, so they carry almost no
+       reliability.
+     - R11
+   * - Tracker step. The update is rounded after ``>>> 12``.
+     - Small errors fall in a dead zone, and QPSK estimates settle up to
+       4 LSB away from the channel.
+     - R12
 
 
 Memory maps
@@ -398,7 +446,9 @@ bit. Butterfly 0 takes (base, base + 2\ :sup:`s`) and butterfly 1 takes
 c runs from 0 to 127 over the seven bits other than *s*.
 
 The read to write-back latency is 7 cycles, within the bound of 8. Edges are
-counted from the one at which the macro takes the read address.
+counted from the one at which the macro takes the read address. The unit
+bench ``tests/unit/butterfly_latency_tb.sv`` follows every read of one
+symbol to its write-back, and all 16,128 pairs take exactly 7 cycles.
 
 .. list-table:: Butterfly pipeline
    :header-rows: 1
@@ -461,7 +511,10 @@ while the acknowledge is high. Every path between the domains is bounded by
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``
 (two flops on ``clk``). In ``test_mode`` the synchronizer is bypassed so that
-scan controls the reset. ``hresetn`` is released synchronously to ``hclk``,
+scan controls the reset, and ``rst_n`` then reaches every core flop directly.
+The tester changes it only while the clocks are stopped, so the ``shift``
+constraints treat it as asynchronous, as ``func`` does, and bound only its
+wire. ``hresetn`` is released synchronously to ``hclk``,
 as AHB-Lite requires, and is used directly as the asynchronous reset of every
 ``hclk`` flop. Its release is timed by recovery and removal checks against
 ``hclk``, so a transfer in the first cycle after ``hresetn`` rises is taken.
@@ -475,7 +528,10 @@ ERROR response, changes nothing and drops its request. It rises two ``hclk``
 cycles after the core finishes initializing. Resetting the synchronizer to
 ready lets a transfer in the first cycle after ``hresetn`` proceed. If the
 core is not ready, the level falls two cycles later and that transfer ends
-with ERROR.
+with ERROR. The reset value is never acted on alone, because the fabric raises
+no request until its acknowledge synchronizer has seen the acknowledge low,
+and that happens on the same ``hclk`` edge at which the core-ready level first
+shows the core's true state.
 
 Both handshake synchronizers reset to busy. After ``rst_n`` the core serves
 nothing until it has seen the request low. After ``hresetn`` the fabric
@@ -588,51 +644,63 @@ estimate at the slow corner.
 Floorplan
 =========
 
-The core is a strip about 3.5 times as wide as it is tall, with the
-channelizer on the south edge, the decoder on the north and the AHB-Lite,
-clock, reset and scan pins on the west. The ten macros stand in two rows of
-five, and every macro edge faces a channel, because every edge carries pins.
+The core is a strip 3.5 times as wide as it is tall, with the channelizer on
+the south edge, the decoder on the north and the AHB-Lite, clock, reset and
+scan pins on the west. The ten macros stand in two rows of five, and every
+macro edge faces a channel, because every edge carries pins. Nearly all the
+logic sits in the central channel between the rows. The figures in this
+section are those of the final run (record Final run under ``runs/``) unless
+another run is named.
 
 .. code-block:: text
 
                         north edge: llr_* pins over columns 4 and 5
    +----+---------------------------------------------------------------+--+
-   |    | north channel, 60 um                                          |  |
+   |    | north channel, 60 um: write registers of the north row        |  |
    |    |  +-------+ V1 +-------+ V2 +-------+ V3 +-------+ V4 +-------+  |
    | W  |  | work1 |    | work3 |    | est3  |    | est4  |    | est5  |  |E |
-   | 90 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
-   | um |  central channel, 116 um                                       |um|
+   | 60 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
+   | um |  central channel, 300.84 um: all other logic                   |um|
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
    |    |  | work0 |    | work2 |    | est0  |    | est1  |    | est2  |  |  |
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
-   |    | south channel, 60 um                                          |  |
+   |    | south channel, 60 um: write registers of the south row        |  |
    +----+---------------------------------------------------------------+--+
                         south edge: smp_* pins under columns 1 and 2
+
+The drawing is not to scale. The vertical channels V1 to V4 are 223.34 um
+wide.
 
 Outline
 -------
 
-A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². Standard
-cells fill 45% of the area that the macros leave free, and the core is 3.5
-times as wide as it is tall. For a total cell area C::
+A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². The first
+plan sized the core for cells at 45% of the area that the macros leave free.
+It took about 520,000 um² of cells (37,000 cells at about 14 um² each) and
+gave a core of 3,746 um by 1,069 um, with a 116 um central channel, 55 um
+vertical channels, 60 um outer channels and a 90 um west end.
 
-   core area  A = 2,845,385 um2 + C / 0.45
-   width      W = sqrt(3.5 * A)
-   height     H = sqrt(A / 3.5)
+That floorplan does not route. With the first synthesized netlist, global
+routing ended with an overflow of 80,869 with the units fenced in the
+planned regions, and 67,222 without fences (record Plan floorplan overflow).
+The macros block met1 to met4, so an east-west wire can pass a column only in
+the central or an outer channel, and there only on met1 and met3. About
+1,000 nets cross between the butterflies and the equalizer, while a 117 um
+channel has about 340 met1 and 170 met3 tracks.
 
-The first estimate takes about 520,000 um² of cells (37,000 cells at about
-14 um² each), which gives A of about 4.0 mm² and the channel widths below.
-The widths then set the outline exactly:
+The channels are therefore sized by the wires that cross them, and the
+outline follows from the channels and the aspect ratio:
 
 .. code-block:: text
 
-   W = 90 + 5 * 683.1 + 4 * 55 + 20   = 3,745.5 um   (about 3,746 um)
-   H = 2 * 60 + 116 + 2 * 416.54      = 1,069.1 um
-   W / H = 3.50, macros 71% of the core, free area 1,158,900 um2
+   H = 2 * 416.54 + 60 + 300 + 60           = 1,253.08 um, 1,253.92 um in whole rows
+   W = 3.5 * H                               = 4,388.86 um in whole sites
+   vertical channel = (W - 5 * 683.1 - 60 - 20) / 4 = 223.34 um
+   die = core + 5.52 um west and east, 5.44 um south and north
+       = 4,399.90 um by 1,264.80 um
 
-The outline is recomputed from the first synthesis's cell area, and the
-channel widths and region shares are then set from the congestion map of the
-first global route. Until then 3,746 um by 1,069 um stands as the estimate.
+The rounding of the height to whole rows goes to the central channel, which
+is 300.84 um. The macros fill 51.7% of the core and leave 2,657,896 um² free.
 
 Macro placement and channels
 ----------------------------
@@ -644,75 +712,119 @@ other port 0 controls (``addr0[8:2]``, ``csb0``, ``clk0``, ``web0``) sit on
 the macro's west edge near the outer channel, ``addr1[6:2]`` and ``csb1`` on
 its east edge, and ``addr1[8:7]`` on its port 0 edge. The working banks take
 the two west columns, next to the butterflies, and the estimate banks the
-three east columns, next to the equalizer and the tracker. Macros are placed
-so that their pins fall on the routing grid.
+three east columns, next to the equalizer and the tracker. With the working
+banks in columns 2 and 3 instead, the estimate rows were split over both ends
+of the strip and the overflow was higher at every channel width (record
+Central channel and bank columns). Macros are placed so that their pins fall
+on the routing grid.
+
+.. list-table:: Macro sites (lower left corner, um)
+   :header-rows: 1
+
+   * - Column
+     - South row, R0
+     - North row, MX
+     - x
+   * - 1
+     - ``u_work0``
+     - ``u_work1``
+     - 64.83
+   * - 2
+     - ``u_work2``
+     - ``u_work3``
+     - 971.95
+   * - 3
+     - ``u_est0``
+     - ``u_est3``
+     - 1,878.15
+   * - 4
+     - ``u_est1``
+     - ``u_est4``
+     - 2,784.35
+   * - 5
+     - ``u_est2``
+     - ``u_est5``
+     - 3,690.55
+
+The south row stands at y = 65.43 um and the north row at y = 782.15 um, with
+a halo of 5 um around every macro.
 
 The channel widths come from these needs:
 
-* **Central channel, 116 um.** It holds 18,000 cells (read capture
-  registers, crossbar, butterflies, equalizer and slicer). At 14 um² a cell
-  and a 60% starting density that needs 420,000 um², which over its length
-  of 3,636 um is 116 um.
-* **Outer channels, 60 um.** The south channel holds 9,000 cells, which at
-  60% need 56 um over the full width. The north channel uses the same width
-  for symmetry and for the port 0 buses of its row.
-* **Vertical channels V1 to V4, 55 um.** Each carries the 10 port 0 controls
-  of both macros of the column to its east, the 6 port 1 address and select
-  pins of both macros of the column to its west, and the write buses that
-  run between the central and outer channels (46 signals a bank). Its two
-  vertical layers give about 55/0.46 + 55/0.92 = 179 tracks, less the few
-  met4 straps. The write buses of the two working columns are divided
-  between the west end, V1 and V2, so no channel carries more than two,
-  and the north estimate row's bus from the tracker crosses in V2 to V4.
-  The worst channel then needs 32 + 92 = 124 tracks, about 70%. This is the
-  tightest point of the floorplan, and the congestion map of the first
-  global route decides whether a channel must widen.
+* **Central channel, 300.84 um.** It is sized by the east-west wire count.
+  Global-routing overflow fell from 125,510 at 131 um to 32,810 at 232 um and
+  7,905 at 301 um (record Central channel and bank columns). At 300 um the
+  channel has about 880 met1 and 440 met3 tracks.
+* **Outer channels, 60 um.** Each holds only the write registers of its
+  row, in one fence a column in front of each macro, so that only wire lies
+  between a write register and its macro. Both FIFOs were first fenced here
+  too, but the LLR queue spread along the 4.3 mm north channel set the worst
+  placement path (−3.86 ns). Both FIFOs are now left to placement, which puts
+  them in the central channel next to the logic they serve (record FIFO
+  placement).
+* **Vertical channels V1 to V4, 223.34 um.** They take what the 3.5:1 outline
+  leaves. Their crossings need 40 um, and the outline script stops with an
+  error if they would be narrower. Soft blockages keep general logic out of
+  them and out of the east channel, so they hold only repair and clock
+  buffers.
 * **East channel, 20 um.** It gives the last column's east-edge pins room to
   turn and reach the central channel.
-* **West end, 90 um.** It holds the AHB interface, the crossings, the
-  register file and the reset synchronizers, about 2,500 cells, and takes
-  the 108 west-edge pins.
+* **West end, 60 um.** It holds the AHB interface and the reset synchronizer
+  and takes the 108 west-edge pins.
 
-.. list-table:: Regions (first estimate)
+Regions
+-------
+
+Only the write registers are fenced. The other units are placed freely and
+measured by region after global placement (``make check-regions``), which
+fails when a region exceeds 60%. The figures below come from the placed
+database of the final run. The central channel is measured in five spans, one
+a column, and its densest span is given.
+
+.. list-table:: Regions as built
    :header-rows: 1
 
    * - Region
-     - Area (um²)
      - Units
      - Cells
      - Density
    * - Central channel
-     - 421,700
-     - read capture registers and crossbar, butterflies (west half),
-       equalizer and slicer (east half)
-     - 18,000
-     - 60%
-   * - South channel
-     - 224,700
-     - sample input and FIFO, host estimator, write registers of the south
-       row, tracker
-     - 9,000
-     - 56%
-   * - North channel
-     - 224,700
-     - LLR output and FIFO, re-encoder, transform control, sequencer, write
-       registers of the north row
-     - 5,500
-     - 34%
+     - butterflies, transform control, bank ports and read capture
+       registers, host estimator, equalizer and re-encoder, tracker,
+       sequencer, register file, sample FIFO, LLR output and its queue
+     - 27,588
+     - 24.2%, at most 48.0% (column 2)
    * - West end
-     - 85,400
-     - AHB interface, crossings, register file, reset synchronizers
-     - 2,500
-     - 41%
+     - AHB interface, reset synchronizer
+     - 260
+     - 4.1%
+   * - South channel
+     - write registers of ``u_work0``, ``u_work2`` and ``u_est0`` to
+       ``u_est2``
+     - 504
+     - 2.9%
+   * - North channel
+     - write registers of ``u_work1``, ``u_work3`` and ``u_est3`` to
+       ``u_est5``
+     - 457
+     - 2.7%
    * - Vertical and east channels
-     - 202,300
-     - buffers and routing
-     - about 2,000
-     - 14%
+     - repair and clock buffers
+     - 385
+     - 0.5%
 
-Placement guides or soft blockages keep each unit in its region. No region
-may start above 60%, and a script of the project measures each region's
-density after global placement.
+Utilization
+-----------
+
+The placed cells (30,724 cells, 337,158 um² without fill and taps) fill
+12.7% of the free area, against the starting target of 45%. This target is
+missed and stands in ``signoff/pending``. There are two causes. The netlist
+is 244,000 um² after synthesis, not the 520,000 um² of the first estimate,
+and the channels are sized by their wires, not by their cells. With this
+netlist the 45% target and the 3.5:1 ratio cannot both hold. Even with the
+vertical channels at their 40 um minimum, a core of the same height would be
+3,655.5 um wide (2.9:1) and reach only 19.4%, and a lower core would narrow
+the central channel that routing needs.
 
 Pins
 ----
@@ -723,51 +835,69 @@ Pins
    * - Edge
      - Pins
      - Count
-     - Position
+     - Layer
+     - Position (um along the edge)
    * - South
      - ``smp_*``
      - 40
-     - under columns 1 and 2
+     - met2
+     - 64.83 to 1,655.05, under columns 1 and 2
    * - North
      - ``llr_*``
      - 34
-     - over columns 4 and 5
+     - met2
+     - 2,784.35 to 4,373.65, over columns 4 and 5
    * - West
-     - AHB-Lite (86), ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
-       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 108
-     - ``clk`` in line with the central channel
+     - ``clk``, ``rst_n``
+     - 2
+     - met3
+     - 486.98 to 777.82, in line with the central channel
+   * - West
+     - AHB-Lite (86), ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 106
+     - met3
+     - anywhere on the edge
+   * - West and east
+     - ``VDD``, ``VSS``
+     - one at each strap end
+     - met5
+     - at both ends of every met5 strap
 
-Pins are on met2 on the north and south edges and on met3 on the west edge.
-Signals route on met1 to met4.
+Signals route on met1 to met4. The pin script stops with an error on a port
+that no edge takes.
 
 
 Power grid
 ==========
 
-The grid uses met1 rails along the cell rows, met4 straps in the channels
-and met5 straps running east to west across the whole core. The met5 straps
-reach each macro's met4 ring through via4. The met5 straps of each rail are
-at most 60 um apart. Few met4 straps are placed in the vertical channels,
-which are short of vertical tracks. Supply enters only at the west and east
-ends of the met5 straps, where the chip's straps continue, and the IR-drop
+The grid uses met1 rails along the cell rows, met4 straps 1.6 um wide at a
+pitch of 56 um, and met5 straps 3.2 um wide running east to west across the
+whole die, 54.4 um apart on each rail (23 straps a rail). The met4 pitch is a
+whole fraction of the column pitch, and the pattern puts one pair at the
+centre of every vertical channel, so the rest of those channels stays free
+for signals. The met5 straps reach each macro's met4 supply pins through
+via4. Supply enters only at the west and east ends of the met5 straps, where
+the supply pins stand and the chip's straps continue, and the IR-drop
 analysis feeds it there alone. Each macro is counted at 5 mW on top of its
 Liberty power.
 
 The static drop is dominated by the met5 straps. The estimate takes 50 mW
 for the ten macros and about 30 mW for the logic and clock tree, 80 mW in
-all or 44 mA at 1.8 V. It takes straps 3.2 um wide and the sparser pitch
-of 70 um a rail, so the 60 um grid drops less. There are then 15
-straps a rail, each 3,746 um long, carrying 2.9 mA spread along its length
-and fed at both ends. Such a strap drops I · R / 8 at its middle::
+all or 44 mA at 1.8 V. Each of the 23 straps of a rail is 4,400 um long and
+carries 1.9 mA spread along its length, fed at both ends. Such a strap drops
+I · R / 8 at its middle::
 
-   R  = 0.0285 ohm/sq * 3,746 um / 3.2 um = 33.4 ohm
-   dV = 2.9 mA * 33.4 ohm / 8            = 12 mV, about 0.7% of 1.8 V
+   R  = 0.0285 ohm/sq * 4,400 um / 3.2 um = 39.2 ohm
+   dV = 1.9 mA * 39.2 ohm / 8            = 9.3 mV, about 0.5% of 1.8 V
 
-The met1 rails add microvolts between met4 straps. The estimate is 0.7% per
-rail (0.8% at 1.60 V) against the limit of 3%. It scales with the strap
-pitch and inversely with the strap width. It is an estimate, and the static
-IR analysis with the workload run's activity replaces it.
+The met1 rails add microvolts between met4 straps. The estimate is 0.5% per
+rail (0.6% at 1.60 V) against the limit of 3%. It scales with the strap
+pitch and inversely with the strap width. The static IR analysis of the
+sign-off run at commit 038ca54, fed only at the 92 met5 pin shapes of each
+net, found a worst drop of 8.2 mV on ``VDD`` and 8.4 mV on ``VSS`` (0.46%
+each) at 86.5 mW in all. The macro power in it is the assumed 5 mW each, so
+that figure is an estimate as well.
 
 
 Scan and test
@@ -787,41 +917,82 @@ chain.
 Sizing
 ======
 
-.. list-table:: Cells by unit (estimate, before scan and repair)
+Synthesis gives 22,762 cells, 10 of them macros, with 5,469 registers and
+244,000 um² of standard cells. The table sets the count of each unit
+instance against the first estimate. The clock gates and macro wrappers are
+counted in the unit that instantiates them, and the re-encoder is part of the
+equalizer.
+
+.. list-table:: Cells by unit, before scan and repair
    :header-rows: 1
 
    * - Unit
-     - Cells
-   * - Butterfly, each
-     - 5,500
-   * - Transform control and twiddle ROM
-     - 1,500
-   * - Bank crossbar and capture registers
-     - 3,500
+     - Instance
+     - First estimate
+     - Synthesized
+   * - Butterflies
+     - ``u_butterfly0``, ``g_second.u_butterfly1``
+     - 5,500 each
+     - 4,048 and 4,061
+   * - Equalizer, slicer and re-encoder
+     - ``u_eq``
+     - 5,800
+     - 5,447
+   * - Working-bank ports and read capture registers
+     - ``u_work_ports``
+     - 3,500 with the estimate-bank ports
+     - 1,955
+   * - Estimate-bank ports
+     - ``u_est_ports``
+     -
+     - 525
    * - Host estimator
+     - ``u_host``
      - 2,500
-   * - Equalizer and slicer
-     - 5,000
+     - 1,537
    * - Tracker
+     - ``u_tracker``
      - 4,500
+     - 1,185
    * - LLR output
+     - ``u_llr``
      - 1,500
-   * - Re-encoder
-     - 800
-   * - Sequencer
-     - 1,200
-   * - Sample input
+     - 991
+   * - Sample input (the FIFO takes 608 flops)
+     - ``u_input``
      - 1,000
-   * - AHB interface, crossings, register file
+     - 797
+   * - AHB interface and register file
+     - ``u_ahb``, ``u_regs``
      - 2,500
-   * - Wrappers, clock gates, resets
+     - 100 and 738
+   * - Transform control and twiddle ROM
+     - ``u_transform``
+     - 1,500
+     - 167
+   * - Sequencer
+     - ``u_seq``
+     - 1,200
+     - 162
+   * - Reset synchronizer, wrappers, clock gates
+     - ``u_reset``
      - 500
-   * - Total with two butterflies
+     - 2
+   * - Top level, outside the unit instances
+     - ``demod``
+     -
+     - 1,037
+   * - Total standard cells
+     -
      - 35,500
+     - 22,752
 
-The first synthesis is counted by unit, and ``BUTTERFLIES`` is then set to
-the value that comes nearest 37,000 placed cells. With one butterfly the
-bound is 12,000 cycles.
+Placement adds the larger scan flops, repair and clock buffers and antenna
+diodes, and the final run placed 30,724 standard cells (fill and taps left
+out). The planned size is therefore about 31,000 placed cells, not 37,000.
+``BUTTERFLIES`` stays 2, because one butterfly removes about 4,050 cells and
+moves the count further from 37,000. It would also raise the symbol time to
+about 11,000 cycles, against a bound of 12,000 for that case.
 
 .. list-table:: RTL modules
    :header-rows: 1
@@ -898,8 +1069,10 @@ one value a line, read with ``$readmemh``:
    * - File
      - Contents
    * - ``meta.hex``
-     - number of samples, number of expected LLR beats, number of expected
-       error-sum records, sample spacing in ``clk`` cycles (0 is saturated)
+     - seven lines: number of samples, number of expected LLR beats, number
+       of expected error-sum records, sample spacing in ``clk`` cycles (0 is
+       saturated), expected ``DROPS``, index of the completed symbol before
+       which a slot is restarted (32'hFFFF_FFFF for none), and that slot
    * - ``stim.hex``
      - one sample a line, 10 digits: {2'b0, sos, slot[4:0], i[15:0], q[15:0]}
    * - ``llr.hex``
@@ -920,14 +1093,22 @@ The model rewrites every case deterministically with fixed seeds.
        bit-exact LLRs and error sums, ``symbol_cycles``, activity for power
    * - nominal
      - one sample every 60 cycles, three symbols, ``symbol_latency``
+   * - backpressure
+     - bursty input, random ``llr_ready`` and a 20,000-cycle output stall
+       that must bring ``smp_ready`` low, every beat still checked
    * - malformed
      - early and late ``smp_sos``, slot change inside a symbol, stray samples,
        then good symbols and ``DROPS``
    * - restart
      - a slot restarted between two of its symbols
    * - amplitude
-     - one subcarrier through re-encoding and the inverse transform returns
-       its received amplitude, also under a channel of gain and rotation
+     - one subcarrier pair through re-encoding and the inverse transform
+       returns its received amplitude (the model check adds a channel of
+       gain 0.5 at 90 degrees)
+   * - ahb
+     - every register after reset, sizes and alignments that get ERROR,
+       IDLE and BUSY, other slaves' transfers and wait states, unmapped and
+       read-only addresses, back-to-back transfers
    * - snapshot
      - error sums read during the next symbol, ``HOLD`` and the sequence
        number
@@ -936,6 +1117,9 @@ The model rewrites every case deterministically with fixed seeds.
        two-cycle pulse, and an access in the first cycle after it ends
    * - bank map unit test
      - every butterfly stage and every paired read
+   * - butterfly latency unit test
+     - every read to write-back pair of one symbol takes exactly 7 cycles,
+       and the symbol gives 162 beats
    * - four-state simulation
      - no control output unknown after reset
    * - scan shift simulation
@@ -944,4 +1128,94 @@ The model rewrites every case deterministically with fixed seeds.
      - cell count, region densities, stage and port timing, macro read
        timing, IR drop, pin sides, routing layers
 
-None of these has been run yet.
+Results
+-------
+
+The table gives every result so far with the run that made it. Timing and
+power figures that touch the SRAMs rest on their typical-only view, derated
+by 10% at ss, and are estimates.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - testbench on the RTL
+     - all 11 runs pass
+     - sign-off bench, commit f19f1da
+   * - ``symbol_cycles``
+     - 6,704 cycles (bound 8,100)
+     - workload run, commit f19f1da
+   * - ``symbol_latency``
+     - 6,700 cycles
+     - nominal run, commit f19f1da
+   * - butterfly read to write-back
+     - 7 cycles for all 16,128 pairs (bound 8)
+     - butterfly latency unit test, commit 307f1ff
+   * - mutants
+     - pass, with 5 survivors (below)
+     - sign-off mutants
+   * - coverage
+     - lines and branches at least 90%
+     - sign-off coverage
+   * - four-state simulation
+     - no control output unknown after reset on the RTL, the synthesized
+       and the routed netlist
+     - commit 038ca54
+   * - scan shift simulation
+     - 8 chains flushed, 764, 762, 762, 762, 762, 762 and 756 flops on
+       ``clk`` and 83 on ``hclk``, 5,413 scan flops in all
+     - commit 038ca54
+   * - synthesis
+     - 22,762 cells, 244,000 um² of standard cells
+     - section Sizing
+   * - global route
+     - overflow 30 over the capacity derated by 20%, none over the physical
+       tracks
+     - final run
+   * - setup at ss
+     - +0.78 ns worst, TNS 0 (estimate, flow extraction)
+     - final run
+   * - hold at ff
+     - +0.11 ns on ``clk``, +0.15 ns on ``hclk`` (flow extraction)
+     - final run
+   * - detailed route
+     - 0 DRC, 0 antenna violations (89 diodes), 2,168,921 um of wire,
+       259,101 vias
+     - final run
+   * - utilization
+     - 12.7% of the free area (target 45%, missed)
+     - final run
+   * - static IR drop
+     - 0.46% on each rail (limit 3%, estimate)
+     - sign-off, commit 038ca54
+
+The mutants that survive are a stuck bit 5 of the AHB hold address
+(``u_ahb.req_addr[5]``) and a stuck ``test_mode`` bypass in the reset
+synchronizer, for which tests are being added, bit 21 of ``SYMBOLS``, which
+a short run cannot reach, and two registers that have no reset
+(``u_work_ports.write_select`` and ``u_seq.he_start``).
+
+The first whole sign-off run (commit 038ca54) passed lock, design, size,
+equivalence, bench, antenna, grid, placement, macros, parasitics, corners,
+coverage, constrained, exceptions, clocks, sdc, routing, gate-level
+simulation, power, mutants, the RTL comparison and IR drop. It failed four
+checks:
+
+* **structure.** ``htrans[0]`` is never read. This is allowed since, with
+  its reason (an AHB-Lite slave answers IDLE like BUSY and SEQ like NONSEQ).
+* **crossings.** 763 crossings between ``clk`` and ``hclk`` were not
+  listed. They are listed since, as the handshake synchronizers and the hold
+  registers that they qualify.
+* **electrical.** 16 pins exceed the slew limit at ss (worst ``llr_first``,
+  2.03 ns against 0.75 ns), and 7 outputs of hold buffers exceed their
+  capacitance limit. This is open.
+* **slack.** Removal in ``shift`` from ``rst_n`` to the reset synchronizer
+  missed by 0.75 ns at ss. ``rst_n`` is asynchronous in ``shift`` since, as
+  described in the section Crossings and resets.
+
+The DRC and LVS decks and the goals, record and faults checks had not
+finished at the time of writing, and the design is not signed off. Every
+miss stands in ``signoff/pending`` until a run of the sign-off command
+passes.
