@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
 .PHONY: all synth place route gds final signoff eqcheck early ci ci-flow clean FORCE
-.PHONY: check-place check-floorplan check-regions check-channels picture xstate scan-check
+.PHONY: check-place check-floorplan check-regions check-channels picture routed-picture xstate scan-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -126,6 +126,12 @@ check-floorplan: $(RESULTS)/3_place.odb
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture OPENROAD_EXE=$(shell command -v openroad)
+
+routed-picture: $(RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) PICTURE_WIRES=1 \
+	  PICTURE_PNG=$(abspath $(FLOW_DIR)/demod_routed.png) PICTURE_WIDTH=1400 \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=routed_picture OPENROAD_EXE=$(shell command -v openroad)
 
 # Checks of the placed design
 eqcheck: $(FLOW_DIR)/$(DESIGN)_placed.v

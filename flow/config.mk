@@ -112,3 +112,10 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.2
+
+# Repair after global routing
+# The flow's own hold repair on global routes comes after its last repair_design, so this hook
+# repairs slew and capacitance once more before detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_repair.tcl
+export ROUTE_SLEW_MARGIN = 20
+export ROUTE_CAP_MARGIN = 20

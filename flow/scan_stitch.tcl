@@ -46,6 +46,19 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
+# Remove a cell whose outputs drive nothing
+# The floorplan gives every tie load a conb_1 of its own, so a scan_out port is driven by a tie
+# cell that no other pin shares.
+proc remove_if_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return
+    }
+  }
+  puts "Scan stitch: removed [$inst getName], which drives nothing"
+  odb::dbInst_destroy $inst
+}
+
 # Sort scan flip-flops by clock, and pair each synchronizer's first stage with its second
 set domain [dict create]
 set follower [dict create]
@@ -183,6 +196,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { $driver eq "" || [[$driver getInst] findITerm A] eq "NULL" } {
     if { $driver ne "" } {
       $driver disconnect
+      remove_if_unused [$driver getInst]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
     [$buffer findITerm X] connect $port_net
@@ -201,15 +215,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
-    set used 0
-    foreach iterm [$tie getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        set used 1
-      }
-    }
-    if { !$used } {
-      odb::dbInst_destroy $tie
-    }
+    remove_if_unused $tie
   }
 
   set clock [expr { $chain == $chain_count - 1 ? "hclk" : "clk" }]

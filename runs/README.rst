@@ -25,6 +25,7 @@ committed           FIFO placement   routed        -3.86     -6.44     +0.15    
 c1                  FIFO placement   global route  -0.88     -0.88     +0.15      5,499     --   --
 c2                  FIFO placement   global route  0.00      0.00      +0.15      30        --   --
 make final          final run        GDS           0.00      0.00      +0.15      30        0    12.7%
+port slew           port slew        GDS           0.00      0.00      +0.15      47        0    12.7%
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 Records:
@@ -33,6 +34,8 @@ Records:
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
 - ``2026-12-22-fifo-placement.rst``: the LLR queue and sample FIFO leave the outer channels.
 - ``2026-12-22-final-run.rst``: the run of ``make place``, ``make route`` and ``make final``.
+- ``2026-12-22-port-slew.rst``: repair of the output port nets after global routing, and the scan
+  tie cells.
 
 A dash means the run did not reach that stage. The pictures come from the run of ``make route``
 in ``build/flow`` with the flow of the commit that adds this record.

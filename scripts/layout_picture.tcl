@@ -37,11 +37,17 @@ if { $macros == 0 } {
 
 # Draw cells and macros over the met5 straps, without rails, met4 and signal wires
 file mkdir [file dirname $picture]
+# Hide the signal wires of a placement, and keep them with PICTURE_WIRES=1 for a routed layout
 set options {}
-foreach layer {li1 met1 met2 met3 met4} {
-  lappend options -display_option [list Layers/$layer false]
+if { ![info exists ::env(PICTURE_WIRES)] || !$::env(PICTURE_WIRES) } {
+  foreach layer {li1 met1 met2 met3 met4} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Nets/Signal false}
+} else {
+  lappend options -display_option {Layers/li1 false} -display_option {Layers/met5 false}
 }
-lappend options -display_option {Nets/Signal false} -display_option {Misc/Instances/Names false}
+lappend options -display_option {Misc/Instances/Names false}
 save_image {*}$options -width $width $picture
 
 if { ![file exists $picture] || [file size $picture] == 0 } {
