@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
 .PHONY: all synth place route gds final signoff eqcheck early ci ci-flow clean FORCE
-.PHONY: check-place check-floorplan check-regions check-channels picture routed-picture xstate scan-check
+.PHONY: check-place check-floorplan check-regions check-channels check-clocks picture routed-picture xstate scan-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,7 +110,7 @@ final: $(RESULTS)/6_final.gds
 
 signoff: final
 	$(SIGNOFF) --out build/signoff/demod
-	$(MAKE) xstate scan-check
+	$(MAKE) xstate scan-check check-clocks
 
 # Floorplan checks in the flow's environment
 check-channels: $(RESULTS)/2_floorplan.odb
@@ -118,6 +118,10 @@ check-channels: $(RESULTS)/2_floorplan.odb
 
 check-regions: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=check_regions
+
+# Clock arrival and skew on the routed design, at every corner
+check-clocks: $(RESULTS)/6_final.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clocks
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

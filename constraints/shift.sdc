@@ -52,12 +52,11 @@ set_output_delay {*}$clk_outside -max 20.0 $core_outputs
 set_output_delay {*}$clk_outside -min 0.0 $core_outputs
 
 # Core reset
-# The tester holds rst_n steady while it shifts and changes it only with the clocks stopped, so it
-# stays asynchronous here as in the functional mode: bound its wire from the pin and skip removal.
+# The tester holds rst_n inactive while it shifts, so it is a constant in this mode. Its recovery and
+# removal are timed in the functional mode, where it is asynchronous.
 set_input_delay {*}$clk_outside -max 20.0 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
-set_max_delay 11.198 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_case_analysis 1 [get_ports rst_n]
 
 # Scan chain 7, which holds the hclk flops, and the AHB-Lite ports
 set bus_inputs [get_ports {hresetn hsel hwrite hready haddr htrans hsize hwdata scan_in[7]}]

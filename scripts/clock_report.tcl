@@ -1,0 +1,218 @@
+# Clock tree report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# Find the routed layout, its constraints and its parasitics
+# An empty CLOCK_SPEF estimates the wires from placement instead, for a layout that is not routed.
+set layout [expr { [info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$::env(RESULTS_DIR)/6_final.odb" }]
+set constraints [expr { [info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$::env(RESULTS_DIR)/6_final.sdc" }]
+set parasitics [expr { [info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef" }]
+foreach file [concat $layout $constraints $parasitics] {
+  if { ![file exists $file] } {
+    puts "Clock report: FAIL, $file does not exist"
+    exit 1
+  }
+}
+if { ![info exists ::env(CORNERS)] } {
+  puts "Clock report: FAIL, the flow names no corners"
+  exit 1
+}
+
+# Read the layout and the views of every corner
+puts "Clock report: reading $layout"
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if { [file extension $layout] eq ".odb" } {
+  read_db $layout
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $layout
+}
+puts "Clock report: reading $constraints"
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+
+# Take off the derates of the constraints, so that the figures are those of the tree itself
+unset_timing_derate
+
+# Read the parasitics, or estimate them
+if { $parasitics eq "" } {
+  puts "Clock report: estimating parasitics from placement"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  puts "Clock report: reading $parasitics"
+  read_spef $parasitics
+}
+
+# Sort the sinks into registers and macro clock pins
+set macros [lmap inst [dict values [bank_macros]] { $inst getName }]
+set sinks [all_registers -clock_pins]
+set unclocked {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set group($name) [expr { [get_full_name [get_cells -of_objects $pin]] in $macros ? "macros" : "registers" }]
+  if { [llength [get_property $pin clocks]] == 0 } {
+    lappend unclocked $name
+  }
+}
+puts "Clock report: [llength $sinks] register and macro clock pins, [llength $macros] macros"
+set failures 0
+if { [llength $unclocked] > 0 } {
+  puts "Clock report: FAIL, [llength $unclocked] sinks have no clock, for example [lrange $unclocked 0 4]"
+  incr failures
+}
+
+# Find the sinks that a clock port reaches with no buffer on the way
+# The walk goes on through clock gates and any other cell that is neither a buffer nor an inverter.
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set direct_sinks {}
+  set buffers 0
+  set visited [dict create]
+  set nets {}
+  foreach source [get_property $clock sources] {
+    set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    lappend nets [get_nets [$port_net getName]]
+  }
+  while { [llength $nets] > 0 } {
+    set next_nets {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set load_name [get_full_name $load]
+        if { [info exists group($load_name)] } {
+          lappend direct_sinks $load_name
+          continue
+        }
+        set inst [get_cells -of_objects $load]
+        set cell [get_property $inst liberty_cell]
+        if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+          incr buffers
+          continue
+        }
+        if { [dict exists $visited [get_full_name $inst]] } {
+          continue
+        }
+        dict set visited [get_full_name $inst] 1
+        foreach output [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+          lappend next_nets {*}[get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  puts "Clock report: $clock_name reaches $buffers buffers from its port, and [llength $direct_sinks] sinks with no buffer on the way"
+  if { $buffers == 0 || [llength $direct_sinks] > 0 } {
+    puts "Clock report: FAIL, $clock_name has no tree to [llength $direct_sinks] sinks, for example [lrange $direct_sinks 0 2]"
+    incr failures
+  }
+}
+
+# Return the count, least, greatest, mean and spread of a list of arrivals
+proc summary {values} {
+  if { [llength $values] == 0 } {
+    return [list 0 - - - -]
+  }
+  set least [tcl::mathfunc::min {*}$values]
+  set greatest [tcl::mathfunc::max {*}$values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [list [llength $values] $least $greatest $mean [expr { $greatest - $least }]]
+}
+
+# Measure each sink's arrival of the rising clock edge at every corner
+foreach corner $::env(CORNERS) {
+  set library [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+  regexp {__([^.]+)\.lib$} [file tail $library] -> condition($corner)
+  puts "Clock report: measuring the $corner corner ($condition($corner))"
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set found {}
+    foreach line [split $text "\n"] {
+      if { [regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock - rise_late - fall_late] } {
+        set late [expr { $rise_late ne "---" ? $rise_late : $fall_late }]
+        lappend arrivals($corner,$clock,$group($name)) $late
+        lappend arrivals($corner,$clock,both) $late
+        lappend found $clock
+      }
+    }
+    if { [llength $found] == 0 && $name ni $unclocked } {
+      puts "Clock report: FAIL, $name has no clock arrival at the $corner corner"
+      incr failures
+    }
+  }
+}
+
+# Report each clock by corner and sink group
+puts "Clock report: arrivals of the rising edge at the sinks in ns, propagated and without derates"
+puts [format "Clock report: %-5s %-6s %-13s %-9s %6s %8s %8s %8s %8s" clock corner condition group sinks min max mean skew]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach corner $::env(CORNERS) {
+    foreach sink_group {registers macros both} {
+      set key $corner,$clock_name,$sink_group
+      lassign [summary [expr { [info exists arrivals($key)] ? $arrivals($key) : {} }]] count least greatest mean skew
+      if { $count == 0 } {
+        puts [format "Clock report: %-5s %-6s %-13s %-9s %6d %8s %8s %8s %8s" $clock_name $corner $condition($corner) $sink_group 0 - - - -]
+      } else {
+        puts [format "Clock report: %-5s %-6s %-13s %-9s %6d %8.3f %8.3f %8.3f %8.3f" \
+          $clock_name $corner $condition($corner) $sink_group $count $least $greatest $mean $skew]
+      }
+      set skew_of($key) $skew
+    }
+  }
+}
+
+# Read whether the skew miss is listed in signoff/pending under clock_skew
+set skew_listed 0
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { [file exists $pending_file] } {
+  set handle [open $pending_file]
+  set skew_listed [regexp -line {^\s*clock_skew\s+\S} [read $handle]]
+  close $handle
+}
+set skew_misses 0
+
+# Hold the skew over registers and macros together to the limit
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set period [get_property $clock period]
+  if { [info exists ::env(CLOCK_SKEW_LIMIT)] } {
+    set limit $::env(CLOCK_SKEW_LIMIT)
+    set origin "CLOCK_SKEW_LIMIT"
+  } else {
+    set limit [expr { 0.1 * $period }]
+    set origin "10% of the [format %.3f $period] ns period"
+  }
+  foreach corner $::env(CORNERS) {
+    set skew $skew_of($corner,$clock_name,both)
+    if { $skew eq "-" } {
+      puts "Clock report: FAIL, $clock_name has no sinks at the $corner corner"
+      incr failures
+    } elseif { $skew > $limit && $skew_listed } {
+      puts [format "Clock report: OPEN, %s skew %.3f ns at the %s corner exceeds the limit of %.3f ns (%s), listed in signoff/pending" $clock_name $skew $corner $limit $origin]
+      incr skew_misses
+    } elseif { $skew > $limit } {
+      puts [format "Clock report: FAIL, %s skew %.3f ns at the %s corner exceeds the limit of %.3f ns (%s)" $clock_name $skew $corner $limit $origin]
+      incr failures
+    } else {
+      puts [format "Clock report: %s skew %.3f ns at the %s corner is within the limit of %.3f ns (%s)" $clock_name $skew $corner $limit $origin]
+    }
+  }
+}
+
+# Fail a listing that is no longer needed, so that the row is removed
+if { $skew_listed && $skew_misses == 0 } {
+  puts "Clock report: FAIL, signoff/pending lists clock_skew but every skew is within its limit"
+  incr failures
+}
+
+if { $failures > 0 } {
+  puts "Clock report: FAIL, $failures checks failed"
+  exit 1
+}
+puts "Clock report: PASS"
