@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=4 \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
-.PHONY: all synth place route gds final signoff eqcheck early ci ci-flow clean FORCE
+.PHONY: all synth place route gds final signoff equivalence early ci ci-flow clean FORCE
 .PHONY: check-place check-floorplan check-regions check-channels check-clocks picture routed-picture xstate scan-check
 .DELETE_ON_ERROR:
 
@@ -138,8 +138,8 @@ routed-picture: $(RESULTS)/6_final.odb
 	  RUN_LOG_NAME_STEM=routed_picture OPENROAD_EXE=$(shell command -v openroad)
 
 # Checks of the placed design
-eqcheck: $(FLOW_DIR)/$(DESIGN)_placed.v
-	$(EQUIVALENCE) $< $(SYNTH_DIR)/stages $(BUTTERFLIES) $(FLOW_DIR)/eqcheck
+equivalence: $(FLOW_DIR)/$(DESIGN)_placed.v
+	$(EQUIVALENCE) $< $(SYNTH_DIR)/stages $(BUTTERFLIES) $(FLOW_DIR)/equivalence
 
 early: $(FLOW_DIR)/$(DESIGN)_placed.def
 	$(SIGNOFF) --early $< --out build/signoff/early
@@ -153,12 +153,12 @@ scan-check: $(RESULTS)/6_final.odb
 
 # Continuous integration: bench, mutants, unit benches, model checks, then the flow through placement
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	tests/run_unit.sh
 	python3 model/check_model.py
 	$(MAKE) ci-flow
 
-ci-flow: place check-floorplan check-regions check-channels early eqcheck
+ci-flow: place check-floorplan check-regions check-channels early equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
