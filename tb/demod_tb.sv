@@ -846,7 +846,8 @@ module demod_tb;
     end
   endtask
 
-  task automatic watch_init(input longint release_cycle, output int init_cycles);
+  task automatic watch_init(input longint release_cycle, output int init_cycles, input int first_cycles = INIT_FIRST,
+                            input int last_cycles = INIT_LAST);
     forever begin
       @(negedge clk);
       if (smp_ready === 1'b1)
@@ -855,16 +856,16 @@ module demod_tb;
         fail("smp_ready is unknown during initialization");
       if (llr_valid !== 1'b0)
         fail("llr_valid is not low during initialization");
-      if (clk_cycle - release_cycle > INIT_LAST + 200)
+      if (clk_cycle - release_cycle > last_cycles + 200)
         give_up("timeout: smp_ready did not rise after the core reset");
     end
     init_cycles = int'(clk_cycle - release_cycle);
     ready_rise_cycle = clk_cycle + 1;
     ready_rise_hclk = hclk_cycle;
     ready_after_reset = 1'b1;
-    if (init_cycles < INIT_FIRST || init_cycles > INIT_LAST)
+    if (init_cycles < first_cycles || init_cycles > last_cycles)
       fail($sformatf("smp_ready rose %0d cycles after rst_n was released, outside %0d to %0d", init_cycles,
-                     INIT_FIRST, INIT_LAST));
+                     first_cycles, last_cycles));
   endtask
 
   // Hold rst_n, then release it on an hclk drive point so an AHB access can follow in the first cycle
@@ -1158,12 +1159,43 @@ module demod_tb;
     check_first_acceptance();
   endtask
 
+  // Reset the core with the synchronizer bypassed
+  // Accept smp_ready two cycles earlier than in func, because test_mode removes the two synchronizer edges.
+  task automatic test_mode_reset();
+    int init_cycles;
+    int error_replies;
+    longint release_cycle;
+    write_check(CONTROL_ADDR, 32'h1, "set HOLD before the test-mode reset");
+
+    // Enter test mode with scan shift off
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    clk_wait(4);
+
+    // Pulse rst_n and wait for the initialization
+    assert_core_reset();
+    note("rst_n asserted with test_mode = 1");
+    quiet_during_reset(4);
+    clk_wait(1);
+    rst_n = 1'b1;
+    release_cycle = clk_cycle;
+    watch_init(release_cycle, init_cycles, INIT_FIRST - 2, INIT_LAST);
+    note($sformatf("initialized %0d cycles after rst_n was released in test mode", init_cycles));
+
+    // Leave test mode and check that the registers were reset
+    clk_wait(4);
+    test_mode = 1'b0;
+    wait_ahb_ready("after the test-mode reset", error_replies);
+    read_check(CONTROL_ADDR, 32'h0, 32'hFFFF_FFFF, "CONTROL after the test-mode reset");
+  endtask
+
   task automatic run_core_reset();
     longint limit;
     load_case(case_name);
     if (symbol_total < 3)
       fail("core_reset needs a case of at least three symbols");
     power_on_reset();
+    test_mode_reset();
     limit = stream_cycles(0);
     watchdog_cycles = clk_cycle + 3 * limit;
     restart_monitor();
@@ -1185,7 +1217,7 @@ module demod_tb;
     wait_beats(beat_count, limit);
     check_quiet_tail(2000);
     check_counters(record_count, int'(meta[4]), "after the replay");
-    finish_run($sformatf("two core resets (mid-traffic, mid-burst): quiet ports, ERROR until ready, replay gave %0d beats and %0d records",
+    finish_run($sformatf("a test-mode reset and two core resets (mid-traffic, mid-burst): quiet ports, ERROR until ready, replay gave %0d beats and %0d records",
                          checked_beats, checked_records));
   endtask
 
@@ -1401,6 +1433,67 @@ module demod_tb;
                          points));
   endtask
 
+  // Address bit probes
+  function automatic bit is_mapped(input logic [11:0] addr);
+    for (int k = 0; k < REGISTER_COUNT; k++)
+      if (dump_addr[k] == addr)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_probe_list(input int bit_index, input string what);
+    for (int n = 0; n < xfer_count; n++)
+      if (xfer_resp[n] != RESP_OKAY)
+        fail($sformatf("%s, haddr[%0d]: %s of %03h ended with %s", what, bit_index,
+                       xfer_write[n] ? string'("write") : string'("read"), xfer_addr[n], resp_text(xfer_resp[n])));
+      else if (!xfer_write[n] && xfer_rdata[n] !== 32'h0)
+        fail($sformatf("%s, haddr[%0d]: read of %03h gave %08h, expected 0", what, bit_index, xfer_addr[n],
+                       xfer_rdata[n]));
+  endtask
+
+  // Access every unmapped address that differs from a register in one bit of haddr[11:2]
+  // Hold CONTROL at 1 during the reads, so that an alias onto it reads nonzero like ID and STATUS.
+  task automatic probe_address_bits();
+    logic [11:0] neighbour;
+    int reads;
+    int writes;
+    reads = 0;
+    writes = 0;
+
+    // Read each neighbour
+    write_check(CONTROL_ADDR, 32'h1, "set HOLD before the address probes");
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      xfer_clear();
+      for (int k = 0; k < REGISTER_COUNT; k++) begin
+        neighbour = dump_addr[k] ^ (12'h1 << bit_index);
+        if (!is_mapped(neighbour))
+          xfer_add(neighbour, 1'b0, 32'h0);
+      end
+      ahb_execute();
+      check_probe_list(bit_index, "unmapped neighbour read");
+      reads = reads + xfer_count;
+    end
+    write_check(CONTROL_ADDR, 32'h0, "clear HOLD after the address probes");
+
+    // Write each neighbour, then read CONTROL and RESTART back
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      for (int k = 0; k < REGISTER_COUNT; k++) begin
+        neighbour = dump_addr[k] ^ (12'h1 << bit_index);
+        if (is_mapped(neighbour))
+          continue;
+        xfer_clear();
+        xfer_add(neighbour, 1'b1, 32'hFFFF_FFFF);
+        xfer_add(CONTROL_ADDR, 1'b0, 32'h0);
+        xfer_add(RESTART_ADDR, 1'b0, 32'h0);
+        ahb_execute();
+        check_probe_list(bit_index, "unmapped neighbour write");
+        writes = writes + 1;
+      end
+    end
+    note($sformatf("%0d reads and %0d writes one address bit away from a register: read 0, nothing changed", reads,
+                   writes));
+  endtask
+
   // Run: ahb
   task automatic run_ahb();
     logic [2:0] bad_size [4];
@@ -1541,6 +1634,7 @@ module demod_tb;
       write_check(unmapped[k], 32'hFFFF_FFFF, "unmapped write");
       read_check(unmapped[k], 32'h0, 32'hFFFF_FFFF, "unmapped read");
     end
+    probe_address_bits();
 
     // Write the read-only registers
     read_only[0] = ID_ADDR;
