@@ -133,7 +133,7 @@ picture: $(RESULTS)/3_place.odb
 
 routed-picture: $(RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) PICTURE_WIRES=1 \
-	  PICTURE_PNG=$(abspath $(FLOW_DIR)/demod_routed.png) PICTURE_WIDTH=1400 \
+	  PICTURE_PNG=$(abspath $(FLOW_DIR)/demod_routed.png) PICTURE_WIDTH=1000 \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=routed_picture OPENROAD_EXE=$(shell command -v openroad)
 

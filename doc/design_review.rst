@@ -138,8 +138,8 @@ typical-only view.
      - About 8.7 ns a stage, ports 5.3, 4.9 and 9.2 ns. A stage above 8.5 ns
        at placement is split in the RTL.
      - placed timing at ss with scan flops, clock gates and OCV
-     - closed by the final run, setup +0.78 ns at ss, placement WNS 0. Setup
-       and hold met in every mode and corner at sign-off (038ca54)
+     - closed by the final run (placement WNS 0) and by the whole sign-off
+       run (0a27de9): setup +0.881 ns at ss, hold met in every mode and corner
    * - D13
      - An added pipeline stage was said to cost 64 cycles a transform. It
        costs 8 a transform, 64 a symbol.
@@ -189,7 +189,7 @@ typical-only view.
      - The core's initialization-done level reaches the fabric through two
        ``hclk`` flops reset by ``hresetn`` only.
      - core_reset and reset_sweep runs, crossing check
-     - open. core_reset and reset_sweep pass (f19f1da), but the crossing check at commit 038ca54 failed on unlisted crossings, which are listed since and await the next run
+     - closed by the core_reset and reset_sweep runs and by the crossing check of the whole sign-off run (0a27de9), which finds the level in a two-flop synchronizer
    * - R5
      - A slot restart while that slot's symbol was in process was undone or
        corrupted the estimates.

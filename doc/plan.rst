@@ -1131,9 +1131,10 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives every result so far with the run that made it. Timing and
-power figures that touch the SRAMs rest on their typical-only view, derated
-by 10% at ss, and are estimates.
+The table gives the results of the whole sign-off run of commit 0a27de9 and
+of the project's own checks on the same build (record
+``runs/2026-12-22-signoff-pass.rst``). Timing and power figures that touch the
+SRAMs rest on their typical-only view, derated by 10%, and are estimates.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1141,81 +1142,79 @@ by 10% at ss, and are estimates.
    * - Check
      - Result
      - Run
-   * - testbench on the RTL
-     - all 11 runs pass
-     - sign-off bench, commit f19f1da
-   * - ``symbol_cycles``
-     - 6,704 cycles (bound 8,100)
-     - workload run, commit f19f1da
-   * - ``symbol_latency``
-     - 6,700 cycles
-     - nominal run, commit f19f1da
+   * - sign-off, both modes, three corners
+     - SIGNOFF PASS, 29 checks passed
+     - commit 0a27de9
+   * - testbench on the RTL and on both netlists
+     - all 11 runs pass, from zero, from ones and from three random starts
+     - sign-off bench and gate simulation
+   * - ``symbol_cycles``, ``symbol_latency``
+     - 6,704 cycles (bound 8,100), 6,700 cycles
+     - workload and nominal runs
    * - butterfly read to write-back
      - 7 cycles for all 16,128 pairs (bound 8)
-     - butterfly latency unit test, commit 307f1ff
-   * - mutants
-     - pass, with 5 survivors (below)
-     - sign-off mutants
+     - butterfly latency unit test
    * - coverage
-     - lines and branches at least 90%
+     - 99.8% of lines, 99.3% of branches
      - sign-off coverage
+   * - mutants
+     - 30 of 30 over all modules, 17 of 20 in control logic
+     - sign-off mutants
+   * - equivalence and RTL comparison
+     - proved, final netlist to synthesis and to the RTL
+     - sign-off equiv and rtl
+   * - setup at ss, func and shift
+     - +0.881 ns and +4.211 ns
+     - sign-off slack
+   * - hold at ff, tt and ss
+     - +0.131 ns, +0.247 ns and +0.524 ns
+     - sign-off slack
+   * - clock tree
+     - ``clk`` insertion 4.24 ns at ss, skew 0.51 ns over registers, port
+       register skew 0.167 ns, clock slew 106 ps at tt
+     - sign-off clocks
+   * - macro clock pins
+     - 1.29 ns before the registers on average at ss, 1.90 ns of skew over
+       both (limit 1.12 ns, open)
+     - own clock report
+   * - power and static IR drop
+     - 86.96 mW on the workload (63.93 mW in the SRAMs), VDD 0.46%, VSS 0.47%
+     - sign-off power and ir
+   * - DRC, LVS, routing, antenna
+     - 0 markers, clean, 0 router markers, 0 violations
+     - sign-off decks and layout checks
    * - four-state simulation
      - no control output unknown after reset on the RTL, the synthesized
        and the routed netlist
-     - commit 038ca54
+     - ``make xstate``
    * - scan shift simulation
      - 8 chains flushed, 764, 762, 762, 762, 762, 762 and 756 flops on
        ``clk`` and 83 on ``hclk``, 5,413 scan flops in all
-     - commit 038ca54
-   * - synthesis
-     - 22,762 cells, 244,000 um² of standard cells
-     - section Sizing
-   * - global route
-     - overflow 30 over the capacity derated by 20%, none over the physical
-       tracks
-     - final run
-   * - setup at ss
-     - +0.78 ns worst, TNS 0 (estimate, flow extraction)
-     - final run
-   * - hold at ff
-     - +0.11 ns on ``clk``, +0.15 ns on ``hclk`` (flow extraction)
-     - final run
-   * - detailed route
-     - 0 DRC, 0 antenna violations (89 diodes), 2,168,921 um of wire,
-       259,101 vias
-     - final run
+     - ``make scan-check``
    * - utilization
-     - 12.7% of the free area (target 45%, missed)
-     - final run
-   * - static IR drop
-     - 0.46% on each rail (limit 3%, estimate)
-     - sign-off, commit 038ca54
+     - 12.2% of the free area at placement (target 45%, open)
+     - ``make check-floorplan``
+   * - size
+     - 22,858 synthesized and 31,094 placed cells
+     - sign-off size and placement
 
-The mutants that survive are a stuck bit 5 of the AHB hold address
-(``u_ahb.req_addr[5]``) and a stuck ``test_mode`` bypass in the reset
-synchronizer, for which tests are being added, bit 21 of ``SYMBOLS``, which
-a short run cannot reach, and two registers that have no reset
-(``u_work_ports.write_select`` and ``u_seq.he_start``).
+The mutants that survive are bit 21 of ``SYMBOLS``, which a short run
+cannot reach, and two registers without reset
+(``u_work_ports.write_select`` and ``u_seq.he_start``), whose lost reset shows
+only from a start that is not all zeros. The record of the first whole run
+(``runs/2026-12-22-signoff-first.rst``) gives the five checks that failed there
+and the fix of each.
 
-The first whole sign-off run (commit 038ca54) passed lock, design, size,
-equivalence, bench, antenna, grid, placement, macros, parasitics, corners,
-coverage, constrained, exceptions, clocks, sdc, routing, gate-level
-simulation, power, mutants, the RTL comparison and IR drop. It failed four
-checks:
+The design is not signed off while the two misses of the own checks stand in
+``signoff/pending``. The two later changes are not built.
 
-* **structure.** ``htrans[0]`` is never read. This is allowed since, with
-  its reason (an AHB-Lite slave answers IDLE like BUSY and SEQ like NONSEQ).
-* **crossings.** 763 crossings between ``clk`` and ``hclk`` were not
-  listed. They are listed since, as the handshake synchronizers and the hold
-  registers that they qualify.
-* **electrical.** 16 pins exceed the slew limit at ss (worst ``llr_first``,
-  2.03 ns against 0.75 ns), and 7 outputs of hold buffers exceed their
-  capacitance limit. This is open.
-* **slack.** Removal in ``shift`` from ``rst_n`` to the reset synchronizer
-  missed by 0.75 ns at ss. ``rst_n`` is asynchronous in ``shift`` since, as
-  described in the section Crossings and resets.
+RTL freeze
+----------
 
-The DRC and LVS decks and the goals, record and faults checks had not
-finished at the time of writing, and the design is not signed off. Every
-miss stands in ``signoff/pending`` until a run of the sign-off command
-passes.
+The RTL is frozen at commit 0a27de9. None of the sign-off items, the coverage
+or the mutants asked for an RTL change, so the frozen RTL is the one that was
+first synthesized. A later RTL change needs a reason from a report, a review
+or a failing test. The frozen netlist gives a core of 4,388.86 x 1,253.92 um
+(5.503 mm2) and a die of 4,399.90 x 1,264.80 um (5.565 mm2) at 3.50:1. With
+45% of the free area the outline would be narrower than the ten macros and
+their channels, so the channels set it, as the section Floorplan derives.

@@ -40,3 +40,14 @@ Records:
 A dash means the run did not reach that stage. The pictures come from the run of ``make route``
 in ``build/flow`` with the flow of the commit that adds this record.
 
+Sign-off runs:
+
+==========  =================  ==============  ============  ==========  ==========================================
+commit      record             verdict         setup ss      hold ff     failed checks
+==========  =================  ==============  ============  ==========  ==========================================
+038ca54     signoff first      SIGNOFF FAIL    +0.863 ns     +0.108 ns   structure, crossings, electrical, slack, record
+0a27de9     signoff pass       SIGNOFF PASS    +0.881 ns     +0.131 ns   none
+==========  =================  ==============  ============  ==========  ==========================================
+
+- ``2026-12-22-signoff-first.rst``: the first whole sign-off run and its five failures.
+- ``2026-12-22-signoff-pass.rst``: the whole run that passes, recorded in ``signoff.csv``.

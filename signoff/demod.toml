@@ -10,6 +10,8 @@ gds = "build/flow/results/sky130hd/demod/base/6_final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sram_2kbyte_model.sv"]
+# The layout's run-time copy of the kit's LEF, with antenna gate area on the inputs
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

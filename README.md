@@ -15,11 +15,55 @@ columns 3 to 5, and the logic in the central channel (picture from `make routed-
 
 ## Targets and results
 
-FIGURES_TABLE
+All figures come from the whole sign-off run of commit 0a27de9 (`signoff run signoff/demod.toml
+--record`, recorded in `runs/signoff.csv` and [its record](runs/2026-12-22-signoff-pass.rst)) and the
+project's own checks on the same build, unless the row says otherwise. Timing and power that involve
+the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
+
+| target | required | measured |
+| --- | --- | --- |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | setup slack +0.881 ns (func), +4.211 ns (shift) |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.131 ns at ff, +0.247 ns at tt, +0.524 ns at ss |
+| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked |
+| scan shift | full scan, 20 MHz | 8 chains (7 of 756 to 764 flops on clk, 1 of 83 on hclk), every chain flushed |
+| clock gating | throughout | 117 gate cells in the routed netlist |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | sign-off sdc and constrained checks pass; port register skew 0.167 ns |
+| outline | 3.5:1 strip | core 4,388.86 x 1,253.92 um (3.50:1), die 4,399.90 x 1,264.80 um |
+| starting utilization | 45% | **12.2% at placement, missed** (listed, see Status) |
+| pin sides | samples south, LLRs north, AHB-Lite, clocks and scan west | met (`check-floorplan`) |
+| routing layers | signals met1 to met4, grid on met4 and met5 | met (sign-off routing check) |
+| static IR drop | 3% a rail, 5 mW a SRAM | VDD 0.46%, VSS 0.47% (8.45 mV) |
+| butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) |
+| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704; `symbol_latency` 6,700 |
+| size | about 37,000 placed cells | 22,858 synthesized, 31,094 placed (`BUTTERFLIES` = 2) |
+| DRC, LVS | clean | 0 markers, LVS clean, 0 router markers, 0 antenna |
+| power | reported | 86.96 mW on the workload, 63.93 mW of it the SRAMs' 5 mW each |
+| coverage, mutants | 90%, 85% and 70% | 99.8% of lines, 99.3% of branches; 100% of 30, 85% of 20 in control |
+| clock tree | reported | clk insertion 4.24 ns at ss, register skew 0.51 ns; macro pins 1.29 ns early (listed) |
 
 ## Status
 
-STATUS_TEXT
+The whole sign-off run of commit 0a27de9 gives **SIGNOFF PASS**: 29 checks passed and five had
+nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The design is
+**not signed off** as a hand-off yet, because two of the project's own checks still have misses
+listed in [signoff/pending](signoff/pending):
+
+- utilization: 12.2% of the free core area against the 45% starting target. The netlist is
+  244,000 um2 of cells against the 520,000 um2 planned, and the macros block met1 to met4, so the
+  central channel is sized at 300 um by the east-west wire count. The records under `runs/` show
+  the floorplans that were tried.
+- clock_skew: the ten SRAMs' gated clock pins are clocked 1.29 ns before the registers at ss, so
+  the own clock report gives 1.90 ns of skew over both against its 1.12 ns limit. Timing passes
+  with it at every corner.
+
+Closed: the specification, the reference model, the full RTL, the bench and unit benches, the
+constraints for both modes, the flow from synthesis to GDS, every sign-off check, the four-state
+and scan simulations, and the second review's six cases (see [the review table](doc/design_review.rst)).
+Open: the two misses above, the model's limits R8 to R12 in the review table, and the two
+late changes (`demod_eco1`, `demod_eco2`), which are not built yet.
+
+The RTL is frozen at commit 0a27de9. A later RTL change needs a reason from a report, a review or a
+failing test. Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Using the repository
 
@@ -27,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, mutants and coverage checks, the unit benches
+It takes about nine minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the unit benches
 (`tests/run_unit.sh`), the model's own checks (`model/check_model.py`), and then the flow through
 placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
