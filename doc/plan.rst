@@ -566,6 +566,13 @@ Each macro port's clock is gated by its own chip select, which therefore
 comes from a register. The test enable of every clock gate is ``scan_en``,
 so every gate passes the clock in scan shift.
 
+The tree builder places the macro ports' clock gates near the root of the
+tree, and each gate drives one macro pin. After the tree is built, each
+macro clock pin is therefore driven by a ``clkbuf_4`` behind its gate, with
+``clkdlybuf4s25_1`` delay cells ahead of that buffer, so that the pin
+arrives within 0.25 ns of the registers' mean arrival at ss. With the macro
+pins clocked so, the macro read path keeps 3.2 ns of slack at ss.
+
 .. list-table:: Clocks and modes
    :header-rows: 1
 
@@ -1174,8 +1181,8 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
        register skew 0.167 ns, clock slew 106 ps at tt
      - sign-off clocks
    * - macro clock pins
-     - 1.29 ns before the registers on average at ss, 1.90 ns of skew over
-       both (limit 1.12 ns, open)
+     - 0.03 ns before the registers on average at ss, 0.57 ns of skew over
+       both at ss and 0.31 ns at ff (limit 1.12 ns)
      - own clock report
    * - power and static IR drop
      - 86.96 mW on the workload (63.93 mW in the SRAMs), VDD 0.46%, VSS 0.47%

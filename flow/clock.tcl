@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] padding.tcl]
 # Find macro clock pins that share a net with registers
 # The tree builder gives such macros a tree of their own, clocked apart from the registers that
 # feed and capture them. Each one is taken off before the tree and hung on its nearest register's
-# leaf afterwards. Behind their own clock gates the banks' pins stay on the register tree unaided.
+# leaf afterwards. The banks' pins behind their own clock gates stay on the tree, and are delayed
+# to the registers' mean arrival once it is built.
 set ::detached_macro_clocks {}
 foreach inst [dict values [bank_macros]] {
   foreach iterm [$inst getITerms] {

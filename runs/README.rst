@@ -26,6 +26,7 @@ c1                  FIFO placement   global route  -0.88     -0.88     +0.15    
 c2                  FIFO placement   global route  0.00      0.00      +0.15      30        --   --
 make final          final run        GDS           0.00      0.00      +0.15      30        0    12.7%
 port slew           port slew        GDS           0.00      0.00      +0.15      47        0    12.7%
+macro clock         macro clock      GDS           0.00      0.00      +0.15      36        0    12.8%
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 Records:
@@ -36,6 +37,8 @@ Records:
 - ``2026-12-22-final-run.rst``: the run of ``make place``, ``make route`` and ``make final``.
 - ``2026-12-22-port-slew.rst``: repair of the output port nets after global routing, and the scan
   tie cells.
+- ``2026-12-22-macro-clock.rst``: delay after each SRAM clock gate, so that the SRAM clock pins
+  arrive with the registers.
 
 A dash means the run did not reach that stage. The pictures come from the run of ``make route``
 in ``build/flow`` with the flow of the commit that adds this record.

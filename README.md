@@ -39,27 +39,24 @@ the SRAMs rest on their typical-only view with a 10% derate, so they are estimat
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router markers, 0 antenna |
 | power | reported | 86.96 mW on the workload, 63.93 mW of it the SRAMs' 5 mW each |
 | coverage, mutants | 90%, 85% and 70% | 99.8% of lines, 99.3% of branches; 100% of 30, 85% of 20 in control |
-| clock tree | reported | clk insertion 4.24 ns at ss, register skew 0.51 ns; macro pins 1.29 ns early (listed) |
+| clock tree | reported | clk insertion 4.24 ns at ss, register skew 0.51 ns; macro pins 0.03 ns before the registers on average, 0.57 ns of skew over both at ss ([macro clock record](runs/2026-12-22-macro-clock.rst)) |
 
 ## Status
 
 The whole sign-off run of commit 0a27de9 gives **SIGNOFF PASS**: 29 checks passed and five had
 nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The design is
-**not signed off** as a hand-off yet, because two of the project's own checks still have misses
+**not signed off** as a hand-off yet, because one of the project's own checks still has a miss
 listed in [signoff/pending](signoff/pending):
 
 - utilization: 12.2% of the free core area against the 45% starting target. The netlist is
   244,000 um2 of cells against the 520,000 um2 planned, and the macros block met1 to met4, so the
   central channel is sized at 300 um by the east-west wire count. The records under `runs/` show
   the floorplans that were tried.
-- clock_skew: the ten SRAMs' gated clock pins are clocked 1.29 ns before the registers at ss, so
-  the own clock report gives 1.90 ns of skew over both against its 1.12 ns limit. Timing passes
-  with it at every corner.
 
 Closed: the specification, the reference model, the full RTL, the bench and unit benches, the
 constraints for both modes, the flow from synthesis to GDS, every sign-off check, the four-state
 and scan simulations, and the second review's six cases (see [the review table](doc/design_review.rst)).
-Open: the two misses above, the model's limits R8 to R12 in the review table, and the two
+Open: the miss above, the model's limits R8 to R12 in the review table, and the two
 late changes (`demod_eco1`, `demod_eco2`), which are not built yet.
 
 The RTL is frozen at commit 0a27de9. A later RTL change needs a reason from a report, a review or a
