@@ -1138,9 +1138,9 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives the results of the whole sign-off run of commit 0a27de9 and
-of the project's own checks on the same build (record
-``runs/2026-12-22-signoff-pass.rst``). Timing and power figures that touch the
+The table gives the results of the whole sign-off run of commit 83bec0f and
+of the project's own checks on the same build (records
+``runs/2026-12-22-signoff-pass.rst`` and ``runs/2026-12-22-macro-clock.rst``). Timing and power figures that touch the
 SRAMs rest on their typical-only view, derated by 10%, and are estimates.
 
 .. list-table:: Results
@@ -1151,7 +1151,7 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
      - Run
    * - sign-off, both modes, three corners
      - SIGNOFF PASS, 29 checks passed
-     - commit 0a27de9
+     - commit 83bec0f
    * - testbench on the RTL and on both netlists
      - all 11 runs pass, from zero, from ones and from three random starts
      - sign-off bench and gate simulation
@@ -1171,21 +1171,21 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
      - proved, final netlist to synthesis and to the RTL
      - sign-off equiv and rtl
    * - setup at ss, func and shift
-     - +0.881 ns and +4.211 ns
+     - +0.915 ns and +4.279 ns
      - sign-off slack
    * - hold at ff, tt and ss
-     - +0.131 ns, +0.247 ns and +0.524 ns
+     - +0.136 ns, +0.253 ns and +0.474 ns
      - sign-off slack
    * - clock tree
-     - ``clk`` insertion 4.24 ns at ss, skew 0.51 ns over registers, port
-       register skew 0.167 ns, clock slew 106 ps at tt
+     - ``clk`` insertion 4.25 ns at ss, skew 0.52 ns over registers, port
+       register skew 0.159 ns, clock slew 107 ps at tt
      - sign-off clocks
    * - macro clock pins
      - 0.03 ns before the registers on average at ss, 0.57 ns of skew over
        both at ss and 0.31 ns at ff (limit 1.12 ns)
      - own clock report
    * - power and static IR drop
-     - 86.96 mW on the workload (63.93 mW in the SRAMs), VDD 0.46%, VSS 0.47%
+     - 87.10 mW on the workload (63.93 mW in the SRAMs), VDD 0.46%, VSS 0.47%
      - sign-off power and ir
    * - DRC, LVS, routing, antenna
      - 0 markers, clean, 0 router markers, 0 violations
@@ -1202,7 +1202,7 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
      - 12.2% of the free area at placement (target 45%, open)
      - ``make check-floorplan``
    * - size
-     - 22,858 synthesized and 31,094 placed cells
+     - 22,858 synthesized and 31,524 placed cells
      - sign-off size and placement
 
 The mutants that survive are bit 21 of ``SYMBOLS``, which a short run
@@ -1218,7 +1218,7 @@ The design is not signed off while the two misses of the own checks stand in
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0a27de9. None of the sign-off items, the coverage
+The RTL is frozen at commit 83bec0f. None of the sign-off items, the coverage
 or the mutants asked for an RTL change, so the frozen RTL is the one that was
 first synthesized. A later RTL change needs a reason from a report, a review
 or a failing test. The frozen netlist gives a core of 4,388.86 x 1,253.92 um

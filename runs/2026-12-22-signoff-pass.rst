@@ -43,3 +43,27 @@ The project's own checks on the same build (``make check-floorplan check-regions
 check-clocks xstate scan-check``): floorplan, regions, channels, four-state and scan pass; the
 floorplan check keeps utilization (12.2%) open and the clock report keeps the macro clock skew
 (1.90 ns at ss against 1.12 ns) open, both listed in ``signoff/pending``.
+
+Rerun after the macro clock balance
+-----------------------------------
+
+The same whole run (``--record``) on commit 83bec0f, whose layout adds the macro clock
+balance of the macro clock record, gives SIGNOFF PASS again, 29 checks passed, and its figures
+replace the earlier ones in ``runs/signoff.csv``:
+
+==========================  ====================  ====================
+figure                      0a27de9               83bec0f
+==========================  ====================  ====================
+setup slack, func, ss       +0.881 ns             +0.915 ns
+setup slack, shift, ss      +4.211 ns             +4.279 ns
+hold slack, func, ff        +0.131 ns             +0.136 ns
+clock latency (clk, ss)     4.24 ns               4.25 ns
+port register skew          0.167 ns              0.159 ns
+power (workload)            86.96 mW              87.10 mW
+IR drop, VDD and VSS        0.46% and 0.47%       0.46% and 0.47%
+placed cells                31,094                31,524
+DRC, LVS                    0, clean              0, clean
+==========================  ====================  ====================
+
+The own checks on this build all pass but utilization, which stays open (12.2%). The clock
+report gives 0.573 ns of skew over registers and SRAM pins at ss and 0.307 ns at ff.

@@ -50,6 +50,7 @@ commit      record             verdict         setup ss      hold ff     failed 
 ==========  =================  ==============  ============  ==========  ==========================================
 038ca54     signoff first      SIGNOFF FAIL    +0.863 ns     +0.108 ns   structure, crossings, electrical, slack, record
 0a27de9     signoff pass       SIGNOFF PASS    +0.881 ns     +0.131 ns   none
+83bec0f     signoff pass       SIGNOFF PASS    +0.915 ns     +0.136 ns   none
 ==========  =================  ==============  ============  ==========  ==========================================
 
 - ``2026-12-22-signoff-first.rst``: the first whole sign-off run and its five failures.

@@ -15,35 +15,35 @@ columns 3 to 5, and the logic in the central channel (picture from `make routed-
 
 ## Targets and results
 
-All figures come from the whole sign-off run of commit 0a27de9 (`signoff run signoff/demod.toml
+All figures come from the whole sign-off run of commit 83bec0f (`signoff run signoff/demod.toml
 --record`, recorded in `runs/signoff.csv` and [its record](runs/2026-12-22-signoff-pass.rst)) and the
 project's own checks on the same build, unless the row says otherwise. Timing and power that involve
 the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | required | measured |
 | --- | --- | --- |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | setup slack +0.881 ns (func), +4.211 ns (shift) |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.131 ns at ff, +0.247 ns at tt, +0.524 ns at ss |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | setup slack +0.915 ns (func), +4.279 ns (shift) |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.136 ns at ff, +0.253 ns at tt, +0.474 ns at ss |
 | fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked |
 | scan shift | full scan, 20 MHz | 8 chains (7 of 756 to 764 flops on clk, 1 of 83 on hclk), every chain flushed |
 | clock gating | throughout | 117 gate cells in the routed netlist |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | sign-off sdc and constrained checks pass; port register skew 0.167 ns |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | sign-off sdc and constrained checks pass; port register skew 0.159 ns |
 | outline | 3.5:1 strip | core 4,388.86 x 1,253.92 um (3.50:1), die 4,399.90 x 1,264.80 um |
 | starting utilization | 45% | **12.2% at placement, missed** (listed, see Status) |
 | pin sides | samples south, LLRs north, AHB-Lite, clocks and scan west | met (`check-floorplan`) |
 | routing layers | signals met1 to met4, grid on met4 and met5 | met (sign-off routing check) |
-| static IR drop | 3% a rail, 5 mW a SRAM | VDD 0.46%, VSS 0.47% (8.45 mV) |
+| static IR drop | 3% a rail, 5 mW a SRAM | VDD 0.46%, VSS 0.47% (8.46 mV) |
 | butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) |
 | one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704; `symbol_latency` 6,700 |
-| size | about 37,000 placed cells | 22,858 synthesized, 31,094 placed (`BUTTERFLIES` = 2) |
+| size | about 37,000 placed cells | 22,858 synthesized, 31,524 placed (`BUTTERFLIES` = 2) |
 | DRC, LVS | clean | 0 markers, LVS clean, 0 router markers, 0 antenna |
-| power | reported | 86.96 mW on the workload, 63.93 mW of it the SRAMs' 5 mW each |
+| power | reported | 87.10 mW on the workload, 63.93 mW of it the SRAMs' 5 mW each |
 | coverage, mutants | 90%, 85% and 70% | 99.8% of lines, 99.3% of branches; 100% of 30, 85% of 20 in control |
-| clock tree | reported | clk insertion 4.24 ns at ss, register skew 0.51 ns; macro pins 0.03 ns before the registers on average, 0.57 ns of skew over both at ss ([macro clock record](runs/2026-12-22-macro-clock.rst)) |
+| clock tree | reported | clk insertion 4.25 ns at ss, register skew 0.52 ns; macro pins 0.03 ns before the registers on average, 0.57 ns of skew over both at ss ([macro clock record](runs/2026-12-22-macro-clock.rst)) |
 
 ## Status
 
-The whole sign-off run of commit 0a27de9 gives **SIGNOFF PASS**: 29 checks passed and five had
+The whole sign-off run of commit 83bec0f gives **SIGNOFF PASS**: 29 checks passed and five had
 nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The design is
 **not signed off** as a hand-off yet, because one of the project's own checks still has a miss
 listed in [signoff/pending](signoff/pending):
@@ -59,7 +59,7 @@ and scan simulations, and the second review's six cases (see [the review table](
 Open: the miss above, the model's limits R8 to R12 in the review table, and the two
 late changes (`demod_eco1`, `demod_eco2`), which are not built yet.
 
-The RTL is frozen at commit 0a27de9. A later RTL change needs a reason from a report, a review or a
+The RTL is frozen at commit 83bec0f. A later RTL change needs a reason from a report, a review or a
 failing test. Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Using the repository
