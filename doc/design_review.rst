@@ -277,6 +277,6 @@ typical-only view.
        2.9:1.
      - medium
      - None in the floorplan, because the channels are set by their wires.
-       The miss is listed with its figure and cause in ``signoff/pending``.
+       The miss is listed with its figure and cause in ``tb/pending``.
      - final run, floorplan check
      - open

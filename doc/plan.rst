@@ -825,7 +825,7 @@ Utilization
 
 The placed cells (30,724 cells, 337,158 um² without fill and taps) fill
 12.7% of the free area, against the starting target of 45%. This target is
-missed and stands in ``signoff/pending``. There are two causes. The netlist
+missed and stands in ``tb/pending``. There are two causes. The netlist
 is 244,000 um² after synthesis, not the 520,000 um² of the first estimate,
 and the channels are sized by their wires, not by their cells. With this
 netlist the 45% target and the 3.5:1 ratio cannot both hold. Even with the
@@ -1213,7 +1213,7 @@ only from a start that is not all zeros. The record of the first whole run
 and the fix of each.
 
 The design is not signed off while the two misses of the own checks stand in
-``signoff/pending``. The two later changes are not built.
+``tb/pending``. The two later changes are not built.
 
 RTL freeze
 ----------

@@ -6,7 +6,7 @@ set failures {}
 
 # Read the listed misses
 set listed {}
-set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_file [file join [file dirname [info script]] .. tb pending]
 if { [file exists $pending_file] } {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
@@ -18,7 +18,7 @@ if { [file exists $pending_file] } {
 }
 
 # Report one check and keep the names of those that fail
-# A miss listed in signoff/pending under the check's name stays open and does not fail the run,
+# A miss listed in tb/pending under the check's name stays open and does not fail the run,
 # but a listed check that passes fails, so that the row is removed.
 proc check {name passed detail} {
   global failures listed
@@ -26,10 +26,10 @@ proc check {name passed detail} {
   if { $passed && !$is_listed } {
     puts "Floorplan check: PASS $name: $detail"
   } elseif { $passed } {
-    puts "Floorplan check: FAIL $name: $detail, but signoff/pending still lists it"
+    puts "Floorplan check: FAIL $name: $detail, but tb/pending still lists it"
     lappend failures $name
   } elseif { $is_listed } {
-    puts "Floorplan check: OPEN $name: $detail, listed in signoff/pending"
+    puts "Floorplan check: OPEN $name: $detail, listed in tb/pending"
   } else {
     puts "Floorplan check: FAIL $name: $detail"
     lappend failures $name

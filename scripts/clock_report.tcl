@@ -167,9 +167,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# Read whether the skew miss is listed in signoff/pending under clock_skew
+# Read whether the skew miss is listed in tb/pending under clock_skew
 set skew_listed 0
-set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_file [file join [file dirname [info script]] .. tb pending]
 if { [file exists $pending_file] } {
   set handle [open $pending_file]
   set skew_listed [regexp -line {^\s*clock_skew\s+\S} [read $handle]]
@@ -194,7 +194,7 @@ foreach clock [all_clocks] {
       puts "Clock report: FAIL, $clock_name has no sinks at the $corner corner"
       incr failures
     } elseif { $skew > $limit && $skew_listed } {
-      puts [format "Clock report: OPEN, %s skew %.3f ns at the %s corner exceeds the limit of %.3f ns (%s), listed in signoff/pending" $clock_name $skew $corner $limit $origin]
+      puts [format "Clock report: OPEN, %s skew %.3f ns at the %s corner exceeds the limit of %.3f ns (%s), listed in tb/pending" $clock_name $skew $corner $limit $origin]
       incr skew_misses
     } elseif { $skew > $limit } {
       puts [format "Clock report: FAIL, %s skew %.3f ns at the %s corner exceeds the limit of %.3f ns (%s)" $clock_name $skew $corner $limit $origin]
@@ -207,7 +207,7 @@ foreach clock [all_clocks] {
 
 # Fail a listing that is no longer needed, so that the row is removed
 if { $skew_listed && $skew_misses == 0 } {
-  puts "Clock report: FAIL, signoff/pending lists clock_skew but every skew is within its limit"
+  puts "Clock report: FAIL, tb/pending lists clock_skew but every skew is within its limit"
   incr failures
 }
 

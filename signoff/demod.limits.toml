@@ -87,3 +87,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 8100
+
+# the 3.5:1 strip of the block's column, in which the ten SRAMs fill about three quarters:
+# a core of about 3,644 x 1,041 um and its die
+[[goal]]
+figure = "die_area_um2"
+max = 3850000

@@ -43,10 +43,13 @@ the SRAMs rest on their typical-only view with a 10% derate, so they are estimat
 
 ## Status
 
-The whole sign-off run of commit 83bec0f gives **SIGNOFF PASS**: 29 checks passed and five had
-nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The design is
-**not signed off** as a hand-off yet, because one of the project's own checks still has a miss
-listed in [signoff/pending](signoff/pending):
+The whole sign-off run of commit 83bec0f gave **SIGNOFF PASS**: 29 checks passed and five had
+nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The limits
+have since gained the die-area goal of the block's column, so the same layout is now **not signed
+off**. The open items stand in [tb/pending](tb/pending), the only pending list:
+
+- die area: 5,564,990 um2 (die 4,399.90 x 1,264.80 um) against 3,850,000 um2. The central channel
+  is 300 um wide for the east-west wires between the butterflies and the equalizer.
 
 - utilization: 12.2% of the free core area against the 45% starting target. The netlist is
   244,000 um2 of cells against the 520,000 um2 planned, and the macros block met1 to met4, so the
