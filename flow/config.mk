@@ -65,6 +65,9 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 # Both FIFOs are left free: the sample FIFO writes all four working banks, and the LLR queue takes
 # its beats from the equalizer, so placement puts their storage in the central channel.
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/regions.tcl
+export OUTER_FENCE_TYPE ?= EXCLUSIVE
+export VERTICAL_CHANNEL_LOGIC ?= 0
+export UNIT_GUIDES ?=
 
 # Units by region, for the density report
 export UNIT_REGIONS = \

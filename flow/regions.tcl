@@ -8,6 +8,31 @@ set block [ord::get_db_block]
 set banks [bank_macros]
 set regions [dict get $geometry regions]
 
+# Remove the macro placer's soft blockages from the channels
+# It fills every gap between macros, or between a macro and the core edge, that is narrower than
+# its notch limit. Here those gaps are the outer and vertical channels, whose rows hold the port
+# 0 registers and the top level's cells. Blockages over the macros themselves stay.
+set removed 0
+set macro_boxes [lmap inst [dict values $banks] { $inst getBBox }]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { ![$blockage isSoft] } {
+    continue
+  }
+  set over_macro 0
+  foreach macro_box $macro_boxes {
+    if { [$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin] &&
+         [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin] } {
+      set over_macro 1
+    }
+  }
+  if { !$over_macro } {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "Regions: removed $removed soft blockages of the macro placer from the channels"
+
 # Split each outer channel at the middle of the vertical channels, one fence a column
 # Each fence holds the port 0 registers of its column's bank, so that only wire lies between a
 # write register and its macro. The FIFOs stay out of the fences, because both feed logic in
@@ -59,7 +84,7 @@ foreach row {south north} {
     set x1 $east($column)
     set name "${row}_[expr { $column + 1 }]"
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $::env(OUTER_FENCE_TYPE)
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set fence [odb::dbGroup_create $region $name]
     set area 0.0
@@ -74,8 +99,49 @@ foreach row {south north} {
   }
 }
 
-# Keep general logic out of the vertical and east channels
-# The blockages are soft, so that repair and clock buffers may still stand there.
+# Give each group of units its stretch of the central channel, beside the banks it uses most
+# Bound k is the middle of the vertical channel west of column k + 1, 0 the core's west edge and
+# the last the east edge. The stretches do not overlap. The vertical, west and east channels stay
+# free for the top level's cells and for clock and repair buffers.
+set bound(0) [lindex [dict get $geometry core] 0]
+for {set column 1} {$column < $columns} {incr column} {
+  set bound($column) $west($column)
+}
+set bound($columns) $core_x1
+lassign [dict get $regions central] - central_y0 - central_y1
+foreach {from to units} $::env(UNIT_GUIDES) {
+  set name "central_[expr { $from + 1 }]_$to"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $bound($from) $central_y0 $bound($to) $central_y1
+  set guide [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set unit [lindex [split [$inst getName] .] 0]
+    if { $unit eq "g_second" } {
+      set unit [join [lrange [split [$inst getName] .] 0 1] .]
+    }
+    if { $unit ni $units } {
+      continue
+    }
+    $guide addInst $inst
+    incr count
+    set area [expr { $area + [[$inst getMaster] getArea] }]
+  }
+  set box_area [expr { double($bound($to) - $bound($from)) * ($central_y1 - $central_y0) }]
+  puts [format "Regions: %-12s %5d cells of %s, %6.0f um2 (%.1f%%)" $name $count $units \
+    [expr { $area / $dbu / $dbu }] [expr { 100.0 * $area / $box_area }]]
+}
+
+# Keep general logic out of the vertical and east channels where they only carry wires
+if { $::env(VERTICAL_CHANNEL_LOGIC) } {
+  puts "Regions: vertical and east channels open to logic"
+  return
+}
 foreach box [dict get $geometry verticals] {
   lassign $box x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
