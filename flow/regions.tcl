@@ -68,13 +68,21 @@ foreach row {south north} {
   }
 }
 
-# Give a driver shared by a row's banks to the middle one of them
+# Fence a driver with the one bank that it serves
+# A driver shared by a row's banks stays free, so that the placer puts it in the central channel
+# and each bank's bus goes down its own vertical channel. Fenced in the outer channel of one
+# column, its buses would run along that channel to the other columns, which it has no room for.
 set members [dict create]
+set shared 0
 dict for {name used_columns} $driver_columns {
   set used_columns [lsort -integer -unique $used_columns]
-  set middle [lindex $used_columns [expr { [llength $used_columns] / 2 }]]
-  dict lappend members "[dict get $driver_row $name] $middle" [dict get $driver_inst $name]
+  if { [llength $used_columns] > 1 } {
+    incr shared
+    continue
+  }
+  dict lappend members "[dict get $driver_row $name] [lindex $used_columns 0]" [dict get $driver_inst $name]
 }
+puts "Regions: $shared port 0 drivers shared by several columns stay free"
 
 # Fence each column's stretch of the outer channels
 foreach row {south north} {

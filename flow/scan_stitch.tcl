@@ -3,6 +3,15 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
+# Free the synchronizer links for stitching, and hold them again at the end
+set held_links {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend held_links $net
+  }
+}
+
 # Return the port whose clock reaches a pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -225,3 +234,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Connect the supplies of the scan_out buffers
 global_connect
+
+# Hold the synchronizer links again
+foreach net $held_links {
+  $net setDoNotTouch 1
+}

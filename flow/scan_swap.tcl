@@ -63,3 +63,20 @@ foreach inst [$block getInsts] {
     utl::error FLW 9022 "[$inst getName] is still a plain flip-flop."
   }
 }
+
+# Keep each synchronizer's stages joined by a bare wire
+# Timing-driven placement may otherwise buffer the link between two stages that it spreads apart,
+# which adds delay inside the metastability window and hides the second stage from the chain stitch.
+set sync_links 0
+foreach inst [$block getInsts] {
+  if { ![string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]] || [$inst findITerm Q] eq "NULL" } {
+    continue
+  }
+  set link [[$inst findITerm Q] getNet]
+  if { $link eq "NULL" } {
+    utl::error FLW 9023 "Synchronizer stage [$inst getName] has no output net."
+  }
+  $link setDoNotTouch 1
+  incr sync_links
+}
+puts "Scan swap: $sync_links synchronizer links kept as bare wires"
