@@ -90,7 +90,24 @@ proc floorplan_geometry {} {
   set channel(central) [expr { [$core dy] - 2 * $macro_height - $channel(south) - $channel(north) }]
   set free_width [expr { [$core dx] - $columns * $macro_width - $channel(west) - round($plan(east) * $dbu) }]
   set channel(vertical) [expr { int($free_width / ($columns - 1) / 10) * 10 }]
-  set channel(east) [expr { [$core dx] - $columns * $macro_width - $channel(west) - ($columns - 1) * $channel(vertical) }]
+  for {set index 1} {$index < $columns} {incr index} {
+    set vertical($index) $channel(vertical)
+  }
+
+  # Give the hub channel, if any, what the others leave
+  if { [info exists plan(hub)] } {
+    set narrow [expr { round($plan(vertical) * $dbu / 10) * 10 }]
+    for {set index 1} {$index < $columns} {incr index} {
+      set vertical($index) $narrow
+    }
+    set vertical($plan(hub)) [expr { int(($free_width - ($columns - 2) * $narrow) / 10) * 10 }]
+    set channel(vertical) $narrow
+    set channel(hub) $vertical($plan(hub))
+  }
+  set channel(east) [expr { [$core dx] - $columns * $macro_width - $channel(west) }]
+  for {set index 1} {$index < $columns} {incr index} {
+    set channel(east) [expr { $channel(east) - $vertical($index) }]
+  }
 
   # Put most macro pins on their tracks
   set tech [[ord::get_db] getTech]
@@ -119,7 +136,9 @@ proc floorplan_geometry {} {
       set snap_y [expr { $y - (($y - $shift(y,$orient)) % $track_pitch(y)) }]
       dict set sites $bank [list $snap_x $snap_y $orient $column $row]
     }
-    set x [expr { $x + $macro_width + $channel(vertical) }]
+    if { $column < $columns - 1 } {
+      set x [expr { $x + $macro_width + $vertical([expr { $column + 1 }]) }]
+    }
   }
 
   # Outline the regions between the macro rows and the vertical channels between the columns
@@ -138,15 +157,17 @@ proc floorplan_geometry {} {
   set verticals {}
   set x [expr { [$core xMin] + $channel(west) + $macro_width }]
   for {set column 1} {$column <= $columns} {incr column} {
-    set x1 [expr { $column < $columns ? $x + $channel(vertical) : [$core xMax] }]
+    set x1 [expr { $column < $columns ? $x + $vertical($column) : [$core xMax] }]
     foreach y [list $south_y $north_y] {
       lappend verticals [list $x $y $x1 [expr { $y + $macro_height }]]
     }
-    set x [expr { $x + $channel(vertical) + $macro_width }]
+    if { $column < $columns } {
+      set x [expr { $x + $vertical($column) + $macro_width }]
+    }
   }
 
   return [dict create dbu $dbu core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
-    macro_width $macro_width macro_height $macro_height channels [array get channel] \
+    macro_width $macro_width macro_height $macro_height channels [array get channel] vertical_widths [array get vertical] \
     sites $sites regions $regions verticals $verticals halo $halo]
 }
 
