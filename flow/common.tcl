@@ -97,10 +97,17 @@ proc floorplan_geometry {} {
   # Give the hub channel, if any, what the others leave
   if { [info exists plan(hub)] } {
     set narrow [expr { round($plan(vertical) * $dbu / 10) * 10 }]
+    set taken 0
     for {set index 1} {$index < $columns} {incr index} {
       set vertical($index) $narrow
+      if { [info exists plan(vertical_$index)] } {
+        set vertical($index) [expr { round($plan(vertical_$index) * $dbu / 10) * 10 }]
+      }
+      if { $index != $plan(hub) } {
+        incr taken $vertical($index)
+      }
     }
-    set vertical($plan(hub)) [expr { int(($free_width - ($columns - 2) * $narrow) / 10) * 10 }]
+    set vertical($plan(hub)) [expr { int(($free_width - $taken) / 10) * 10 }]
     set channel(vertical) $narrow
     set channel(hub) $vertical($plan(hub))
   }
