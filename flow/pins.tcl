@@ -31,13 +31,28 @@ proc column_span {sites macro_width dbu first last} {
   return [format "%.2f-%.2f" $begin $end]
 }
 
-# Samples from the channelizer under columns 1 and 2
-set south [column_span $sites $macro_width $dbu 0 1]
+# Return the span in microns of the vertical channel west of column index + 1, or of the east channel
+proc channel_span {geometry dbu index} {
+  lassign [lindex [dict get $geometry verticals] [expr { 2 * ($index - 1) }]] x0 - x1 -
+  return [format "%.2f-%.2f" [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }]]
+}
+
+# Samples from the channelizer under columns 1 and 2, at the mouth of the channel that leads to
+# the sample input, when the floorplan names one
+if { $::env(SAMPLE_PIN_CHANNEL) > 0 } {
+  set south [channel_span $geometry $dbu $::env(SAMPLE_PIN_CHANNEL)]
+} else {
+  set south [column_span $sites $macro_width $dbu 0 1]
+}
 set_io_pin_constraint -region bottom:$south -pin_names [ports_matching smp_*]
 puts "Pins: [llength [ports_matching smp_*]] sample ports on the south edge at $south um"
 
-# LLRs to the decoder over columns 4 and 5
-set north [column_span $sites $macro_width $dbu 3 4]
+# LLRs to the decoder over columns 4 and 5, likewise
+if { $::env(LLR_PIN_CHANNEL) > 0 } {
+  set north [channel_span $geometry $dbu $::env(LLR_PIN_CHANNEL)]
+} else {
+  set north [column_span $sites $macro_width $dbu 3 4]
+}
 set_io_pin_constraint -region top:$north -pin_names [ports_matching llr_*]
 puts "Pins: [llength [ports_matching llr_*]] LLR ports on the north edge at $north um"
 
