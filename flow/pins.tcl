@@ -32,15 +32,27 @@ proc column_span {sites macro_width dbu first last} {
 }
 
 # Return the span in microns of the vertical channel west of column index + 1, or of the east channel
-proc channel_span {geometry dbu index} {
+# The span is widened about the channel's centre, within the core, to give each pin 2 um.
+proc channel_span {geometry dbu index pins} {
   lassign [lindex [dict get $geometry verticals] [expr { 2 * ($index - 1) }]] x0 - x1 -
-  return [format "%.2f-%.2f" [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }]]
+  lassign [dict get $geometry core] core_x0 - core_x1 -
+  set x0 [expr { $x0 / double($dbu) }]
+  set x1 [expr { $x1 / double($dbu) }]
+  set missing [expr { 2.0 * $pins - ($x1 - $x0) }]
+  if { $missing > 0 } {
+    set x0 [expr { $x0 - $missing / 2 }]
+    set x1 [expr { $x1 + $missing / 2 }]
+    set shift [expr { max(0.0, $x1 - $core_x1 / double($dbu)) - max(0.0, $core_x0 / double($dbu) - $x0) }]
+    set x0 [expr { $x0 - $shift }]
+    set x1 [expr { $x1 - $shift }]
+  }
+  return [format "%.2f-%.2f" $x0 $x1]
 }
 
 # Samples from the channelizer under columns 1 and 2, at the mouth of the channel that leads to
 # the sample input, when the floorplan names one
 if { $::env(SAMPLE_PIN_CHANNEL) > 0 } {
-  set south [channel_span $geometry $dbu $::env(SAMPLE_PIN_CHANNEL)]
+  set south [channel_span $geometry $dbu $::env(SAMPLE_PIN_CHANNEL) [llength [ports_matching smp_*]]]
 } else {
   set south [column_span $sites $macro_width $dbu 0 1]
 }
@@ -49,7 +61,7 @@ puts "Pins: [llength [ports_matching smp_*]] sample ports on the south edge at $
 
 # LLRs to the decoder over columns 4 and 5, likewise
 if { $::env(LLR_PIN_CHANNEL) > 0 } {
-  set north [channel_span $geometry $dbu $::env(LLR_PIN_CHANNEL)]
+  set north [channel_span $geometry $dbu $::env(LLR_PIN_CHANNEL) [llength [ports_matching llr_*]]]
 } else {
   set north [column_span $sites $macro_width $dbu 3 4]
 }
