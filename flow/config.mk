@@ -95,6 +95,7 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export SAMPLE_PIN_CHANNEL ?= 0
 export LLR_PIN_CHANNEL ?= 0
+export WEST_PINS_CENTRAL ?= 0
 
 # Global placement and scan stitching
 # Chains are stitched after the final global placement, so that their links follow it.

@@ -79,7 +79,13 @@ set west_ports {}
 foreach pattern {h* scan_* test_mode} {
   lappend west_ports {*}[ports_matching $pattern]
 }
-set_io_pin_constraint -region left:* -pin_names $west_ports
+# They stand in line with the central channel when the floorplan asks, so that their wires need
+# not run along the west channel beside the macro rows.
+set west_span *
+if { $::env(WEST_PINS_CENTRAL) } {
+  set west_span $central
+}
+set_io_pin_constraint -region left:$west_span -pin_names $west_ports
 puts "Pins: [llength $west_ports] fabric and test ports on the west edge"
 
 # Fail on a port that no edge takes
