@@ -90,31 +90,7 @@ proc floorplan_geometry {} {
   set channel(central) [expr { [$core dy] - 2 * $macro_height - $channel(south) - $channel(north) }]
   set free_width [expr { [$core dx] - $columns * $macro_width - $channel(west) - round($plan(east) * $dbu) }]
   set channel(vertical) [expr { int($free_width / ($columns - 1) / 10) * 10 }]
-  for {set index 1} {$index < $columns} {incr index} {
-    set vertical($index) $channel(vertical)
-  }
-
-  # Give the hub channel, if any, what the others leave
-  if { [info exists plan(hub)] } {
-    set narrow [expr { round($plan(vertical) * $dbu / 10) * 10 }]
-    set taken 0
-    for {set index 1} {$index < $columns} {incr index} {
-      set vertical($index) $narrow
-      if { [info exists plan(vertical_$index)] } {
-        set vertical($index) [expr { round($plan(vertical_$index) * $dbu / 10) * 10 }]
-      }
-      if { $index != $plan(hub) } {
-        incr taken $vertical($index)
-      }
-    }
-    set vertical($plan(hub)) [expr { int(($free_width - $taken) / 10) * 10 }]
-    set channel(vertical) $narrow
-    set channel(hub) $vertical($plan(hub))
-  }
-  set channel(east) [expr { [$core dx] - $columns * $macro_width - $channel(west) }]
-  for {set index 1} {$index < $columns} {incr index} {
-    set channel(east) [expr { $channel(east) - $vertical($index) }]
-  }
+  set channel(east) [expr { [$core dx] - $columns * $macro_width - $channel(west) - ($columns - 1) * $channel(vertical) }]
 
   # Put most macro pins on their tracks
   set tech [[ord::get_db] getTech]
@@ -143,9 +119,7 @@ proc floorplan_geometry {} {
       set snap_y [expr { $y - (($y - $shift(y,$orient)) % $track_pitch(y)) }]
       dict set sites $bank [list $snap_x $snap_y $orient $column $row]
     }
-    if { $column < $columns - 1 } {
-      set x [expr { $x + $macro_width + $vertical([expr { $column + 1 }]) }]
-    }
+    set x [expr { $x + $macro_width + $channel(vertical) }]
   }
 
   # Outline the regions between the macro rows and the vertical channels between the columns
@@ -164,17 +138,15 @@ proc floorplan_geometry {} {
   set verticals {}
   set x [expr { [$core xMin] + $channel(west) + $macro_width }]
   for {set column 1} {$column <= $columns} {incr column} {
-    set x1 [expr { $column < $columns ? $x + $vertical($column) : [$core xMax] }]
+    set x1 [expr { $column < $columns ? $x + $channel(vertical) : [$core xMax] }]
     foreach y [list $south_y $north_y] {
       lappend verticals [list $x $y $x1 [expr { $y + $macro_height }]]
     }
-    if { $column < $columns } {
-      set x [expr { $x + $vertical($column) + $macro_width }]
-    }
+    set x [expr { $x + $channel(vertical) + $macro_width }]
   }
 
   return [dict create dbu $dbu core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
-    macro_width $macro_width macro_height $macro_height channels [array get channel] vertical_widths [array get vertical] \
+    macro_width $macro_width macro_height $macro_height channels [array get channel] \
     sites $sites regions $regions verticals $verticals halo $halo]
 }
 

@@ -93,9 +93,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-export SAMPLE_PIN_CHANNEL ?= 0
-export LLR_PIN_CHANNEL ?= 0
-export WEST_PINS_CENTRAL ?= 0
 
 # Global placement and scan stitching
 # Chains are stitched after the final global placement, so that their links follow it.

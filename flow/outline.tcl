@@ -45,15 +45,6 @@ set aspect $::env(OUTLINE_ASPECT_RATIO)
 set width [expr { ceil($aspect * $height / $site_width) * $site_width }]
 set vertical [expr { ($width - $columns * $macro_width - $plan(west) - $plan(east)) / ($columns - 1) }]
 puts [format "Outline: vertical channels %.1f um at %.2f:1, %.1f um needed" $vertical $aspect $plan(vertical)]
-if { [info exists plan(hub)] } {
-  set vertical [expr { $width - $columns * $macro_width - $plan(west) - $plan(east) }]
-  for {set index 1} {$index < $columns} {incr index} {
-    if { $index != $plan(hub) } {
-      set vertical [expr { $vertical - ([info exists plan(vertical_$index)] ? $plan(vertical_$index) : $plan(vertical)) }]
-    }
-  }
-  puts [format "Outline: hub channel %d of %.1f um, the other vertical channels %.1f um" $plan(hub) $vertical $plan(vertical)]
-}
 if { $vertical < $plan(vertical) } {
   utl::error FLW 9003 [format "Vertical channels of %.1f um are narrower than the %.1f um that their crossings need." \
     $vertical $plan(vertical)]

@@ -35,33 +35,6 @@ add_pdn_stripe -grid core -layer met4 -width $strap_width \
   -pitch [expr { $met4_pitch / $dbu }] -offset [format %.2f [expr { $met4_offset / $dbu }]]
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
   -offset [format %.2f [expr { $met5_pitch / 4.0 }]] -extend_to_boundary
-
-# Add a pair at the centre of each vertical channel that the pattern misses
-# The hub channel is wider than the others, so the pattern's phase drifts from one channel to
-# the next. Without a strap, the rails of a channel's short rows would reach no met5 strap.
-array set vertical [dict get $geometry vertical_widths]
-set x [expr { $core_x0 + $channel(west) }]
-set added_pairs 0
-for {set index 1} {$index < [llength $::env(MACRO_SOUTH_ROW)]} {incr index} {
-  set x [expr { $x + [dict get $geometry macro_width] }]
-  set channel_x0 [expr { $x + $::env(MACRO_KEEPOUT) * $dbu }]
-  set channel_x1 [expr { $x + $vertical($index) - $::env(MACRO_KEEPOUT) * $dbu }]
-  set covered 0
-  for {set strap [expr { $core_x0 + $met4_offset }]} {$strap < $channel_x1} {set strap [expr { $strap + $met4_pitch / 2.0 }]} {
-    if { $strap >= $channel_x0 && $strap + $strap_width * $dbu <= $channel_x1 } {
-      incr covered
-    }
-  }
-  if { $covered < 2 } {
-    set centre [expr { $x + $vertical($index) / 2.0 }]
-    set pair_pitch [expr { 8.0 * $dbu }]
-    add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch [expr { 2 * $pair_pitch / $dbu }] \
-      -offset [format %.2f [expr { ($centre - $pair_pitch / 2.0 - $strap_width * $dbu / 2.0 - $core_x0) / $dbu }]] \
-      -number_of_straps 2
-    incr added_pairs
-  }
-  set x [expr { $x + $vertical($index) }]
-}
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
@@ -69,5 +42,5 @@ add_pdn_connect -grid core -layers {met4 met5}
 define_pdn_grid -name banks -macro -default -grid_over_boundary -halo $::env(MACRO_KEEPOUT)
 add_pdn_connect -grid banks -layers {met4 met5}
 
-puts [format "Power grid: met4 pitch %.2f um, %d pairs a column, %d pairs added in vertical channels, met5 pitch %.2f um a rail" \
-  [expr { $met4_pitch / $dbu }] $pairs_per_column $added_pairs $met5_pitch]
+puts [format "Power grid: met4 pitch %.2f um, %d pairs a column, met5 pitch %.2f um a rail" \
+  [expr { $met4_pitch / $dbu }] $pairs_per_column $met5_pitch]

@@ -31,40 +31,13 @@ proc column_span {sites macro_width dbu first last} {
   return [format "%.2f-%.2f" $begin $end]
 }
 
-# Return the span in microns of the vertical channel west of column index + 1, or of the east channel
-# The span is widened about the channel's centre, within the core, to give each pin 2 um.
-proc channel_span {geometry dbu index pins} {
-  lassign [lindex [dict get $geometry verticals] [expr { 2 * ($index - 1) }]] x0 - x1 -
-  lassign [dict get $geometry core] core_x0 - core_x1 -
-  set x0 [expr { $x0 / double($dbu) }]
-  set x1 [expr { $x1 / double($dbu) }]
-  set missing [expr { 2.0 * $pins - ($x1 - $x0) }]
-  if { $missing > 0 } {
-    set x0 [expr { $x0 - $missing / 2 }]
-    set x1 [expr { $x1 + $missing / 2 }]
-    set shift [expr { max(0.0, $x1 - $core_x1 / double($dbu)) - max(0.0, $core_x0 / double($dbu) - $x0) }]
-    set x0 [expr { $x0 - $shift }]
-    set x1 [expr { $x1 - $shift }]
-  }
-  return [format "%.2f-%.2f" $x0 $x1]
-}
-
-# Samples from the channelizer under columns 1 and 2, at the mouth of the channel that leads to
-# the sample input, when the floorplan names one
-if { $::env(SAMPLE_PIN_CHANNEL) > 0 } {
-  set south [channel_span $geometry $dbu $::env(SAMPLE_PIN_CHANNEL) [llength [ports_matching smp_*]]]
-} else {
-  set south [column_span $sites $macro_width $dbu 0 1]
-}
+# Samples from the channelizer under columns 1 and 2
+set south [column_span $sites $macro_width $dbu 0 1]
 set_io_pin_constraint -region bottom:$south -pin_names [ports_matching smp_*]
 puts "Pins: [llength [ports_matching smp_*]] sample ports on the south edge at $south um"
 
-# LLRs to the decoder over columns 4 and 5, likewise
-if { $::env(LLR_PIN_CHANNEL) > 0 } {
-  set north [channel_span $geometry $dbu $::env(LLR_PIN_CHANNEL) [llength [ports_matching llr_*]]]
-} else {
-  set north [column_span $sites $macro_width $dbu 3 4]
-}
+# LLRs to the decoder over columns 4 and 5
+set north [column_span $sites $macro_width $dbu 3 4]
 set_io_pin_constraint -region top:$north -pin_names [ports_matching llr_*]
 puts "Pins: [llength [ports_matching llr_*]] LLR ports on the north edge at $north um"
 
@@ -79,13 +52,7 @@ set west_ports {}
 foreach pattern {h* scan_* test_mode} {
   lappend west_ports {*}[ports_matching $pattern]
 }
-# They stand in line with the central channel when the floorplan asks, so that their wires need
-# not run along the west channel beside the macro rows.
-set west_span *
-if { $::env(WEST_PINS_CENTRAL) } {
-  set west_span $central
-}
-set_io_pin_constraint -region left:$west_span -pin_names $west_ports
+set_io_pin_constraint -region left:* -pin_names $west_ports
 puts "Pins: [llength $west_ports] fabric and test ports on the west edge"
 
 # Fail on a port that no edge takes

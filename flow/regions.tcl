@@ -40,13 +40,12 @@ puts "Regions: removed $removed soft blockages of the macro placer from the chan
 set sites [dict get $geometry sites]
 set macro_width [dict get $geometry macro_width]
 array set channel [dict get $geometry channels]
-array set vertical [dict get $geometry vertical_widths]
 set columns [llength $::env(MACRO_SOUTH_ROW)]
 lassign [dict get $geometry core] - - core_x1 -
 for {set column 0} {$column < $columns} {incr column} {
   set bank_x [lindex [dict get $sites [lindex $::env(MACRO_SOUTH_ROW) $column]] 0]
-  set west($column) [expr { $column == 0 ? [lindex [dict get $regions south] 0] : $bank_x - $vertical($column) / 2 }]
-  set east($column) [expr { $column == $columns - 1 ? $core_x1 : $bank_x + $macro_width + $vertical([expr { $column + 1 }]) / 2 }]
+  set west($column) [expr { $column == 0 ? [lindex [dict get $regions south] 0] : $bank_x - $channel(vertical) / 2 }]
+  set east($column) [expr { $column == $columns - 1 ? $core_x1 : $bank_x + $macro_width + $channel(vertical) / 2 }]
 }
 
 # Find the columns whose port 0 pins each driver reaches
@@ -153,9 +152,6 @@ if { $::env(VERTICAL_CHANNEL_LOGIC) } {
 }
 foreach box [dict get $geometry verticals] {
   lassign $box x0 y0 x1 y1
-  if { [info exists channel(hub)] && $x1 - $x0 == $channel(hub) } {
-    continue
-  }
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
