@@ -36,16 +36,17 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 
 # Floorplan outline
 # Channels in um. The macros block met1 to met4, so east-west wires cross a column only in the
-# central and outer channels. The central channel is sized for that traffic (about 1,000 nets
-# where the butterflies meet the equalizer), not for its cells, which fill it to under 50% where
-# they gather and about 20% overall.
-# The outer channels hold the row's port 0 registers, one FIFO and the buses to the pins. The
-# aspect ratio then sets the vertical channels, which need 40 um for their crossings.
+# central and outer channels, and the central channel's height is set by that traffic: about
+# 450 to 700 nets cross each column boundary (scripts/net_crossings.py). At 205 um global routing
+# stays within the physical tracks; at 162 um, which the 3.85 mm2 die allows, it does not
+# (runs/2026-12-22-strip-outline.rst). The outer channels hold the working banks' port 0
+# registers and are 20.7 um, so that each stays 20 um after the macros snap to the tracks. The
+# aspect ratio then sets the vertical channels, which carry every port 0 bus and need 40 um.
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
 export OUTLINE_UTILIZATION = 0.45
 export OUTLINE_ASPECT_RATIO = 3.5
 export OUTLINE_UTILIZATION_TOLERANCE = 0.03
-export FLOORPLAN_CHANNELS = west 60 vertical 40 east 20 south 60 central 300 north 60
+export FLOORPLAN_CHANNELS = west 30 vertical 40 east 20 south 20.7 central 205 north 20.7
 
 # Scan swap
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
@@ -60,14 +61,12 @@ export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export MACRO_CHANNEL_WIDTH = 20
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 
-# Port 0 fences and channel blockages
-# Only the write registers of each bank are fenced, in the outer channel in front of its column.
-# Both FIFOs are left free: the sample FIFO writes all four working banks, and the LLR queue takes
-# its beats from the equalizer, so placement puts their storage in the central channel.
+# Port 0 fences
+# Each working bank's write registers are fenced in the outer channel in front of its column. The
+# estimate rows' shared write buses and both FIFOs stay free, and the placer puts them in the
+# central channel, from where each bank's bus goes down its own vertical channel. The macro
+# placer's notch blockages are cleared from every channel, which then holds logic.
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/regions.tcl
-export OUTER_FENCE_TYPE ?= EXCLUSIVE
-export VERTICAL_CHANNEL_LOGIC ?= 0
-export UNIT_GUIDES ?=
 
 # Units by region, for the density report
 export UNIT_REGIONS = \

@@ -1,4 +1,4 @@
-# Port 0 fences and channel blockages
+# Channel clearing and port 0 fences
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -92,7 +92,7 @@ foreach row {south north} {
     set x1 $east($column)
     set name "${row}_[expr { $column + 1 }]"
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType $::env(OUTER_FENCE_TYPE)
+    $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set fence [odb::dbGroup_create $region $name]
     set area 0.0
@@ -106,53 +106,3 @@ foreach row {south north} {
       [expr { 100.0 * $area / (double($x1 - $x0) * ($y1 - $y0)) }]]
   }
 }
-
-# Give each group of units its stretch of the central channel, beside the banks it uses most
-# Bound k is the middle of the vertical channel west of column k + 1, 0 the core's west edge and
-# the last the east edge. The stretches do not overlap. The vertical, west and east channels stay
-# free for the top level's cells and for clock and repair buffers.
-set bound(0) [lindex [dict get $geometry core] 0]
-for {set column 1} {$column < $columns} {incr column} {
-  set bound($column) $west($column)
-}
-set bound($columns) $core_x1
-lassign [dict get $regions central] - central_y0 - central_y1
-foreach {from to units} $::env(UNIT_GUIDES) {
-  set name "central_[expr { $from + 1 }]_$to"
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $bound($from) $central_y0 $bound($to) $central_y1
-  set guide [odb::dbGroup_create $region $name]
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" } {
-      continue
-    }
-    set unit [lindex [split [$inst getName] .] 0]
-    if { $unit eq "g_second" } {
-      set unit [join [lrange [split [$inst getName] .] 0 1] .]
-    }
-    if { $unit ni $units } {
-      continue
-    }
-    $guide addInst $inst
-    incr count
-    set area [expr { $area + [[$inst getMaster] getArea] }]
-  }
-  set box_area [expr { double($bound($to) - $bound($from)) * ($central_y1 - $central_y0) }]
-  puts [format "Regions: %-12s %5d cells of %s, %6.0f um2 (%.1f%%)" $name $count $units \
-    [expr { $area / $dbu / $dbu }] [expr { 100.0 * $area / $box_area }]]
-}
-
-# Keep general logic out of the vertical and east channels where they only carry wires
-if { $::env(VERTICAL_CHANNEL_LOGIC) } {
-  puts "Regions: vertical and east channels open to logic"
-  return
-}
-foreach box [dict get $geometry verticals] {
-  lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-}
-puts "Regions: soft blockages over [llength [dict get $geometry verticals]] vertical and east channels"
