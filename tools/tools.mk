@@ -8,6 +8,12 @@ SYNTHESIS = gatesyn tools/synth.tcl
 ROUTER = /usr/local/bin/laypnr
 FLOW_TOOLS = OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/demod.v)
 FLOW_SYNTH_STEPS = do-yosys do-1_synth
+
+# Clock tree options of the router
+# Unbounded, its tree builder spends skew on data paths: on the strip outline that gave 4.99 ns of
+# mean register arrival at ss and 54 delay cells to bring the SRAM clock pins to it. A 0.3 ns
+# bound gave 4.09 ns, with the SRAM pins balanced by the tree itself.
+FLOW_TOOLS += CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 0.3"
 ROUTER_BATCH = $(ROUTER) -exit -no_init -threads 4
 WRITE_DEF = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_def.tcl
 WRITE_NETLIST = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_verilog.tcl
