@@ -83,20 +83,33 @@ module demod
   logic [3:0] tf_wr_en;
   logic [3:0][8:0] tf_wr_addr;
   logic [3:0][31:0] tf_wr_data;
-  logic [3:0] he_rd_en;
-  logic [3:0][8:0] he_rd_addr;
-  logic [3:0] he_wr_en;
-  logic [3:0][8:0] he_wr_addr;
-  logic [3:0][31:0] he_wr_data;
-  logic [3:0] eq_rd_en;
-  logic [3:0][8:0] eq_rd_addr;
-  logic [3:0] eq_wr_en;
-  logic [3:0][8:0] eq_wr_addr;
-  logic [3:0][31:0] eq_wr_data;
-  logic [3:0] si_wr_en;
-  logic [3:0][8:0] si_wr_addr;
-  logic [3:0][31:0] si_wr_data;
+  logic he_rd_first_en;
+  logic [1:0] he_rd_first_bank;
+  logic [8:0] he_rd_first_addr;
+  logic he_rd_second_en;
+  logic [1:0] he_rd_second_bank;
+  logic [8:0] he_rd_second_addr;
+  logic he_wr_en;
+  logic [1:0] he_wr_bank;
+  logic [8:0] he_wr_addr;
+  logic [15:0] he_wr_data;
+  logic eq_rd_first_en;
+  logic [1:0] eq_rd_first_bank;
+  logic [8:0] eq_rd_first_addr;
+  logic eq_rd_second_en;
+  logic [1:0] eq_rd_second_bank;
+  logic [8:0] eq_rd_second_addr;
+  logic eq_wr_en;
+  logic [1:0] eq_wr_bank;
+  logic [8:0] eq_wr_addr;
+  logic [31:0] eq_wr_data;
+  logic si_wr_en;
+  logic [1:0] si_wr_bank;
+  logic [8:0] si_wr_addr;
+  logic [31:0] si_wr_data;
   logic [3:0][31:0] rd_data;
+  logic [31:0] rd_first_data;
+  logic [31:0] rd_second_data;
   logic [3:0] rx_wr_free;
 
   logic butterfly_enable;
@@ -217,6 +230,7 @@ module demod
     .rx_slot_b  (rx_slot_b),
     .rx_release (rx_release),
     .si_wr_en   (si_wr_en),
+    .si_wr_bank (si_wr_bank),
     .si_wr_addr (si_wr_addr),
     .si_wr_data (si_wr_data),
     .rx_wr_free (rx_wr_free),
@@ -225,29 +239,42 @@ module demod
 
   // Working banks
   work_ports u_work_ports (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .tf_rd_en   (tf_rd_en),
-    .tf_rd_addr (tf_rd_addr),
-    .tf_wr_en   (tf_wr_en),
-    .tf_wr_addr (tf_wr_addr),
-    .tf_wr_data (tf_wr_data),
-    .he_rd_en   (he_rd_en),
-    .he_rd_addr (he_rd_addr),
-    .he_wr_en   (he_wr_en),
-    .he_wr_addr (he_wr_addr),
-    .he_wr_data (he_wr_data),
-    .eq_rd_en   (eq_rd_en),
-    .eq_rd_addr (eq_rd_addr),
-    .eq_wr_en   (eq_wr_en),
-    .eq_wr_addr (eq_wr_addr),
-    .eq_wr_data (eq_wr_data),
-    .si_wr_en   (si_wr_en),
-    .si_wr_addr (si_wr_addr),
-    .si_wr_data (si_wr_data),
-    .rd_data    (rd_data),
-    .rx_wr_free (rx_wr_free)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .tf_rd_en          (tf_rd_en),
+    .tf_rd_addr        (tf_rd_addr),
+    .tf_wr_en          (tf_wr_en),
+    .tf_wr_addr        (tf_wr_addr),
+    .tf_wr_data        (tf_wr_data),
+    .he_rd_first_en    (he_rd_first_en),
+    .he_rd_first_bank  (he_rd_first_bank),
+    .he_rd_first_addr  (he_rd_first_addr),
+    .he_rd_second_en   (he_rd_second_en),
+    .he_rd_second_bank (he_rd_second_bank),
+    .he_rd_second_addr (he_rd_second_addr),
+    .he_wr_en          (he_wr_en),
+    .he_wr_bank        (he_wr_bank),
+    .he_wr_addr        (he_wr_addr),
+    .he_wr_data        (he_wr_data),
+    .eq_rd_first_en    (eq_rd_first_en),
+    .eq_rd_first_bank  (eq_rd_first_bank),
+    .eq_rd_first_addr  (eq_rd_first_addr),
+    .eq_rd_second_en   (eq_rd_second_en),
+    .eq_rd_second_bank (eq_rd_second_bank),
+    .eq_rd_second_addr (eq_rd_second_addr),
+    .eq_wr_en          (eq_wr_en),
+    .eq_wr_bank        (eq_wr_bank),
+    .eq_wr_addr        (eq_wr_addr),
+    .eq_wr_data        (eq_wr_data),
+    .si_wr_en          (si_wr_en),
+    .si_wr_bank        (si_wr_bank),
+    .si_wr_addr        (si_wr_addr),
+    .si_wr_data        (si_wr_data),
+    .rd_data           (rd_data),
+    .rd_first_data     (rd_first_data),
+    .rd_second_data    (rd_second_data),
+    .rx_wr_free        (rx_wr_free)
   );
 
   // Transform control and crossbars
@@ -305,72 +332,84 @@ module demod
 
   // Host estimator
   host_estimator u_host (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .he_start        (he_start),
-    .he_pass         (he_pass),
-    .he_slot         (he_slot),
-    .he_rx_buf       (he_rx_buf),
-    .he_done         (he_done),
-    .he_rd_en        (he_rd_en),
-    .he_rd_addr      (he_rd_addr),
-    .he_wr_en        (he_wr_en),
-    .he_wr_addr      (he_wr_addr),
-    .he_wr_data      (he_wr_data),
-    .rd_data         (rd_data),
-    .history_rd_en   (history_rd_en),
-    .history_rd_addr (history_rd_addr),
-    .history_wr_en   (history_wr_en),
-    .history_wr_addr (history_wr_addr),
-    .history_wr_data (history_wr_data),
-    .est_rd_data     (est_rd_data)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .he_start          (he_start),
+    .he_pass           (he_pass),
+    .he_slot           (he_slot),
+    .he_rx_buf         (he_rx_buf),
+    .he_done           (he_done),
+    .he_rd_first_en    (he_rd_first_en),
+    .he_rd_first_bank  (he_rd_first_bank),
+    .he_rd_first_addr  (he_rd_first_addr),
+    .he_rd_second_en   (he_rd_second_en),
+    .he_rd_second_bank (he_rd_second_bank),
+    .he_rd_second_addr (he_rd_second_addr),
+    .he_wr_en          (he_wr_en),
+    .he_wr_bank        (he_wr_bank),
+    .he_wr_addr        (he_wr_addr),
+    .he_wr_data        (he_wr_data),
+    .rd_first_data     (rd_first_data[31:16]),
+    .rd_second_data    (rd_second_data[31:16]),
+    .history_rd_en     (history_rd_en),
+    .history_rd_addr   (history_rd_addr),
+    .history_wr_en     (history_wr_en),
+    .history_wr_addr   (history_wr_addr),
+    .history_wr_data   (history_wr_data),
+    .est_rd_data       (est_rd_data)
   );
 
   // Equalizer, slicer and re-encoder
   equalizer u_eq (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .eq_start         (eq_start),
-    .eq_pass          (eq_pass),
-    .eq_slot          (eq_slot),
-    .eq_done          (eq_done),
-    .eq_rd_en         (eq_rd_en),
-    .eq_rd_addr       (eq_rd_addr),
-    .eq_wr_en         (eq_wr_en),
-    .eq_wr_addr       (eq_wr_addr),
-    .eq_wr_data       (eq_wr_data),
-    .rd_data          (rd_data),
-    .estimate_rd_en   (estimate_rd_en),
-    .estimate_rd_addr (estimate_rd_addr),
-    .est_rd_data      (est_rd_data),
-    .credit_available (credit_available),
-    .credit_take      (credit_take),
-    .beat_valid       (beat_valid),
-    .beat_data        (beat_data),
-    .beat_qam         (beat_qam),
-    .beat_slot        (beat_slot),
-    .beat_first       (beat_first),
-    .beat_last        (beat_last),
-    .track_valid      (track_valid),
-    .track_first      (track_first),
-    .track_last       (track_last),
-    .track_odd        (track_odd),
-    .track_slot       (track_slot),
-    .track_error_r    (track_error_r),
-    .track_error_i    (track_error_i),
-    .track_point_r    (track_point_r),
-    .track_point_i    (track_point_i),
-    .track_estimate_r (track_estimate_r),
-    .track_estimate_i (track_estimate_i),
-    .track_done       (track_done),
-    .err_valid        (err_valid),
-    .err_slot         (err_slot),
-    .err_sum0         (err_sum0),
-    .err_sum1         (err_sum1),
-    .err_sum2         (err_sum2),
-    .err_sum3         (err_sum3)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .eq_start          (eq_start),
+    .eq_pass           (eq_pass),
+    .eq_slot           (eq_slot),
+    .eq_done           (eq_done),
+    .eq_rd_first_en    (eq_rd_first_en),
+    .eq_rd_first_bank  (eq_rd_first_bank),
+    .eq_rd_first_addr  (eq_rd_first_addr),
+    .eq_rd_second_en   (eq_rd_second_en),
+    .eq_rd_second_bank (eq_rd_second_bank),
+    .eq_rd_second_addr (eq_rd_second_addr),
+    .eq_wr_en          (eq_wr_en),
+    .eq_wr_bank        (eq_wr_bank),
+    .eq_wr_addr        (eq_wr_addr),
+    .eq_wr_data        (eq_wr_data),
+    .rd_first_data     (rd_first_data),
+    .rd_second_data    (rd_second_data),
+    .estimate_rd_en    (estimate_rd_en),
+    .estimate_rd_addr  (estimate_rd_addr),
+    .est_rd_data       (est_rd_data),
+    .credit_available  (credit_available),
+    .credit_take       (credit_take),
+    .beat_valid        (beat_valid),
+    .beat_data         (beat_data),
+    .beat_qam          (beat_qam),
+    .beat_slot         (beat_slot),
+    .beat_first        (beat_first),
+    .beat_last         (beat_last),
+    .track_valid       (track_valid),
+    .track_first       (track_first),
+    .track_last        (track_last),
+    .track_odd         (track_odd),
+    .track_slot        (track_slot),
+    .track_error_r     (track_error_r),
+    .track_error_i     (track_error_i),
+    .track_point_r     (track_point_r),
+    .track_point_i     (track_point_i),
+    .track_estimate_r  (track_estimate_r),
+    .track_estimate_i  (track_estimate_i),
+    .track_done        (track_done),
+    .err_valid         (err_valid),
+    .err_slot          (err_slot),
+    .err_sum0          (err_sum0),
+    .err_sum1          (err_sum1),
+    .err_sum2          (err_sum2),
+    .err_sum3          (err_sum3)
   );
 
   // Estimate tracker

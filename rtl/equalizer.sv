@@ -14,12 +14,18 @@ module equalizer
   output logic             eq_done,
 
   // Working banks
-  output logic [3:0]       eq_rd_en,
-  output logic [3:0][8:0]  eq_rd_addr,
-  output logic [3:0]       eq_wr_en,
-  output logic [3:0][8:0]  eq_wr_addr,
-  output logic [3:0][31:0] eq_wr_data,
-  input  logic [3:0][31:0] rd_data,
+  output logic             eq_rd_first_en,
+  output logic [1:0]       eq_rd_first_bank,
+  output logic [8:0]       eq_rd_first_addr,
+  output logic             eq_rd_second_en,
+  output logic [1:0]       eq_rd_second_bank,
+  output logic [8:0]       eq_rd_second_addr,
+  output logic             eq_wr_en,
+  output logic [1:0]       eq_wr_bank,
+  output logic [8:0]       eq_wr_addr,
+  output logic [31:0]      eq_wr_data,
+  input  logic [31:0]      rd_first_data,
+  input  logic [31:0]      rd_second_data,
 
   // Estimate banks
   output logic [5:0]       estimate_rd_en,
@@ -131,7 +137,6 @@ module equalizer
   logic [2:0] read_odd;
   logic [2:0] read_first;
   logic [2:0] read_last;
-  logic [2:0][1:0] read_bank;
 
   logic [PIPELINE_STAGES:1] valid_at;
   logic [PIPELINE_STAGES:1] digital_at;
@@ -153,21 +158,13 @@ module equalizer
   assign issue = issuing & (!final_pass | credit_available);
   assign credit_take = issue & final_pass;
 
-  // Drive spectrum reads, zero when idle
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      eq_rd_en[b] = 1'b0;
-      eq_rd_addr[b] = '0;
-      if (issue && digital_now && spec_bank_now == 2'(b)) begin
-        eq_rd_en[b] = 1'b1;
-        eq_rd_addr[b] = local_addr(SPEC_BASE, bin);
-      end
-      if (issue && digital_now && host_bank_now == 2'(b)) begin
-        eq_rd_en[b] = 1'b1;
-        eq_rd_addr[b] = local_addr(HOST_BASE, bin);
-      end
-    end
-  end
+  // Read the received spectrum first and the host spectrum second, zero when idle
+  assign eq_rd_first_en = issue && digital_now;
+  assign eq_rd_first_bank = eq_rd_first_en ? spec_bank_now : 2'd0;
+  assign eq_rd_first_addr = eq_rd_first_en ? local_addr(SPEC_BASE, bin) : 9'd0;
+  assign eq_rd_second_en = eq_rd_first_en;
+  assign eq_rd_second_bank = eq_rd_first_en ? host_bank_now : 2'd0;
+  assign eq_rd_second_addr = eq_rd_first_en ? local_addr(HOST_BASE, bin) : 9'd0;
 
   // Drive the estimate word read of the subcarrier pair
   always_comb begin
@@ -259,7 +256,6 @@ module equalizer
     read_odd <= {read_odd[1:0], subcarrier[0]};
     read_first <= {read_first[1:0], subcarrier == 8'd0};
     read_last <= {read_last[1:0], subcarrier == LAST_SUBCARRIER};
-    read_bank <= {read_bank[1:0], spec_bank_now};
     digital_at <= {digital_at[PIPELINE_STAGES-1:1], read_digital[2]};
     qam_at <= {qam_at[5:1], read_qam[2]};
     odd_at <= {odd_at[6:1], read_odd[2]};
@@ -276,8 +272,8 @@ module equalizer
   logic signed [7:0] s1_g_r;
   logic signed [7:0] s1_g_i;
 
-  assign received_word = rd_data[read_bank[2]];
-  assign host_word = rd_data[read_bank[2] ^ 2'b01];
+  assign received_word = rd_first_data;
+  assign host_word = rd_second_data;
   assign estimate_half = read_odd[2] ? est_rd_data[31:16] : est_rd_data[15:0];
 
   always_ff @(posedge stage_clk[1]) begin
@@ -464,13 +460,10 @@ module equalizer
   assign write_index = bitrev8(write_count);
   assign write_bank = bank_of(write_index, DIG_BANK);
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      eq_wr_en[b] = write_now && write_bank == 2'(b);
-      eq_wr_addr[b] = eq_wr_en[b] ? local_addr(DIG_BASE, write_index) : 9'd0;
-      eq_wr_data[b] = eq_wr_en[b] && digital_at[6] ? {s6_reencoded_r, s6_reencoded_i} : 32'd0;
-    end
-  end
+  assign eq_wr_en = write_now;
+  assign eq_wr_bank = write_now ? write_bank : 2'd0;
+  assign eq_wr_addr = write_now ? local_addr(DIG_BASE, write_index) : 9'd0;
+  assign eq_wr_data = write_now && digital_at[6] ? {s6_reencoded_r, s6_reencoded_i} : 32'd0;
 
   // Subtract the re-encoded point for the error
   logic signed [15:0] s7_error_r;

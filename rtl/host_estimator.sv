@@ -15,12 +15,18 @@ module host_estimator
   output logic             he_done,
 
   // Working banks
-  output logic [3:0]       he_rd_en,
-  output logic [3:0][8:0]  he_rd_addr,
-  output logic [3:0]       he_wr_en,
-  output logic [3:0][8:0]  he_wr_addr,
-  output logic [3:0][31:0] he_wr_data,
-  input  logic [3:0][31:0] rd_data,
+  output logic             he_rd_first_en,
+  output logic [1:0]       he_rd_first_bank,
+  output logic [8:0]       he_rd_first_addr,
+  output logic             he_rd_second_en,
+  output logic [1:0]       he_rd_second_bank,
+  output logic [8:0]       he_rd_second_addr,
+  output logic             he_wr_en,
+  output logic [1:0]       he_wr_bank,
+  output logic [8:0]       he_wr_addr,
+  output logic [15:0]      he_wr_data,
+  input  logic [15:0]      rd_first_data,
+  input  logic [15:0]      rd_second_data,
 
   // Estimate banks, history words
   output logic [5:0]       history_rd_en,
@@ -68,8 +74,6 @@ module host_estimator
   logic [2:0] tag_valid;
   logic [2:0] tag_history;
   logic [2:0] tag_upper;
-  logic [2:0][1:0] tag_rx_bank;
-  logic [2:0][1:0] tag_dig_bank;
 
   logic residual_valid;
   logic [8:0] residual_index;
@@ -120,21 +124,13 @@ module host_estimator
   assign dig_addr_now = local_addr(DIG_BASE, replica_index);
   assign history_offset = issue_count[3:1];
 
-  // Drive working-bank reads, zero when idle
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      he_rd_en[b] = 1'b0;
-      he_rd_addr[b] = '0;
-      if (issuing && !in_history && rx_bank_now == 2'(b)) begin
-        he_rd_en[b] = 1'b1;
-        he_rd_addr[b] = rx_addr_now;
-      end
-      if (issuing && !in_history && read_replica && dig_bank_now == 2'(b)) begin
-        he_rd_en[b] = 1'b1;
-        he_rd_addr[b] = dig_addr_now;
-      end
-    end
-  end
+  // Read the received sample first and the replica second, zero when idle
+  assign he_rd_first_en = issuing && !in_history;
+  assign he_rd_first_bank = he_rd_first_en ? rx_bank_now : 2'd0;
+  assign he_rd_first_addr = he_rd_first_en ? rx_addr_now : 9'd0;
+  assign he_rd_second_en = issuing && !in_history && read_replica;
+  assign he_rd_second_bank = he_rd_second_en ? dig_bank_now : 2'd0;
+  assign he_rd_second_addr = he_rd_second_en ? dig_addr_now : 9'd0;
 
   // Drive history reads, words 89 to 95 of the slot
   always_comb begin
@@ -237,8 +233,6 @@ module host_estimator
   always_ff @(posedge control_clk) begin
     tag_history <= {tag_history[1:0], in_history};
     tag_upper <= {tag_upper[1:0], issue_count[0]};
-    tag_rx_bank <= {tag_rx_bank[1:0], rx_bank_now};
-    tag_dig_bank <= {tag_dig_bank[1:0], dig_bank_now};
   end
 
   // Form the residual from history or from the received sample less the replica
@@ -247,8 +241,8 @@ module host_estimator
   logic signed [15:0] history_sample;
   logic signed [16:0] difference;
 
-  assign received = rd_data[tag_rx_bank[2]][31:16];
-  assign replica = read_replica ? rd_data[tag_dig_bank[2]][31:16] : 16'sd0;
+  assign received = rd_first_data;
+  assign replica = read_replica ? rd_second_data : 16'sd0;
   assign history_sample = tag_upper[2] ? est_rd_data[31:16] : est_rd_data[15:0];
   assign difference = 17'(received) - 17'(replica);
 
@@ -359,13 +353,10 @@ module host_estimator
     end
   end
 
-  // Drive HOST writes, zero when idle
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      he_wr_en[b] = host_valid && host_bank == 2'(b);
-      he_wr_addr[b] = he_wr_en[b] ? host_addr : 9'd0;
-      he_wr_data[b] = he_wr_en[b] ? {host_value, 16'h0000} : 32'd0;
-    end
-  end
+  // Drive HOST writes, upper half of the word, zero when idle
+  assign he_wr_en = host_valid;
+  assign he_wr_bank = host_valid ? host_bank : 2'd0;
+  assign he_wr_addr = host_valid ? host_addr : 9'd0;
+  assign he_wr_data = host_valid ? host_value : 16'd0;
 
 endmodule

@@ -17,9 +17,10 @@ module sample_input
   output logic [4:0]       rx_slot_a,
   output logic [4:0]       rx_slot_b,
   input  logic [1:0]       rx_release,
-  output logic [3:0]       si_wr_en,
-  output logic [3:0][8:0]  si_wr_addr,
-  output logic [3:0][31:0] si_wr_data,
+  output logic             si_wr_en,
+  output logic [1:0]       si_wr_bank,
+  output logic [8:0]       si_wr_addr,
+  output logic [31:0]      si_wr_data,
   input  logic [3:0]       rx_wr_free,
   output logic             drop_pulse
 );
@@ -95,15 +96,12 @@ module sample_input
   assign target_addr = rx_addr(fill_buffer ? RXB_BASE : RXA_BASE, sample_index);
 
   // Write only into a bank that no other unit writes this cycle
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      si_wr_en[b] = want_write & (target_bank == 2'(b)) & rx_wr_free[b];
-      si_wr_addr[b] = si_wr_en[b] ? target_addr : 9'h0;
-      si_wr_data[b] = si_wr_en[b] ? head_word : 32'h0;
-    end
-  end
+  assign si_wr_en = want_write & rx_wr_free[target_bank];
+  assign si_wr_bank = target_bank;
+  assign si_wr_addr = target_addr;
+  assign si_wr_data = head_word;
 
-  assign written = |si_wr_en;
+  assign written = si_wr_en;
   assign pop = written | discarded;
   assign complete = written & ~head_sos & (sample_count == LAST_SAMPLE);
 
