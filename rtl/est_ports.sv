@@ -72,6 +72,7 @@ module est_ports (
   logic [5:0] output_select;
   logic [5:0][31:0] bank_data;
   logic [5:0][31:0] capture;
+  logic [2:0][31:0] column_data;
 
   // Fill rows with starting estimates and empty history
   assign fill_last = fill_restart ? fill_count[3:0] == 4'd15 : fill_count == 9'd511;
@@ -293,12 +294,12 @@ module est_ports (
     assign capture[b] = captured;
   end
 
-  // Select the bank that was read
-  always_comb begin
-    est_rd_data = '0;
-    for (int b = 0; b < 6; b++) begin
-      est_rd_data = est_rd_data | (output_select[b] ? capture[b] : 32'd0);
-    end
-  end
+  // Chain the read word from the east column to the west
+  // Each column ORs its own two banks into the bus that arrives from the east, so one word
+  // crosses each column boundary on its way to the consumers at the west end.
+  assign column_data[2] = (output_select[2] ? capture[2] : 32'd0) | (output_select[5] ? capture[5] : 32'd0);
+  assign column_data[1] = column_data[2] | (output_select[1] ? capture[1] : 32'd0) | (output_select[4] ? capture[4] : 32'd0);
+  assign column_data[0] = column_data[1] | (output_select[0] ? capture[0] : 32'd0) | (output_select[3] ? capture[3] : 32'd0);
+  assign est_rd_data = column_data[0];
 
 endmodule
