@@ -394,11 +394,62 @@ A unit test checks the bank function over every stage of both butterfly
 counts and over every paired read.
 
 Sample writes share port 0 of the working banks at the lowest priority. A
-sample is written only in a cycle in which no other unit writes its bank,
-and a 16-entry FIFO at the input holds samples meanwhile. During a transform
-a bank is free for the 7 cycles at the start of each stage, 56 cycles a
-transform. At the nominal rate about ten samples arrive during one
-transform, well within the FIFO.
+sample is written only in a cycle in which no other unit writes its bank.
+The bank ports return ``rx_wr_free``, one bit a bank, and the sample input
+raises its write only when the bit of the sample's bank is set. A 16-entry
+FIFO at the input holds samples meanwhile. During a transform a bank is free
+for the 7 cycles at the start of each stage, 56 cycles a transform. At the
+nominal rate about ten samples arrive during one transform, well within the
+FIFO.
+
+Working-bank ports
+------------------
+
+``u_work_ports`` holds the address, write and read capture registers of the
+four working banks, and every unit reaches the banks through it. Each bank
+port takes one read address and one write a cycle, selected from the buses
+below. The transform reads and writes four words a cycle, one in each bank,
+so it keeps a bus for every bank. The other units name the bank with each
+request, and the bank ports decode it.
+
+.. list-table:: Unit buses of the working banks
+   :header-rows: 1
+
+   * - Unit
+     - Reads a cycle
+     - Writes a cycle
+   * - Transform (``tf_``)
+     - four, an enable and address for each bank, data on ``rd_data`` (the
+       four capture registers)
+     - four, an enable, address and word for each bank
+   * - Host estimator (``he_``)
+     - two, each an enable, bank and address, data on bits 31:16 of
+       ``rd_first_data`` and ``rd_second_data``
+     - one, an enable, bank, address and 16-bit value for bits 31:16 (bits
+       15:0 are written as zero)
+   * - Equalizer (``eq_``)
+     - two, each an enable, bank and address, data on ``rd_first_data`` and
+       ``rd_second_data``
+     - one, an enable, bank, address and word
+   * - Sample input (``si_``)
+     - none
+     - one, an enable, bank, address and word
+
+The transform, the host estimator and the equalizer are never active
+together, and each drives zeros on its buses while idle, so their requests
+are merged by OR. A bank's read address comes from the transform's bus for
+that bank or from whichever of the first and second reads names it, and its
+write comes from the transform's bus or from the one-word write that names
+it. A sample write is taken only when neither does, as given above. The host
+estimator reads the receive sample first and the digital replica second, and
+the equalizer reads SPEC[k] first and HOST[k] second. The two reads of one
+cycle always name different banks.
+
+The first and second read words are selected beside the capture registers.
+The bank ports carry the bank numbers of the two reads through three
+registers, so that in cycle c + 3 they select the capture registers that
+hold the words requested in cycle c. Outside those cycles the two words are
+not used.
 
 Estimate banks
 --------------
@@ -433,6 +484,15 @@ rows every cycle for 512 cycles. The south row gets 32'h4000_4000 when
 a ≤ 13 and 0 otherwise, and the north row 32'h4000_4000 when a ≤ 12 and 0
 otherwise. ``smp_ready`` stays low until this is done. A slot restart writes
 the same values to that slot's 16 addresses in 16 cycles.
+
+Each estimate bank has its own read capture register beside its ``dout1``
+pins, and ``est_rd_data`` is selected from the six by a chain along the
+rows. The east column (``u_est2``, ``u_est5``) ORs its two gated words, and
+each column to the west ORs its own two into the bus that arrives from the
+east, so one 32-bit bus crosses each column boundary. The chain is
+combinational. A word captured at the end of cycle c + 2 is loaded by the
+host estimator or the equalizer at the end of cycle c + 3, as on the
+working banks.
 
 
 Transform engine
@@ -485,9 +545,10 @@ Every unit that uses the working banks presents its requests combinationally
 from its own registers in cycle c. The bank port logic registers them at the
 end of cycle c, the macro takes them at the end of cycle c + 1, and the read
 capture register loads at the end of cycle c + 2, so the word requested in
-cycle c is available to the unit during cycle c + 3. The transform, the host
-estimator and the equalizer are never active together, so their requests
-are merged by OR.
+cycle c is available to the unit during cycle c + 3. The transform's crossbar
+reads the four capture registers on ``rd_data`` directly, and the host
+estimator and the equalizer get their two words on ``rd_first_data`` and
+``rd_second_data`` in the same cycle (section Working-bank ports).
 
 A macro read gets half a period, wire included, because the macros drive
 read data after the falling edge of their clock. Nothing but wire lies
