@@ -27,6 +27,8 @@ c2                  FIFO placement   global route  0.00      0.00      +0.15    
 make final          final run        GDS           0.00      0.00      +0.15      30        0    12.7%
 port slew           port slew        GDS           0.00      0.00      +0.15      47        0    12.7%
 macro clock         macro clock      GDS           0.00      0.00      +0.15      36        0    12.8%
+bank ports (old)    bank interface   global route  0.00      0.00      --         15,768    --   --
+bank ports (new)    bank interface   global route  -0.10     -0.10     --         31,574    --   --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 Records:
@@ -39,6 +41,8 @@ Records:
   tie cells.
 - ``2026-12-22-macro-clock.rst``: delay after each SRAM clock gate, so that the SRAM clock pins
   arrive with the registers.
+- ``2026-12-22-bank-interface.rst``: one bus a working-bank port and the estimate read chain, at
+  the strip outline.
 
 A dash means the run did not reach that stage. The pictures come from the run of ``make route``
 in ``build/flow`` with the flow of the commit that adds this record.
