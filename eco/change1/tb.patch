@@ -1,0 +1,63 @@
+--- a/tb/demod_tb.sv
++++ b/tb/demod_tb.sv
+@@ -1,5 +1,10 @@
+ // Demodulator top-level testbench
+ 
++// Case folder, relative to the working directory
++`ifndef CASE_FOLDER
++`define CASE_FOLDER "tests/cases/"
++`endif
++
+ module demod_tb;
+ 
+   timeunit 1ns;
+@@ -233,7 +238,7 @@
+   task automatic load_case(input string name);
+     string folder;
+     int open_sos;
+-    folder = {"tests/cases/", name, "/"};
++    folder = {`CASE_FOLDER, name, "/"};
+     for (int k = 0; k < 16; k++)
+       meta[k] = 32'h0;
+     sample_count = 0;
+@@ -242,7 +247,7 @@
+     symbol_total = 0;
+     if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "stim.hex"}) || !file_exists({folder, "llr.hex"})
+         || !file_exists({folder, "err.hex"})) begin
+-      fail($sformatf("case %s is missing from tests/cases", name));
++      fail($sformatf("case %s is missing from %s", name, `CASE_FOLDER));
+       finish_run("could not load its case");
+     end
+     $readmemh({folder, "meta.hex"}, meta);
+@@ -1836,6 +1841,23 @@
+                          checked_beats, checked_records));
+   endtask
+ 
++  // Run: tracker_hold
++  task automatic tracker_hold_stream();
++    load_case("tracker_hold");
++    if (record_count != 10)
++      fail($sformatf("tracker_hold needs its ten symbols, the case has %0d", record_count));
++    power_on_reset();
++    stream_case(FEED_SATURATED, 0);
++    check_counters(record_count, int'(meta[4]), "after the tracker stream");
++    note($sformatf("tracker skips and holds: %0d beats and %0d sum records checked", checked_beats, checked_records));
++  endtask
++
++  task automatic run_tracker_hold();
++    tracker_hold_stream();
++    finish_run($sformatf("24 and 23 skips, split words, held words, history and the next symbols: %0d beats and %0d sum records checked",
++                         checked_beats, checked_records));
++  endtask
++
+   // Select the run
+   initial begin
+     rst_n = 1'b1;
+@@ -1862,6 +1884,7 @@
+       "restart": run_restart();
+       "snapshot": run_snapshot();
+       "amplitude": run_amplitude();
++      "tracker_hold": run_tracker_hold();
+       default: begin
+         fail($sformatf("unknown run %s", test_name));
+         finish_run("no run selected");
