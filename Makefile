@@ -164,3 +164,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+include handoff.mk

@@ -10,15 +10,153 @@ around a core of 4,388.86 um by 1,253.92 um, and it contains ten SRAM
 macros and about 31,000 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
-The figures below come from the final layout run recorded under ``runs/``
-and from the first whole sign-off run (commit 038ca54). Timing and power
-that touch the SRAMs rest on their typical-only view and are estimates. The
-block is not yet signed off, and the open items are named where they
-concern you. Coordinates are in um from the die's south-west corner.
+The outline, the pin positions and the clock insertion delays below are
+read from the base layout built from commit 83bec0f, from its final
+database (``6_final.odb`` of the flow's ``base`` variant) and from the
+Liberty views that ``make handoff`` wrote from it. The power and port timing
+figures come from the first whole sign-off run (commit 038ca54). Timing and
+power that touch the SRAMs rest on their typical-only view and are
+estimates. The block is not yet signed off, and the open items are named
+where they concern you. Coordinates are in um from the die's south-west
+corner.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``: ``demod`` is the base layout and ``demod_eco2``
+the delivered revision, which carries both late changes. Each level's
+views are made from its own final database, DEF, GDS and netlist, and are
+remade when the content of any of these changes. You should take the
+views of ``demod_eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``demod.gds``
+     - The final layout with the SRAMs and the cells merged in. Pin shapes
+       stand on the pin datatype (16) and also on the drawing datatype
+       (20) of their metal.
+   * - ``demod.lef``
+     - The abstract, a ``CLASS BLOCK`` macro of the die's size. It has
+       every signal pin and the ``VDD`` and ``VSS`` pins at the strap
+       ends, and blocks every layer from the wells to met5 over the whole
+       die.
+   * - ``demod.v``
+     - The netlist without supply pins, as the layout flow wrote it. Tap,
+       filler and antenna diode cells are left out.
+   * - ``demod_supply.v``
+     - The netlist with ``VDD`` and ``VSS`` on every cell's and SRAM's
+       supply pins, tap and antenna diode cells included and filler cells
+       left out, for LVS and power-aware simulation.
+   * - ``demod_func_ss.lib``, ``demod_func_tt.lib``,
+       ``demod_func_ff.lib``
+     - Timing models of the ``func`` mode at each corner, one cell
+       ``demod`` in libraries of the same names.
+   * - ``demod_ss.spef``, ``demod_tt.spef``, ``demod_ff.spef``
+     - Parasitics of every routed net at each corner, for flat timing of
+       the chip with ``demod.v``.
+   * - ``demod_func.sdc``, ``demod_shift.sdc``
+     - The constraints of each mode.
+   * - ``outline.txt``
+     - The die, the core and every pin, printed from the final database.
+   * - ``check.log``
+     - The result of the view check.
+
+The corners are those of sign-off (``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``). Each SPEF is extracted with the kit's
+OpenRCX rules for its corner, and each model is written in a session that
+has that corner alone loaded, because a model written with several corners
+loaded can carry the slow corner's arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - Extraction rules
+   * - ss
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - tt
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - ff
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+The SRAMs have a typical view only, so every corner times them by it with
+the 10% derate of the constraints, and their arcs in the models are
+estimates.
+
+The models are written from ``constraints/func.sdc`` with its
+``set_driving_cell`` lines removed and the clocks propagated through the
+built tree. A model would otherwise count the ``sky130_fd_sc_hd__buf_4``
+port driver into every arc, and your own drivers are timed at chip level.
+The models have setup and hold arcs on every input and a clock-to-output
+arc on every output, each on the port's own clock, with these exceptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arcs in the model
+     - Reason
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0 in ``func``
+   * - ``htrans[0]``
+     - none
+     - not read by the block
+   * - ``rst_n``
+     - setup only, against ``clk``
+     - asynchronous, bounded by one ``clk`` period to its synchronizer,
+       with no hold check
+
+No model is given for ``shift``. The models leave out the maximum-delay
+and hold exceptions between ``clk`` and ``hclk``. No port path crosses
+between the clocks, so no arc changes by it.
+
+The handed-off constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc`` as committed, because sign-off times the block
+by exactly these at every corner and the models are made from the first.
+The layout flow's own final SDC is not handed off: it leaves ``scan_en``
+free for hold repair and covers the functional mode alone. Both files take
+the port budgets from the registers' mean clock arrival through the
+sign-off command's ``sdc.tcl``, which your timing session must be able to
+source.
+
+The view check (``scripts/check_handoff.py``, run by ``make handoff``)
+fails unless every one of these holds:
+
+* Both netlists read and link against the cell and SRAM libraries, and
+  they have the same ports, the supply netlist with ``VDD`` and ``VSS``
+  added.
+* The LEF has every port of the netlist and the supply pins, and its size
+  equals the die of the DEF.
+* Each model has every port, ``clk`` and ``hclk`` as its clocks, and the
+  arcs described above. Every clock-to-output arc is shorter at ff than at
+  ss.
+* The three SPEF files differ, and the total capacitance rises from ff to
+  tt to ss.
+* The SDC files equal the committed ones, and the GDS has the die's extent
+  and every pin shape on the drawing datatype.
+
+``make handoff-outline-LEVEL`` prints the outline and the pins of a level
+from its final database, and the check prints the insertion delays of the
+clocks at each corner. These are the figures that you should take again
+whenever the layout is rebuilt.
 
 
 Pins and edges
 ==============
+
+Signal pins are 0.3 um wide on met3 at the west edge and 0.14 um wide on
+met2 at the north and south edges. The LEF gives the shape of every pin,
+and ``outline.txt`` its position.
 
 .. list-table::
    :header-rows: 1
@@ -33,36 +171,43 @@ Pins and edges
      - ``smp_valid``, ``smp_ready``, ``smp_i[15:0]``, ``smp_q[15:0]``,
        ``smp_slot[4:0]``, ``smp_sos``
      - 40
-     - met2, x = 64.83 to 1,655.05, under the two west macro columns
+     - met2, x = 1,618.44 to 1,654.46, under the east end of the second
+       macro column
    * - North
      - FEC decoder
      - ``llr_valid``, ``llr_ready``, ``llr_data[23:0]``, ``llr_qam``,
        ``llr_slot[4:0]``, ``llr_first``, ``llr_last``
      - 34
-     - met2, x = 2,784.35 to 4,373.65, over the two east macro columns
+     - met2, x = 2,785.00 to 2,815.50, over the west end of the fourth
+       macro column
    * - West
      - AHB-Lite interconnect
      - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
        ``hresp``, ``hrdata[31:0]``
      - 86
-     - met3
+     - met3, ``hwdata``, ``hrdata`` and ``haddr[5:2]`` at y = 718.27 to
+       811.05, the others near the north-west corner except ``htrans[0]``
+       at y = 19.23
    * - West
      - clock and reset sources
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
      - 4
-     - met3, ``clk`` and ``rst_n`` at y = 486.98 to 777.82, in line with
-       the central channel
+     - met3, ``clk`` at y = 631.38, ``rst_n`` at 776.90, ``hresetn`` at
+       812.26 and ``hclk`` at 1,111.46 (pin centres)
    * - West
      - scan controller
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - met3
+     - met3, the chain pins near the south-west and north-west corners,
+       ``scan_en`` at y = 239.70 and ``test_mode`` at 1,206.66 (pin
+       centres)
    * - West and east
      - your supply straps
      - ``VDD``, ``VSS``
-     - one at each strap end
-     - met5, as wide as the strap, at both ends of every met5 strap
+     - 23 of each on each edge
+     - met5, 3.2 um wide, one at each end of every met5 strap, from
+       y = 17.44 to 1,244.64
    * - East
      - none
      - no signal pin
@@ -73,6 +218,40 @@ The block routes signals on met1 to met4 and uses met4 and met5 for its
 grid. You can route over it on layers above met5 only. The AHB-Lite port
 has no ``hburst`` or ``hprot`` pin, and it decodes ``haddr[11:0]`` only, so
 the interconnect must select it for a 4 KB window.
+
+
+Modes
+=====
+
+The block is timed in two modes, each with its own constraints. The
+functional mode is the only one in which the block does its work, and the
+models describe it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``rst_n``
+     - Clocks
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - asynchronous, synchronized inside
+     - ``clk`` 11.198 ns, ``hclk`` 20 ns
+     - ``demod_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - held at 1
+     - both 50 ns
+     - ``demod_shift.sdc``
+
+In ``shift`` every flop shifts, the clock gates pass every edge, the SRAMs
+are deselected and ``rst_n`` reaches the flops past its synchronizer. The
+tester's inputs and outputs are budgeted at 20 ns against either clock.
 
 
 Clocks
@@ -98,10 +277,28 @@ Neither clock is divided or generated inside the block, and every port is
 timed against the clock at the block's own pin. The internal trees are
 built from the pins, and every register group and macro port is gated by
 ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is ``scan_en``. The
-insertion delay of the ``clk`` tree is 2.9 to 4.7 ns and that of ``hclk``
-0.9 ns, as estimated by the clock tree step of the final run before routing.
+models give the insertion delay of each tree as clock-tree-path arcs on
+the clock pin. For a rising edge with no slew at the pin, the earliest and
+the latest clocked pins inside the block are reached at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``hclk``
+   * - ss
+     - 3.65 to 4.25 ns
+     - 0.73 to 0.76 ns
+   * - tt
+     - 1.98 to 2.37 ns
+     - 0.39 to 0.41 ns
+   * - ff
+     - 1.32 to 1.59 ns
+     - 0.26 to 0.28 ns
+
 Your chip-level tree must balance the channelizer and decoder flops against
-it. The block assumes 0.35 ns of setup uncertainty on ``clk``,
+these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,
 0.6 ns on ``hclk`` and 0.05 ns of hold uncertainty on both.
 
 All crossings between ``clk`` and ``hclk`` are inside the block and bounded
@@ -121,8 +318,10 @@ and then raises ``smp_ready``.
 ``hresetn`` resets the AHB-Lite port. It must be released synchronously to
 ``hclk`` by a flop on the fabric's reset tree, as AHB-Lite requires, because
 the block uses it directly as the asynchronous reset of its ``hclk`` flops.
-The release is checked by recovery and removal arcs against ``hclk`` at the
-block's pin, and your reset tree must meet them.
+The release is checked by recovery and removal against ``hclk`` at the
+block's pin, which the models carry as setup and hold arcs on ``hresetn``,
+and your reset tree must meet them. ``rst_n`` has only a setup arc
+against ``clk`` in the models, the bound of its wire to the synchronizer.
 
 Each reset acts on its own domain only. The core keeps processing while the
 fabric is in reset, and the AHB-Lite port answers every transfer with ERROR
