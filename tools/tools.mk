@@ -14,6 +14,9 @@ FLOW_SYNTH_STEPS = do-yosys do-1_synth
 # mean register arrival at ss and 54 delay cells to bring the SRAM clock pins to it. A 0.3 ns
 # bound gave 4.09 ns, with the SRAM pins balanced by the tree itself.
 FLOW_TOOLS += CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 0.3"
+
+# Routed repair after detailed routing
+FLOW_TOOLS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl
 ROUTER_BATCH = $(ROUTER) -exit -no_init -threads 4
 WRITE_DEF = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_def.tcl
 WRITE_NETLIST = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_verilog.tcl
