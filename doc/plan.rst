@@ -566,12 +566,14 @@ Each macro port's clock is gated by its own chip select, which therefore
 comes from a register. The test enable of every clock gate is ``scan_en``,
 so every gate passes the clock in scan shift.
 
-The tree builder places the macro ports' clock gates near the root of the
-tree, and each gate drives one macro pin. After the tree is built, each
-macro clock pin is therefore driven by a ``clkbuf_4`` behind its gate, with
-``clkdlybuf4s25_1`` delay cells ahead of that buffer, so that the pin
-arrives within 0.25 ns of the registers' mean arrival at ss. With the macro
-pins clocked so, the macro read path keeps 3.2 ns of slack at ss.
+The tree is built with its skew bounded at 0.3 ns. Unbounded, the tree
+builder spent skew on data paths, the registers' mean arrival at ss was
+4.99 ns, and the macro clock gates near the root clocked the SRAM pins over
+1 ns early. With the bound the mean arrival is 4.09 ns and the SRAM pins
+arrive with the registers. After the tree, any macro clock pin that still
+arrives more than 0.25 ns before the registers' mean at ss is driven by a
+``clkbuf_4`` behind its gate with ``clkdlybuf4s25_1`` delay cells ahead of
+it. On the strip outline none was needed.
 
 .. list-table:: Clocks and modes
    :header-rows: 1
@@ -654,60 +656,57 @@ Floorplan
 The core is a strip 3.5 times as wide as it is tall, with the channelizer on
 the south edge, the decoder on the north and the AHB-Lite, clock, reset and
 scan pins on the west. The ten macros stand in two rows of five, and every
-macro edge faces a channel, because every edge carries pins. Nearly all the
-logic sits in the central channel between the rows. The figures in this
-section are those of the final run (record Final run under ``runs/``) unless
-another run is named.
+macro edge faces a channel, because every edge carries pins. Most of the
+logic sits in the central channel between the rows, and the rest in the
+vertical channels. The figures in this section come from the layout of
+``make final`` at the commit that sets this floorplan (record Strip outline
+under ``runs/``).
 
 .. code-block:: text
 
                         north edge: llr_* pins over columns 4 and 5
    +----+---------------------------------------------------------------+--+
-   |    | north channel, 60 um: write registers of the north row        |  |
+   |    | north channel, 20.7 um: write registers of work1 and work3    |  |
    |    |  +-------+ V1 +-------+ V2 +-------+ V3 +-------+ V4 +-------+  |
    | W  |  | work1 |    | work3 |    | est3  |    | est4  |    | est5  |  |E |
-   | 60 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
-   | um |  central channel, 300.84 um: all other logic                   |um|
+   | 30 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
+   | um |  central channel, 205.36 um                                     |um|
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
    |    |  | work0 |    | work2 |    | est0  |    | est1  |    | est2  |  |  |
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
-   |    | south channel, 60 um: write registers of the south row        |  |
+   |    | south channel, 20.7 um: write registers of work0 and work2    |  |
    +----+---------------------------------------------------------------+--+
                         south edge: smp_* pins under columns 1 and 2
 
-The drawing is not to scale. The vertical channels V1 to V4 are 223.34 um
+The drawing is not to scale. The vertical channels V1 to V4 are 78.58 um
 wide.
 
 Outline
 -------
 
-A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². The first
-plan sized the core for cells at 45% of the area that the macros leave free.
-It took about 520,000 um² of cells (37,000 cells at about 14 um² each) and
-gave a core of 3,746 um by 1,069 um, with a 116 um central channel, 55 um
-vertical channels, 60 um outer channels and a 90 um west end.
-
-That floorplan does not route. With the first synthesized netlist, global
-routing ended with an overflow of 80,869 with the units fenced in the
-planned regions, and 67,222 without fences (record Plan floorplan overflow).
-The macros block met1 to met4, so an east-west wire can pass a column only in
-the central or an outer channel, and there only on met1 and met3. About
-1,000 nets cross between the butterflies and the equalizer, while a 117 um
-channel has about 340 met1 and 170 met3 tracks.
-
-The channels are therefore sized by the wires that cross them, and the
-outline follows from the channels and the aspect ratio:
+A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². The limits
+hold the die to 3,850,000 um², a strip whose core is about 3,644 um by
+1,041 um with a central channel of about 162 um. That outline does not route
+(records Strip attempt 1 to 3). The macros block met1 to met4, so an
+east-west wire passes a column only in the central or an outer channel, on
+met1 and met3, and the logic of the working banks (butterflies, bank ports,
+transform control, sample input, about 160,000 um²) must stand beside two
+macro columns. At 162 um the central channel over those columns overflowed
+its tracks in every floorplan tried, by 5,000 to 25,000 over the derated
+capacity. The smallest central channel that routed with every channel at
+least 20 um wide is 205 um, and the outline follows from it:
 
 .. code-block:: text
 
-   H = 2 * 416.54 + 60 + 300 + 60           = 1,253.08 um, 1,253.92 um in whole rows
-   W = 3.5 * H                               = 4,388.86 um in whole sites
-   vertical channel = (W - 5 * 683.1 - 60 - 20) / 4 = 223.34 um
+   H = 2 * 416.54 + 20.7 + 205 + 20.7        = 1,079.48 um, 1,079.84 um in whole rows
+   W = 3.5 * H                               = 3,779.82 um in whole sites
+   vertical channel = (W - 5 * 683.1 - 30 - 20) / 4 = 78.58 um
    die = core + 5.52 um west and east, 5.44 um south and north
-       = 4,399.90 um by 1,264.80 um
+       = 3,790.86 um by 1,090.72 um, 4,134,807 um²
 
-The rounding of the height to whole rows goes to the central channel, which
-is 300.84 um. The macros fill 51.7% of the core and leave 2,657,896 um² free.
+The die is 7.4% over the limit, which stays open in ``tb/pending``. The
+rounding of the height to whole rows goes to the central channel, which is
+205.36 um. The macros fill 69.7% of the core and leave 1,236,216 um² free.
 
 Macro placement and channels
 ----------------------------
@@ -720,10 +719,9 @@ the macro's west edge near the outer channel, ``addr1[6:2]`` and ``csb1`` on
 its east edge, and ``addr1[8:7]`` on its port 0 edge. The working banks take
 the two west columns, next to the butterflies, and the estimate banks the
 three east columns, next to the equalizer and the tracker. With the working
-banks in columns 2 and 3 instead, the estimate rows were split over both ends
-of the strip and the overflow was higher at every channel width (record
-Central channel and bank columns). Macros are placed so that their pins fall
-on the routing grid.
+banks in columns 2 and 3, the estimate rows were split over both ends of the
+strip and the overflow rose (records Central channel and bank columns, Strip
+attempt 1). Macros are placed so that their pins fall on the routing grid.
 
 .. list-table:: Macro sites (lower left corner, um)
    :header-rows: 1
@@ -735,103 +733,92 @@ on the routing grid.
    * - 1
      - ``u_work0``
      - ``u_work1``
-     - 64.83
+     - 35.39
    * - 2
      - ``u_work2``
      - ``u_work3``
-     - 971.95
+     - 797.15
    * - 3
      - ``u_est0``
      - ``u_est3``
-     - 1,878.15
+     - 1,557.99
    * - 4
      - ``u_est1``
      - ``u_est4``
-     - 2,784.35
+     - 2,319.75
    * - 5
      - ``u_est2``
      - ``u_est5``
-     - 3,690.55
+     - 3,081.51
 
-The south row stands at y = 65.43 um and the north row at y = 782.15 um, with
+The south row stands at y = 25.99 um and the north row at y = 647.51 um, with
 a halo of 5 um around every macro.
 
 The channel widths come from these needs:
 
-* **Central channel, 300.84 um.** It is sized by the east-west wire count.
-  Global-routing overflow fell from 125,510 at 131 um to 32,810 at 232 um and
-  7,905 at 301 um (record Central channel and bank columns). At 300 um the
-  channel has about 880 met1 and 440 met3 tracks.
-* **Outer channels, 60 um.** Each holds only the write registers of its
-  row, in one fence a column in front of each macro, so that only wire lies
-  between a write register and its macro. Both FIFOs were first fenced here
-  too, but the LLR queue spread along the 4.3 mm north channel set the worst
-  placement path (−3.86 ns). Both FIFOs are now left to placement, which puts
-  them in the central channel next to the logic they serve (record FIFO
-  placement).
-* **Vertical channels V1 to V4, 223.34 um.** They take what the 3.5:1 outline
-  leaves. Their crossings need 40 um, and the outline script stops with an
-  error if they would be narrower. Soft blockages keep general logic out of
-  them and out of the east channel, so they hold only repair and clock
-  buffers.
+* **Central channel, 205.36 um.** It is sized by the east-west wires. About
+  250 to 450 nets cross each column boundary on the wide strip, and 450 to
+  700 once the channel narrows and the placer spreads the units (record Strip
+  net count). Global routing ends with 5 gcell edges over their tracks and
+  7,789 over the capacity derated by 20%, and detailed routing ends with no
+  violation.
+* **Outer channels, 20.7 um.** Each holds the write registers of the two
+  working banks of its row, fenced in front of their macros, so that only
+  wire lies between a write register and its macro. The estimate rows' shared
+  write registers are not fenced: the placer puts them in the central
+  channel, and each bank's bus goes down the vertical channel beside it.
+  The macros snap down to the tracks, so 20.7 um leaves at least 20 um.
+* **Vertical channels V1 to V4, 78.58 um.** They take what the 3.5:1 outline
+  leaves, and they hold logic as well as the port 0 buses. The outline script
+  stops with an error if they would be narrower than 40 um.
 * **East channel, 20 um.** It gives the last column's east-edge pins room to
   turn and reach the central channel.
-* **West end, 60 um.** It holds the AHB interface and the reset synchronizer
-  and takes the 108 west-edge pins.
+* **West channel, 30 um.** It holds the reset synchronizer and part of the
+  AHB interface and takes the 108 west-edge pins.
+
+The macro placer fills every gap narrower than its notch limit with a soft
+blockage. The region script removes those from every channel, because the
+channels hold the fences and the logic.
 
 Regions
 -------
 
-Only the write registers are fenced. The other units are placed freely and
-measured by region after global placement (``make check-regions``), which
-fails when a region exceeds 60%. The figures below come from the placed
-database of the final run. The central channel is measured in five spans, one
-a column, and its densest span is given.
+Only the working banks' write registers are fenced. The other units are
+placed freely and measured by region after global placement
+(``make check-regions``), which fails when a region exceeds 60%. The central
+channel is measured in five spans, one a column.
 
 .. list-table:: Regions as built
    :header-rows: 1
 
    * - Region
-     - Units
      - Cells
      - Density
-   * - Central channel
-     - butterflies, transform control, bank ports and read capture
-       registers, host estimator, equalizer and re-encoder, tracker,
-       sequencer, register file, sample FIFO, LLR output and its queue
-     - 27,588
-     - 24.2%, at most 48.0% (column 2)
-   * - West end
-     - AHB interface, reset synchronizer
-     - 260
-     - 4.1%
-   * - South channel
-     - write registers of ``u_work0``, ``u_work2`` and ``u_est0`` to
-       ``u_est2``
-     - 504
-     - 2.9%
-   * - North channel
-     - write registers of ``u_work1``, ``u_work3`` and ``u_est3`` to
-       ``u_est5``
-     - 457
-     - 2.7%
+   * - Central channel, columns 1 to 5
+     - 24,277
+     - 27.0%, 37.0%, 48.4%, 51.0%, 12.4%
    * - Vertical and east channels
-     - repair and clock buffers
-     - 385
-     - 0.5%
+     - 4,839
+     - 24.6%
+   * - West channel
+     - 217
+     - 9.2%
+   * - South channel
+     - 253
+     - 6.3%
+   * - North channel
+     - 265
+     - 6.4%
 
 Utilization
 -----------
 
-The placed cells (30,724 cells, 337,158 um² without fill and taps) fill
-12.7% of the free area, against the starting target of 45%. This target is
-missed and stands in ``tb/pending``. There are two causes. The netlist
-is 244,000 um² after synthesis, not the 520,000 um² of the first estimate,
-and the channels are sized by their wires, not by their cells. With this
-netlist the 45% target and the 3.5:1 ratio cannot both hold. Even with the
-vertical channels at their 40 um minimum, a core of the same height would be
-3,655.5 um wide (2.9:1) and reach only 19.4%, and a lower core would narrow
-the central channel that routing needs.
+The placed cells (31,060 cells, 331,284 um² without fill and taps) fill
+26.8% of the free area, against the starting target of 45%. This target is
+missed and stands in ``tb/pending``. The netlist is 244,000 um² after
+synthesis, not the 520,000 um² of the first estimate, and the central
+channel is sized by its wires, not by its cells. With this netlist the 45%
+target, the 3.5:1 ratio and a routable central channel cannot all hold.
 
 Pins
 ----
@@ -843,22 +830,22 @@ Pins
      - Pins
      - Count
      - Layer
-     - Position (um along the edge)
+     - Place
    * - South
      - ``smp_*``
      - 40
      - met2
-     - 64.83 to 1,655.05, under columns 1 and 2
+     - under columns 1 and 2
    * - North
      - ``llr_*``
      - 34
      - met2
-     - 2,784.35 to 4,373.65, over columns 4 and 5
+     - over columns 4 and 5
    * - West
      - ``clk``, ``rst_n``
      - 2
      - met3
-     - 486.98 to 777.82, in line with the central channel
+     - in line with the central channel
    * - West
      - AHB-Lite (86), ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -871,16 +858,17 @@ Pins
      - met5
      - at both ends of every met5 strap
 
-Signals route on met1 to met4. The pin script stops with an error on a port
-that no edge takes.
+The placed positions of every pin are given in *Brambling-DEMOD integration
+notes*. Signals route on met1 to met4. The pin script stops with an error on
+a port that no edge takes.
 
 
 Power grid
 ==========
 
 The grid uses met1 rails along the cell rows, met4 straps 1.6 um wide at a
-pitch of 56 um, and met5 straps 3.2 um wide running east to west across the
-whole die, 54.4 um apart on each rail (23 straps a rail). The met4 pitch is a
+pitch of 58 um, and met5 straps 3.2 um wide running east to west across the
+whole die, 54.4 um apart on each rail (20 straps a rail). The met4 pitch is a
 whole fraction of the column pitch, and the pattern puts one pair at the
 centre of every vertical channel, so the rest of those channels stays free
 for signals. The met5 straps reach each macro's met4 supply pins through
@@ -891,12 +879,12 @@ Liberty power.
 
 The static drop is dominated by the met5 straps. The estimate takes 50 mW
 for the ten macros and about 30 mW for the logic and clock tree, 80 mW in
-all or 44 mA at 1.8 V. Each of the 23 straps of a rail is 4,400 um long and
-carries 1.9 mA spread along its length, fed at both ends. Such a strap drops
+all or 44 mA at 1.8 V. Each of the 20 straps of a rail is 3,791 um long and
+carries 2.2 mA spread along its length, fed at both ends. Such a strap drops
 I · R / 8 at its middle::
 
-   R  = 0.0285 ohm/sq * 4,400 um / 3.2 um = 39.2 ohm
-   dV = 1.9 mA * 39.2 ohm / 8            = 9.3 mV, about 0.5% of 1.8 V
+   R  = 0.0285 ohm/sq * 3,791 um / 3.2 um = 33.8 ohm
+   dV = 2.2 mA * 33.8 ohm / 8            = 9.3 mV, about 0.5% of 1.8 V
 
 The met1 rails add microvolts between met4 straps. The estimate is 0.5% per
 rail (0.6% at 1.60 V) against the limit of 3%. It scales with the strap
