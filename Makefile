@@ -165,3 +165,4 @@ clean:
 
 FORCE:
 include handoff.mk
+include eco/eco.mk

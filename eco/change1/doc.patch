@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 65a2469..96f1538 100644
+index 75d769c..9164bcd 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,9 +252,32 @@ In pass 3 the tracker updates each estimate from the final error::
@@ -37,7 +37,7 @@ index 65a2469..96f1538 100644
  
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
-@@ -1040,17 +1063,36 @@ Later changes
+@@ -1028,17 +1051,36 @@ Later changes
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -82,7 +82,7 @@ index 65a2469..96f1538 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1213,7 +1255,8 @@ only from a start that is not all zeros. The record of the first whole run
+@@ -1201,7 +1243,8 @@ only from a start that is not all zeros. The record of the first whole run
  and the fix of each.
  
  The design is not signed off while the two misses of the own checks stand in

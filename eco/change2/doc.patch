@@ -78,7 +78,7 @@ index 0d783ad..5e9cef7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 96f1538..72db1ec 100644
+index 9164bcd..99ac74a 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -282,7 +282,9 @@ symbol's own decisions, LLRs and error sums are those without it.
@@ -92,7 +92,7 @@ index 96f1538..72db1ec 100644
  
  
  Limits of operation
-@@ -1094,12 +1096,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1082,12 +1084,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     by a net 48 cells, which is restructuring that an ECO on the routed
     database does not repeat.
  #. A sticky status bit with a slot field is set when the last pass's error
@@ -121,7 +121,7 @@ index 96f1538..72db1ec 100644
  
  
  Verification
-@@ -1255,8 +1268,9 @@ only from a start that is not all zeros. The record of the first whole run
+@@ -1243,8 +1256,9 @@ only from a start that is not all zeros. The record of the first whole run
  and the fix of each.
  
  The design is not signed off while the two misses of the own checks stand in

@@ -1,0 +1,64 @@
+# Functional changes on the routed layout
+
+.PHONY: eco1 eco2 eco1-src eco2-src eco1-equivalence eco2-equivalence
+
+ECO1_DIR ?= build/eco1
+ECO2_DIR ?= build/eco2
+ECO1_SRC ?= $(ECO1_DIR)/src
+ECO2_SRC ?= $(ECO2_DIR)/src
+ECO_CELL_LIMIT = 250
+ECO_VARIANT = eco
+ECO_RESULTS = layout/results/sky130hd/$(DESIGN)/$(ECO_VARIANT)
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=4 FLOW_VARIANT=$(ECO_VARIANT) \
+    SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) OPENROAD_EXE=$(ROUTER)
+
+# One change: $(1) its folder, $(2) its patched copy, $(3) the results it starts from
+define eco_run
+	@echo "make: change in $(1) from $(3)"
+	start=$$SECONDS; \
+	test -s $(2)/rtl/files.f || { echo "make: $(2) holds no patched RTL"; exit 1; }; \
+	test -s $(3)/6_final.odb || { echo "make: $(3)/6_final.odb is missing"; exit 1; }; \
+	tools/eco_synth.sh $(2) $(1)/synth $(BUTTERFLIES); \
+	rm -rf $(1)/layout; \
+	mkdir -p $(1)/$(ECO_RESULTS); \
+	for view in odb sdc def; do cp $(3)/6_final.$$view $(1)/$(ECO_RESULTS)/start.$$view; done; \
+	$(ECO_FLOW) WORK_HOME=$(abspath $(1)/layout) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=eco_chains \
+	  ECO_START_ODB=$(abspath $(1)/$(ECO_RESULTS)/start.odb) ECO_CHAINS=$(abspath $(1)/layout/chains.txt); \
+	$(ECO_FLOW) WORK_HOME=$(abspath $(1)/layout) run RUN_SCRIPT=$(CURDIR)/flow/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
+	  ECO_NETLIST=$(abspath $(1)/synth/$(DESIGN).v) ECO_CHAINS=$(abspath $(1)/layout/chains.txt) \
+	  ECO_SCAN_NETLIST=$(abspath $(1)/layout/scan.v); \
+	$(ECO_FLOW) WORK_HOME=$(abspath $(1)/layout) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SCAN_NETLIST=$(abspath $(1)/layout/scan.v) ECO_REPORT=$(abspath $(1)/eco_cells.txt) \
+	  ECO_NAME=$(notdir $(1)) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT); \
+	test -s $(1)/$(ECO_RESULTS)/6_1_fill.odb || { echo "make: the change wrote no layout"; exit 1; }; \
+	cp $(1)/$(ECO_RESULTS)/start.sdc $(1)/$(ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(1)/$(ECO_RESULTS)/start.sdc $(1)/$(ECO_RESULTS)/6_final.sdc; \
+	$(ECO_FLOW) WORK_HOME=$(abspath $(1)/layout) do-6_report do-gds; \
+	$(PYTHON_EXE) scripts/gds_pins.py $(1)/$(ECO_RESULTS)/6_final.gds; \
+	for view in 6_final.def 6_final.odb 6_final.v 6_final.gds; do \
+	  test -s $(1)/$(ECO_RESULTS)/$$view || { echo "make: $(1)/$(ECO_RESULTS)/$$view is missing"; exit 1; }; \
+	done; \
+	echo "make: change in $(1) took $$((SECONDS - start)) s"
+endef
+
+# Patched sources of each revision
+eco1-src eco2-src: eco%-src:
+	eco/apply.sh eco$*
+
+# Change 1 on the routed base, change 2 on change 1
+eco1: eco1-src
+	$(call eco_run,$(ECO1_DIR),$(ECO1_SRC),$(RESULTS))
+
+eco2: eco2-src
+	$(call eco_run,$(ECO2_DIR),$(ECO2_SRC),$(ECO1_DIR)/$(ECO_RESULTS))
+
+# Equivalence of each changed netlist with its patched RTL
+eco1-equivalence:
+	tools/eqcheck_eco.sh $(ECO1_DIR)/$(ECO_RESULTS)/6_final.v $(ECO1_DIR)/synth/stages $(BUTTERFLIES) \
+	  $(ECO1_DIR)/equivalence $(ECO1_SRC)
+
+eco2-equivalence:
+	tools/eqcheck_eco.sh $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v $(ECO2_DIR)/synth/stages $(BUTTERFLIES) \
+	  $(ECO2_DIR)/equivalence $(ECO2_SRC)

@@ -1,0 +1,87 @@
+include = "signoff/demod.limits.toml"
+design = "designs/demod_eco1.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/demod.v"
+def = "build/eco1/layout/results/sky130hd/demod/eco/6_final.def"
+gds = "build/eco1/layout/results/sky130hd/demod/eco/6_final.gds"
+
+# Change 1 on the routed base, which make eco1 copies as its start
+# The cells named one by one are the start's cells that the change removes, from
+# build/eco1/eco_cells.txt. Their names come from the start's own build, so the list is
+# renewed from that report whenever the start is rebuilt.
+[frozen]
+start = "build/eco1/layout/results/sky130hd/demod/eco/start.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+except = [
+  "u_eq.s3_power_low*", "u_eq.s4_power_low*", "u_eq.s5_power_low*", "u_eq.s6_skip_limit*",
+  "u_eq.s7_skip_limit*", "u_eq.s8_skip_limit*", "u_eq.s9_skip*", "u_tracker.write_old*",
+  "u_tracker.even_old*", "u_tracker.even_skip*", "u_tracker.skip_count*",
+  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*",
+  "hold16526", "hold16534", "hold16546", "hold16554", "hold16576", "hold16597", "hold16599",
+  "hold16608", "hold16616", "hold16629", "hold16632", "hold16636", "hold16643", "hold16652",
+  "hold16663", "hold16670", "hold16674", "hold16678", "hold16686", "hold16689", "hold16702",
+  "hold16703", "hold16707", "hold16726", "hold16731", "hold16744", "hold16778", "hold16785",
+  "hold16792", "hold17386", "hold17387", "hold17403", "hold17404", "hold17405", "hold17408",
+  "hold17412", "hold17437", "hold17440", "hold17445", "hold17447", "hold17449", "hold17451",
+  "hold17457", "rebuffer1244", "rebuffer3990", "remap12688", "u_est_ports._0487_",
+]
+reason = "change 1 adds the skip decision in the equalizer, and the skip count and the write selection in the tracker. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
+
+# change 1 may add and move at most 250 cells
+[[goal]]
+figure = "eco1_cells"
+value = "cells_added + cells_moved"
+max = 250
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sram_2kbyte_model.sv"]
+# The layout's run-time copy of the kit's LEF, with antenna gate area on the inputs
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into eight chains after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[timing.macro_pin]]
+name = ["u_work_ports.u_work*.u_macro/addr0*", "u_work_ports.u_work*.u_macro/addr1*", "u_work_ports.u_work*.u_macro/wmask0*",
+        "u_est_ports.u_est*.u_macro/addr0*", "u_est_ports.u_est*.u_macro/addr1*", "u_est_ports.u_est*.u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that no kit cell meets; held to the SDC's limit instead"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave answers IDLE like BUSY and SEQ like NONSEQ, so only htrans[1] decides whether a transfer starts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_est_ports.init_done"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the core's initialization-done level for the fabric's core-ready flag; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.req_write"]
+reason = "hold registers that the fabric side keeps steady from before it raises the request until it sees the acknowledge; the core reads them only when its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+reason = "read data that the core keeps steady from before it raises the acknowledge until the request falls; the fabric samples it only when its synchronized acknowledge is high"
