@@ -49,6 +49,8 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # Find the columns whose port 0 pins each driver reaches
+# The clock pins are left out: a port's clock gate fenced in the outer channel got its clock over
+# 1 ns after the registers, and it stands better in the central channel next to the tree.
 set driver_columns [dict create]
 set driver_row [dict create]
 set driver_inst [dict create]
@@ -56,7 +58,7 @@ foreach row {south north} {
   set row_banks $::env(MACRO_[string toupper $row]_ROW)
   for {set column 0} {$column < $columns} {incr column} {
     foreach iterm [[dict get $banks [lindex $row_banks $column]] getITerms] {
-      if { ![regexp {^(din0|wmask0|addr0|csb0|web0|clk0)} [[$iterm getMTerm] getName]] } {
+      if { ![regexp {^(din0|wmask0|addr0|csb0|web0)} [[$iterm getMTerm] getName]] } {
         continue
       }
       foreach inst [pin_drivers $iterm] {
