@@ -1,6 +1,6 @@
 # Functional changes on the routed layout
 
-.PHONY: eco1 eco2 eco1-src eco2-src eco1-equivalence eco2-equivalence
+.PHONY: eco1 eco2 eco1-src eco2-src eco1-equivalence eco2-equivalence eco1-checks eco2-checks
 
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
@@ -62,3 +62,12 @@ eco1-equivalence:
 eco2-equivalence:
 	tools/eqcheck_eco.sh $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v $(ECO2_DIR)/synth/stages $(BUTTERFLIES) \
 	  $(ECO2_DIR)/equivalence $(ECO2_SRC)
+
+# Own checks of each revision: four-state after reset, scan flush, clock arrival and skew
+eco1-checks eco2-checks: eco%-checks:
+	tests/xstate/run.sh build/eco$*/synth/$(DESIGN).v
+	tests/scan/run.sh build/eco$*/$(ECO_RESULTS)/6_final.v
+	CLOCK_LAYOUT=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.odb) \
+	  CLOCK_SDC=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.sdc) \
+	  CLOCK_SPEF=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.spef) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clocks_eco$*

@@ -8,9 +8,9 @@ def = "build/eco1/layout/results/sky130hd/demod/eco/6_final.def"
 gds = "build/eco1/layout/results/sky130hd/demod/eco/6_final.gds"
 
 # Change 1 on the routed base, which make eco1 copies as its start
-# The cells named one by one are the start's cells that the change removes, from
-# build/eco1/eco_cells.txt. Their names come from the start's own build, so the list is
-# renewed from that report whenever the start is rebuilt.
+# The cells named one by one are the start's cells that the change removes. The list is written by
+# scripts/eco_except.py from build/eco1/eco_cells.txt, and must be written again whenever the
+# start's layout changes, since their names come from its build.
 [frozen]
 start = "build/eco1/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
@@ -18,14 +18,8 @@ except = [
   "u_eq.s3_power_low*", "u_eq.s4_power_low*", "u_eq.s5_power_low*", "u_eq.s6_skip_limit*",
   "u_eq.s7_skip_limit*", "u_eq.s8_skip_limit*", "u_eq.s9_skip*", "u_tracker.write_old*",
   "u_tracker.even_old*", "u_tracker.even_skip*", "u_tracker.skip_count*",
-  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*",
-  "hold16526", "hold16534", "hold16546", "hold16554", "hold16576", "hold16597", "hold16599",
-  "hold16608", "hold16616", "hold16629", "hold16632", "hold16636", "hold16643", "hold16652",
-  "hold16663", "hold16670", "hold16674", "hold16678", "hold16686", "hold16689", "hold16702",
-  "hold16703", "hold16707", "hold16726", "hold16731", "hold16744", "hold16778", "hold16785",
-  "hold16792", "hold17386", "hold17387", "hold17403", "hold17404", "hold17405", "hold17408",
-  "hold17412", "hold17437", "hold17440", "hold17445", "hold17447", "hold17449", "hold17451",
-  "hold17457", "rebuffer1244", "rebuffer3990", "remap12688", "u_est_ports._0487_",
+  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*", "rebuffer10976", "rebuffer10977",
+  "rebuffer8188", "remap12915", "remap12917", "remap12955", "u_est_ports._0487_",
 ]
 reason = "change 1 adds the skip decision in the equalizer, and the skip count and the write selection in the tracker. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
 
