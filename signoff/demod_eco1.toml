@@ -18,8 +18,14 @@ except = [
   "u_eq.s3_power_low*", "u_eq.s4_power_low*", "u_eq.s5_power_low*", "u_eq.s6_skip_limit*",
   "u_eq.s7_skip_limit*", "u_eq.s8_skip_limit*", "u_eq.s9_skip*", "u_tracker.write_old*",
   "u_tracker.even_old*", "u_tracker.even_skip*", "u_tracker.skip_count*",
-  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*", "rebuffer10976", "rebuffer10977",
-  "rebuffer8188", "remap12915", "remap12917", "remap12955", "u_est_ports._0487_",
+  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*", "hold15407", "hold15420", "hold17472",
+  "hold17473", "hold17479", "hold17483", "hold17485", "hold17490", "hold17509", "hold17510",
+  "hold17511", "hold17512", "hold17516", "hold17517", "hold17518", "hold17523", "hold17524",
+  "hold17528", "hold17529", "hold17531", "hold17534", "hold17540", "hold17541", "hold17544",
+  "hold17545", "hold17550", "hold17552", "hold17653", "hold17655", "hold17660", "hold17663",
+  "hold17710", "hold17717", "hold17719", "hold17721", "hold17746", "hold17750", "hold18534",
+  "hold18541", "hold18570", "hold18573", "hold18574", "hold18596", "hold18598", "rebuffer11573",
+  "rebuffer11574", "rebuffer8188", "remap12887", "remap12889", "u_est_ports._0487_",
 ]
 reason = "change 1 adds the skip decision in the equalizer, and the skip count and the write selection in the tracker. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
 
