@@ -419,6 +419,12 @@ foreach net [$block getNets] {
 set_start_status LOCKED
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# Repair setup on the changed logic before routing, with margin for the routes to come
+# Change 1 puts a compare behind the equalizer's stage 8 adder, which missed setup by 0.54 ns at
+# sign-off when only the routed repair tried it, since that repair undid every round that broke a
+# limit elsewhere.
+repair_timing -setup -setup_margin 0.3
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
@@ -479,6 +485,16 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1
 set_start_status PLACED
 report_eco_slack slew
+
+# Split the nets still over the slew limit on sign-off's extraction rules
+# The held start nets can pass the limit by a few picoseconds once the change's wires run beside
+# them (0.757 ns against 0.75 on change 2).
+source [file join [file dirname [info script]] slew_split.tcl]
+set_start_status LOCKED
+set_max_transition 0.68 [current_design]
+split_slow_nets $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre ""
+name_new_cells
+set_start_status PLACED
 
 # Repair antennas on the rerouted nets
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {

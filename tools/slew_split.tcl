@@ -1,0 +1,79 @@
+# Split of nets over the slew limit
+
+# Split each net that still breaks the slew limit with a buffer halfway along it
+# Repair leaves a few of these where the router detours a long net through the crowded outer
+# channel. A buffer at the middle of the driver and the load halves the wire that each drives;
+# up to three rounds, since a half can still be too long. The caller gives the extraction rules.
+proc split_slow_nets {rules prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $rules
+    with_output_to_variable slew_report { report_check_types -max_slew -violators }
+    set split_pins {}
+    foreach line [split $slew_report "\n"] {
+      if { [regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+        lappend split_pins $pin_name
+      }
+    }
+    if { [llength $split_pins] == 0 } {
+      return
+    }
+    global_route -start_incremental
+    set changed_nets {}
+    foreach pin_name [lsort -unique $split_pins] {
+      set pin [$block findITerm $pin_name]
+      if { $pin eq "NULL" } {
+        continue
+      }
+      set net [$pin getNet]
+      set driver [$net getFirstOutput]
+      set loads [lmap term [$net getITerms] { expr { [$term isOutputSignal] ? [continue] : $term } }]
+      set load [lindex $loads 0]
+      lassign [[$load getInst] getLocation] load_x load_y
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set x [expr { ($load_x + $driver_x) / 2 }]
+      set y [expr { ($load_y + $driver_y) / 2 }]
+
+      # Move a point over a macro to the channel beyond its nearer edge
+      foreach macro [$block getInsts] {
+        if { [[$macro getMaster] getType] ne "BLOCK" } {
+          continue
+        }
+        set box [$macro getBBox]
+        set halo [expr { 6 * $dbu }]
+        if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
+          if { $y - [$box yMin] > [$box yMax] - $y } {
+            set y [expr { [$box yMax] + $halo }]
+          } else {
+            set y [expr { [$box yMin] - $halo - 3 * $dbu }]
+          }
+        }
+      }
+      set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -load_pins [lmap term $loads { concat [[$term getInst] getName]/[[$term getMTerm] getName] }] \
+        -location $location -buffer_name ${prefix}slew_split -net_name ${prefix}slew_split
+      lappend changed_nets $net
+
+      # Join the fence at that place, which would otherwise push the buffer to its edge
+      set buffer [[[$pin getNet] getFirstOutput] getInst]
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+            [$block findGroup [$region getName]] addInst $buffer
+          }
+        }
+      }
+      puts "Slew split: round $round split the net of $pin_name at ($location)"
+    }
+    detailed_placement
+    foreach net [lsort -unique $changed_nets] {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/slew_split_drc.rpt -verbose 1
+  }
+}
