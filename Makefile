@@ -108,9 +108,18 @@ final: $(RESULTS)/6_final.gds
 	  echo "make: $(RESULTS)/$$view"; \
 	done
 
+# Whole sign-off of the base and of both revisions, then the own checks of each
+# Every level is signed off and checked even when an earlier one fails; make fails at the end.
 signoff: final
-	$(SIGNOFF) --out build/signoff/demod
-	$(MAKE) xstate scan-check check-clocks
+	$(MAKE) eco1 eco2 eco1-equivalence eco2-equivalence
+	status=0; \
+	$(SIGNOFF) --out build/signoff/demod || status=1; \
+	signoff run signoff/demod_eco1.toml --out build/signoff/demod_eco1 || status=1; \
+	signoff run signoff/demod_eco2.toml --out build/signoff/demod_eco2 || status=1; \
+	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
 
 # Floorplan checks in the flow's environment
 check-channels: $(RESULTS)/2_floorplan.odb
@@ -154,6 +163,8 @@ scan-check: $(RESULTS)/6_final.odb
 # Continuous integration: bench, mutants, unit benches, model checks, then the flow through placement
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) eco2-src
+	signoff run signoff/demod_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
 	tests/run_unit.sh
 	python3 model/check_model.py
 	$(MAKE) ci-flow

@@ -8,7 +8,10 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show. Findings D1 to D14 come from that review, R1 to
 R6 from a second review of the revised plan, and R7 from the design team.
 R8 to R12 are weaknesses that the reference model showed in the arithmetic,
-and F1 and F2 came from the layout runs, which changed the floorplan. *Brambling-DEMOD specification* and
+and F1 and F2 came from the layout runs, which changed the floorplan. S1 to
+S10 come from a review of the specification's floorplan, clocking and power
+grid sections as revised for the strip outline, by a reviewer who had only
+the statement of work and the specification. *Brambling-DEMOD specification* and
 *Brambling-DEMOD ports and registers* contain every fix below.
 
 A finding is closed when the test or run that covers it has passed, and the
@@ -269,14 +272,103 @@ typical-only view.
      - run records Plan floorplan overflow, Central channel and bank
        columns, FIFO placement
      - closed by the final run, with no edge over its physical tracks (30 over the
-       capacity derated by 20%), 0 DRC
+       capacity derated by 20%), 0 DRC; the strip outline reopened the
+       channel sizes (S1)
    * - F2
      - With 244,000 um² of synthesized cells, 45% starting utilization and
-       3.5:1 cannot both hold. At 3.5:1 the cells fill 12.7% of the free
-       area, and even 40 um vertical channels would reach only 19.4% at
-       2.9:1.
+       3.5:1 cannot both hold. On the wide strip the cells filled 12.7% of
+       the free area; on the strip outline they fill 27.0%, and 45% would
+       need a central channel of about 137 um, which does not route.
      - medium
      - None in the floorplan, because the channels are set by their wires.
        The miss is listed with its figure and cause in ``tb/pending``.
      - final run, floorplan check
      - open
+   * - S1
+     - The strip is justified by "overflow of 5,000 to 25,000 at 162 um"
+       while the kept 205 um floorplan has 7,789 on the same measure, and the
+       3.85 mm² limit allows a 167 um channel, not 162. One butterfly, which
+       halves the crossbar, was not tried.
+     - high
+     - The criterion is stated as gcell edges over their physical tracks
+       and detailed-routing violations, not the derated overflow. A 167 um
+       channel was run twice and failed global routing (26,320 and 13,014,
+       up to 5,207 edges over their tracks). One butterfly takes about
+       10,900 cycles a symbol, over the 8,100 of the locked goal, so it was
+       not tried.
+     - records Strip attempt 1 to 3, Strip outline
+     - open: the die area stays in ``tb/pending``
+   * - S2
+     - The column 1 and 2 spans hold about 95,000 um² at 27% and 37%, so
+       part of the working-bank logic sits east of column 2.
+     - medium
+     - Confirmed by the placement pictures. Hard regions a unit group pushed
+       the top level's cells into the vertical channels and overflowed
+       153,216; the placer offers no soft guide (record Strip attempt 1).
+     - record Strip attempt 1
+     - open, a limit of the placer as used
+   * - S3
+     - The macros' snap to the tracks narrows the central channel below the
+       205 um named as the smallest that routed, and the stated widths are
+       not the placed ones.
+     - medium
+     - The specification gives the placed outer widths and the central
+       channel's loss to the snap. The floorplan that routed is the one
+       built, snap included.
+     - record Strip outline
+     - closed by the sign-off run of the strip outline
+   * - S4
+     - The met4 pitch does not divide the column pitch, so the pattern
+       drifts from the channels' centres and may leave an end channel's rows
+       without a strap.
+     - medium
+     - The specification describes the drift. Every vertical channel holds a
+       pair, and sign-off's grid check finds every rail joined.
+     - sign-off grid check
+     - closed by the sign-off run of the strip outline
+   * - S5
+     - The quoted static IR result was for the old grid.
+     - medium
+     - Rerun: 9.5 mV (0.53%) with the supply fed at the 40 strap ends of
+       each net.
+     - sign-off ir
+     - closed by the sign-off run of the strip outline
+   * - S6
+     - The Results and RTL freeze sections still described the old outline.
+     - medium
+     - Both sections give the figures of the strip outline's sign-off run.
+     - record Strip outline
+     - closed
+   * - S7
+     - 0.3 ns of skew plus 5% OCV on a 4.09 ns tree leaves no margin in the
+       8.5 ns stage split rule.
+     - medium
+     - The skew bound is now 0.2 ns. Setup is met at ss with extracted
+       parasitics, derates and uncertainty (+0.161 ns); no RTL stage is
+       split after placement any more, since the RTL is frozen.
+     - sign-off slack
+     - closed by the sign-off run of the strip outline
+   * - S8
+     - The claim that macro pins fall on the routing grid is false for the
+       met4 pins (0.68 um grid against 0.92 um tracks).
+     - low
+     - The specification says which pins lie on tracks. The router reaches
+       the others, with no violation.
+     - sign-off routing and drc
+     - closed
+   * - S9
+     - The misses stand in ``tb/pending``, where the statement of work names
+       ``signoff/pending``.
+     - low
+     - None: the limits now lock the bench's list, and sign-off takes open
+       items from ``tb/pending`` alone.
+     - sign-off lock
+     - closed, no change
+   * - S10
+     - Small figures: the die area is 4,134,767 um², the input budget
+       5.38 ns, and which outline the 3.5:1 check holds.
+     - low
+     - The die area is corrected. The floorplan check holds the core to
+       3.5:1 (the die is 3.48:1 with its margins).
+     - floorplan check
+     - closed

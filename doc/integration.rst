@@ -5,16 +5,16 @@ Brambling-DEMOD integration notes
 Brambling-DEMOD (``demod``) is a hard block for one column of the receiver,
 between the wideband channelizer to its south and the FEC decoder to its
 north. The fabric's AHB-Lite interconnect, the clocks, the resets and the
-scan ports reach it from the west. Its die is 4,399.90 um by 1,264.80 um
-around a core of 4,388.86 um by 1,253.92 um, and it contains ten SRAM
+scan ports reach it from the west. Its die is 3,790.86 um by 1,090.72 um
+around a core of 3,779.82 um by 1,079.84 um, and it contains ten SRAM
 macros and about 31,000 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
 The outline, the pin positions and the clock insertion delays below are
-read from the base layout built from commit 83bec0f, from its final
+read from the base layout of the strip floorplan (record Strip outline), from its final
 database (``6_final.odb`` of the flow's ``base`` variant) and from the
 Liberty views that ``make handoff`` wrote from it. The power and port timing
-figures come from the first whole sign-off run (commit 038ca54). Timing and
+figures come from the whole sign-off run of that layout (record Strip outline). Timing and
 power that touch the SRAMs rest on their typical-only view and are
 estimates. The block is not yet signed off, and the open items are named
 where they concern you. Coordinates are in um from the die's south-west
@@ -171,14 +171,14 @@ and ``outline.txt`` its position.
      - ``smp_valid``, ``smp_ready``, ``smp_i[15:0]``, ``smp_q[15:0]``,
        ``smp_slot[4:0]``, ``smp_sos``
      - 40
-     - met2, x = 1,618.44 to 1,654.46, under the east end of the second
+     - met2, x = 1,443.64 to 1,479.66, under the east end of the second
        macro column
    * - North
      - FEC decoder
      - ``llr_valid``, ``llr_ready``, ``llr_data[23:0]``, ``llr_qam``,
        ``llr_slot[4:0]``, ``llr_first``, ``llr_last``
      - 34
-     - met2, x = 2,785.00 to 2,815.50, over the west end of the fourth
+     - met2, x = 2,320.40 to 2,365.62, over the west end of the fourth
        macro column
    * - West
      - AHB-Lite interconnect
@@ -186,28 +186,28 @@ and ``outline.txt`` its position.
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
        ``hresp``, ``hrdata[31:0]``
      - 86
-     - met3, ``hwdata``, ``hrdata`` and ``haddr[5:2]`` at y = 718.27 to
-       811.05, the others near the north-west corner except ``htrans[0]``
-       at y = 19.23
+     - met3, ``haddr`` at y = 5.63 to 68.19, ``hwdata`` and ``hrdata`` at
+       y = 145.71 to 247.71, ``htrans[0]`` at y = 37.06, the others near the
+       south-west corner
    * - West
      - clock and reset sources
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
      - 4
-     - met3, ``clk`` at y = 631.38, ``rst_n`` at 776.90, ``hresetn`` at
-       812.26 and ``hclk`` at 1,111.46 (pin centres)
+     - met3, ``clk`` at y = 519.86, ``rst_n`` at 447.78, ``hresetn`` at
+       151.30 and ``hclk`` at 106.42 (pin centres)
    * - West
      - scan controller
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3, the chain pins near the south-west and north-west corners,
-       ``scan_en`` at y = 239.70 and ``test_mode`` at 1,206.66 (pin
+       ``scan_en`` at y = 980.90 and ``test_mode`` at 66.98 (pin
        centres)
    * - West and east
      - your supply straps
      - ``VDD``, ``VSS``
-     - 23 of each on each edge
+     - 20 of each on each edge
      - met5, 3.2 um wide, one at each end of every met5 strap, from
-       y = 17.44 to 1,244.64
+       y = 17.44 to 1,081.44
    * - East
      - none
      - no signal pin
@@ -288,14 +288,14 @@ the latest clocked pins inside the block are reached at:
      - ``clk``
      - ``hclk``
    * - ss
-     - 3.65 to 4.25 ns
-     - 0.73 to 0.76 ns
+     - 3.75 to 4.70 ns
+     - 0.95 to 1.00 ns
    * - tt
-     - 1.98 to 2.37 ns
-     - 0.39 to 0.41 ns
+     - 2.03 to 2.50 ns
+     - 0.50 to 0.52 ns
    * - ff
-     - 1.32 to 1.59 ns
-     - 0.26 to 0.28 ns
+     - 1.33 to 1.62 ns
+     - 0.33 to 0.35 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,

@@ -566,14 +566,16 @@ Each macro port's clock is gated by its own chip select, which therefore
 comes from a register. The test enable of every clock gate is ``scan_en``,
 so every gate passes the clock in scan shift.
 
-The tree is built with its skew bounded at 0.3 ns. Unbounded, the tree
-builder spent skew on data paths, the registers' mean arrival at ss was
-4.99 ns, and the macro clock gates near the root clocked the SRAM pins over
-1 ns early. With the bound the mean arrival is 4.09 ns and the SRAM pins
-arrive with the registers. After the tree, any macro clock pin that still
-arrives more than 0.25 ns before the registers' mean at ss is driven by a
-``clkbuf_4`` behind its gate with ``clkdlybuf4s25_1`` delay cells ahead of
-it. On the strip outline none was needed.
+The tree is built with its skew bounded at 0.2 ns and its sink slew at
+0.2 ns. Unbounded, the tree builder spent skew on data paths: the registers'
+mean arrival at ss was 4.99 ns, and the SRAM pins needed 54 delay cells to
+reach it. With the bounds the mean arrival is 4.09 ns at ss in sign-off, the
+registers spread over 0.60 ns and the SRAM pins arrive with them. After the
+tree, any macro clock pin that still arrives more than 0.25 ns before the
+registers' mean at ss is driven by a ``clkbuf_4`` behind its gate with
+``clkdlybuf4s25_1`` delay cells ahead of it; on the strip outline none was
+needed. The ports' clock gates are not fenced with the write registers
+(section Macro placement and channels).
 
 .. list-table:: Clocks and modes
    :header-rows: 1
@@ -702,7 +704,7 @@ least 20 um wide is 205 um, and the outline follows from it:
    W = 3.5 * H                               = 3,779.82 um in whole sites
    vertical channel = (W - 5 * 683.1 - 30 - 20) / 4 = 78.58 um
    die = core + 5.52 um west and east, 5.44 um south and north
-       = 3,790.86 um by 1,090.72 um, 4,134,807 um²
+       = 3,790.86 um by 1,090.72 um, 4,134,767 um²
 
 The die is 7.4% over the limit, which stays open in ``tb/pending``. The
 rounding of the height to whole rows goes to the central channel, which is
@@ -721,7 +723,10 @@ the two west columns, next to the butterflies, and the estimate banks the
 three east columns, next to the equalizer and the tracker. With the working
 banks in columns 2 and 3, the estimate rows were split over both ends of the
 strip and the overflow rose (records Central channel and bank columns, Strip
-attempt 1). Macros are placed so that their pins fall on the routing grid.
+attempt 1). Each macro snaps to the met3 and met4 track patterns at the offset that puts
+most of its pins on tracks. All 16 met3 pins then lie on tracks; the met4 pins stand on a
+0.68 um grid against 0.92 um tracks, so at most 12 of 107 can, and the router reaches the
+others off track.
 
 .. list-table:: Macro sites (lower left corner, um)
    :header-rows: 1
@@ -759,15 +764,19 @@ The channel widths come from these needs:
 * **Central channel, 205.36 um.** It is sized by the east-west wires. About
   250 to 450 nets cross each column boundary on the wide strip, and 450 to
   700 once the channel narrows and the placer spreads the units (record Strip
-  net count). Global routing ends with 5 gcell edges over their tracks and
-  7,789 over the capacity derated by 20%, and detailed routing ends with no
+  net count). Global routing ends with 99 gcell edges over their tracks and
+  8,837 over the capacity derated by 20%, and detailed routing ends with no
   violation.
 * **Outer channels, 20.7 um.** Each holds the write registers of the two
-  working banks of its row, fenced in front of their macros, so that only
+  working banks of its row, fenced in front of their macros (the clock
+  gates of the macro ports stay free, since fenced there they clocked
+  ``u_work3``'s write port 1.0 ns after the registers), so that only
   wire lies between a write register and its macro. The estimate rows' shared
   write registers are not fenced: the placer puts them in the central
   channel, and each bank's bus goes down the vertical channel beside it.
-  The macros snap down to the tracks, so 20.7 um leaves at least 20 um.
+  The macros snap down to the tracks, so 20.7 um leaves at least 20 um
+  (20.70 um south and north as placed). The same snap takes up to 0.6 um
+  from the central channel, which is 205.36 um before it.
 * **Vertical channels V1 to V4, 78.58 um.** They take what the 3.5:1 outline
   leaves, and they hold logic as well as the port 0 buses. The outline script
   stops with an error if they would be narrower than 40 um.
@@ -795,26 +804,26 @@ channel is measured in five spans, one a column.
      - Cells
      - Density
    * - Central channel, columns 1 to 5
-     - 24,277
-     - 27.0%, 37.0%, 48.4%, 51.0%, 12.4%
+     - 23,300
+     - 29.6%, 29.6%, 45.0%, 48.3%, 15.4%
    * - Vertical and east channels
-     - 4,839
-     - 24.6%
+     - 5,687
+     - 29.4%
    * - West channel
-     - 217
-     - 9.2%
+     - 305
+     - 13.7%
    * - South channel
-     - 253
+     - 261
      - 6.3%
    * - North channel
-     - 265
-     - 6.4%
+     - 264
+     - 6.3%
 
 Utilization
 -----------
 
-The placed cells (31,060 cells, 331,284 um² without fill and taps) fill
-26.8% of the free area, against the starting target of 45%. This target is
+The placed cells (31,243 cells, 333,256 um² without fill and taps) fill
+27.0% of the free area, against the starting target of 45%. This target is
 missed and stands in ``tb/pending``. The netlist is 244,000 um² after
 synthesis, not the 520,000 um² of the first estimate, and the central
 channel is sized by its wires, not by its cells. With this netlist the 45%
@@ -868,10 +877,12 @@ Power grid
 
 The grid uses met1 rails along the cell rows, met4 straps 1.6 um wide at a
 pitch of 58 um, and met5 straps 3.2 um wide running east to west across the
-whole die, 54.4 um apart on each rail (20 straps a rail). The met4 pitch is a
-whole fraction of the column pitch, and the pattern puts one pair at the
-centre of every vertical channel, so the rest of those channels stays free
-for signals. The met5 straps reach each macro's met4 supply pins through
+whole die, 54.4 um apart on each rail (20 straps a rail). The met4 pattern
+is phased on the centre of the first vertical channel, with 13 pairs a
+column pitch rounded to whole tracks, so it drifts by up to 8 um a column
+from the other channels' centres. Every 78.58 um vertical channel still
+holds at least one pair, and sign-off's grid check finds every rail joined
+to the met5 straps. The met5 straps reach each macro's met4 supply pins through
 via4. Supply enters only at the west and east ends of the met5 straps, where
 the supply pins stand and the chip's straps continue, and the IR-drop
 analysis feeds it there alone. Each macro is counted at 5 mW on top of its
@@ -889,9 +900,9 @@ I · R / 8 at its middle::
 The met1 rails add microvolts between met4 straps. The estimate is 0.5% per
 rail (0.6% at 1.60 V) against the limit of 3%. It scales with the strap
 pitch and inversely with the strap width. The static IR analysis of the
-sign-off run at commit 038ca54, fed only at the 92 met5 pin shapes of each
-net, found a worst drop of 8.2 mV on ``VDD`` and 8.4 mV on ``VSS`` (0.46%
-each) at 86.5 mW in all. The macro power in it is the assumed 5 mW each, so
+sign-off run of the strip outline (record Strip outline), fed only at the 40
+met5 pin shapes of each net, found a worst drop of 9.5 mV (0.53%) at
+92.50 mW in all. The macro power in it is the assumed 5 mW each, so
 that figure is an estimate as well.
 
 

@@ -6,8 +6,7 @@ estimator, the equalizer and the sample input each present one write word with a
 place of a bus for each working bank, take two read words selected beside the capture registers
 in place of all four, and the estimate banks' read word runs as a chain from the east column to
 the west, so that one 32-bit bus crosses each boundary. The change is commits cbdbf5c and d6b67a1,
-on a branch that joins the history at the commit that adds this record and leaves the RTL as it
-was. The bench (11 runs), the unit benches, the four-state check, mutants (30 of 30, 17 of 20)
+on a branch that joins the history at commit eb6c07d and leaves the RTL as it was. The bench (11 runs), the unit benches, the four-state check, mutants (30 of 30, 17 of 20)
 and coverage (99.80% and 99.33%) passed on it; no equivalence proof between the two RTLs was made.
 
 Each run took the netlist through global routing at the strip outline, with the settings::
