@@ -1137,10 +1137,11 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives the results of the whole sign-off run of commit 83bec0f and
-of the project's own checks on the same build (records
-``runs/2026-12-22-signoff-pass.rst`` and ``runs/2026-12-22-macro-clock.rst``). Timing and power figures that touch the
-SRAMs rest on their typical-only view, derated by 10%, and are estimates.
+The table gives the results of the whole sign-off run of the strip layout
+(commit 8c92bdc, record Strip outline) and of the project's own checks on
+the same build. Timing and power figures that touch the SRAMs rest on their
+typical-only view, derated by 10%, and are estimates. The revisions' figures
+are in the records of the two changes.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1149,8 +1150,8 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
      - Result
      - Run
    * - sign-off, both modes, three corners
-     - SIGNOFF PASS, 29 checks passed
-     - commit 83bec0f
+     - SIGNOFF OPEN, 28 checks passed, the die-area goal open
+     - commit 8c92bdc
    * - testbench on the RTL and on both netlists
      - all 11 runs pass, from zero, from ones and from three random starts
      - sign-off bench and gate simulation
@@ -1170,21 +1171,21 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
      - proved, final netlist to synthesis and to the RTL
      - sign-off equiv and rtl
    * - setup at ss, func and shift
-     - +0.915 ns and +4.279 ns
+     - +0.161 ns and +4.042 ns
      - sign-off slack
    * - hold at ff, tt and ss
-     - +0.136 ns, +0.253 ns and +0.474 ns
+     - +0.129 ns, +0.223 ns and +0.398 ns
      - sign-off slack
    * - clock tree
-     - ``clk`` insertion 4.25 ns at ss, skew 0.52 ns over registers, port
-       register skew 0.159 ns, clock slew 107 ps at tt
+     - ``clk`` insertion 4.09 ns at ss, skew 0.49 ns over registers, port
+       register skew 0.264 ns, clock slew 142 ps at tt
      - sign-off clocks
    * - macro clock pins
-     - 0.03 ns before the registers on average at ss, 0.57 ns of skew over
-       both at ss and 0.31 ns at ff (limit 1.12 ns)
+     - 0.66 ns of skew over registers and SRAM pins at ss and 0.30 ns at ff
+       (limit 1.12 ns)
      - own clock report
    * - power and static IR drop
-     - 87.10 mW on the workload (63.93 mW in the SRAMs), VDD 0.46%, VSS 0.47%
+     - 92.50 mW on the workload (63.92 mW in the SRAMs), 0.53% (9.5 mV)
      - sign-off power and ir
    * - DRC, LVS, routing, antenna
      - 0 markers, clean, 0 router markers, 0 violations
@@ -1194,33 +1195,34 @@ SRAMs rest on their typical-only view, derated by 10%, and are estimates.
        and the routed netlist
      - ``make xstate``
    * - scan shift simulation
-     - 8 chains flushed, 764, 762, 762, 762, 762, 762 and 756 flops on
-       ``clk`` and 83 on ``hclk``, 5,413 scan flops in all
+     - 8 chains flushed, 5,413 scan flops in all
      - ``make scan-check``
+   * - die area
+     - 4,134,767 um² against 3,850,000 (open)
+     - sign-off goals
    * - utilization
-     - 12.2% of the free area at placement (target 45%, open)
+     - 27.0% of the free area at placement (target 45%, open)
      - ``make check-floorplan``
    * - size
-     - 22,858 synthesized and 31,524 placed cells
+     - 22,858 synthesized and 34,986 placed cells
      - sign-off size and placement
 
 The mutants that survive are bit 21 of ``SYMBOLS``, which a short run
 cannot reach, and two registers without reset
 (``u_work_ports.write_select`` and ``u_seq.he_start``), whose lost reset shows
-only from a start that is not all zeros. The record of the first whole run
-(``runs/2026-12-22-signoff-first.rst``) gives the five checks that failed there
-and the fix of each.
+only from a start that is not all zeros.
 
-The design is not signed off while the two misses of the own checks stand in
-``tb/pending``. The two later changes are not built.
+The design is not signed off while the die area and the utilization stand in
+``tb/pending``, with change 1's cell count.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 83bec0f. None of the sign-off items, the coverage
-or the mutants asked for an RTL change, so the frozen RTL is the one that was
-first synthesized. A later RTL change needs a reason from a report, a review
-or a failing test. The frozen netlist gives a core of 4,388.86 x 1,253.92 um
-(5.503 mm2) and a die of 4,399.90 x 1,264.80 um (5.565 mm2) at 3.50:1. With
-45% of the free area the outline would be narrower than the ten macros and
-their channels, so the channels set it, as the section Floorplan derives.
+or the mutants asked for an RTL change, and the strip outline's attempt at
+narrower bank-port buses (record Strip attempt 2) gave no gain, so it was not
+kept. A later RTL change needs a reason from a report, a review or a failing
+test. The frozen netlist on the strip floorplan gives a core of 3,779.82 x
+1,079.84 um and a die of 3,790.86 x 1,090.72 um (4.135 mm²) at 3.50:1. With
+45% of the free area the central channel would be too narrow to route, so
+the channels set the outline, as the section Floorplan derives.
