@@ -335,7 +335,7 @@ Power
 =====
 
 The block's grid is met5 straps 3.2 um wide running east to west across the
-whole die, 54.4 um apart on each rail, with met4 straps at a 56 um pitch and
+whole die, 54.4 um apart on each rail, with met4 straps at a 58 um pitch and
 met1 rails in the cell rows. Supply enters only at the west and east ends of
 the met5 straps, where a ``VDD`` or ``VSS`` pin stands on every strap end.
 Your met5 straps must continue from every strap end on both edges, and both
@@ -349,12 +349,11 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Item
      - Value
    * - Power, estimate
-     - 86.5 mW, with the ten macros counted at 5 mW each
+     - 92.5 mW on the workload, with the ten macros counted at 5 mW each
    * - Current, estimate
-     - about 48 mA at 1.8 V
+     - about 51 mA at 1.8 V
    * - Static IR drop inside the block, estimate
-     - 0.46% per rail from the feed points (8.2 mV on ``VDD``, 8.4 mV on
-       ``VSS``), limit 3%
+     - 0.53% from the feed points (9.5 mV), limit 3%
 
 The 3% limit is the block's own, measured from its feed points. The drop of
 the chip's grid up to those points adds to it, so your grid must keep its
@@ -399,9 +398,8 @@ driving each input and 20 fF on each output:
 
 The time left inside shrinks by up to 0.5 ns where a port register's clock
 arrives away from the mean insertion delay. Every setup and hold check
-passed in both modes and at every corner in the first whole sign-off run. That
-run found the output slew of ``llr_first`` at 2.03 ns at ss, against the
-0.75 ns limit, and this is still open. Hold at the inputs is met with
+passed in both modes and at every corner in the whole sign-off run of the
+strip layout, and so did every slew limit. Hold at the inputs is met with
 the 0 ns minimum delay measured from the clock at the block's pin. If your
 clock reaches the neighbours' flops later than the block's pin, add that
 difference to the hold check at chip level.

@@ -27,9 +27,30 @@ c2                  FIFO placement   global route  0.00      0.00      +0.15    
 make final          final run        GDS           0.00      0.00      +0.15      30        0    12.7%
 port slew           port slew        GDS           0.00      0.00      +0.15      47        0    12.7%
 macro clock         macro clock      GDS           0.00      0.00      +0.15      36        0    12.8%
+exp8                strip attempt 1  global route  --        --        --         12,531    --   29.8% at floorplan
+exp10               strip attempt 1  global route  --        --        --         14,851    --   29.8% at floorplan
+exp9                strip attempt 1  routed        --        --        --         4,014     0    23.3% at floorplan
+new, 0.55           strip attempt 2  global route  -0.10     --        --         31,574    --   29.9% at floorplan
+t2                  strip attempt 2  global route  --        --        --         9,698     --   29.9% at floorplan
+h1                  strip attempt 3  global route  --        --        --         13,393    --   29.8% at floorplan
+u1                  strip attempt 3  global route  --        --        --         11,573    --   29.9% at floorplan
+k205                strip outline    routed        +0.58     --        +0.15      7,486     0    22.5% at floorplan
+make final          strip outline    GDS           +0.161    0.00      +0.129     8,837     0    27.0%
+make eco1           change 1         GDS           +0.090    0.00      +0.041     --        0    --
+make eco2           change 2         GDS           +0.093    0.00      +0.042     --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
+In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
+as above; the records also give the edges over their physical tracks. WNS of the strip rows is
+the flow's figure after the clock tree, of the last three rows sign-off's at ss, and their hold
+is sign-off's at ff.
+
 Records:
+
+- ``2026-12-22-strip-net-count.rst``: nets across each column boundary of the wide strip.
+- ``2026-12-22-strip-attempt-1.rst``, ``-2.rst``, ``-3.rst``: the three attempts at 3.85 mm2.
+- ``2026-12-22-strip-outline.rst``: the strip that routes, its clock tree and routed repair.
+- ``2026-12-22-eco1.rst``, ``2026-12-22-eco2.rst``: the two late changes on the routed layout.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
@@ -51,7 +72,15 @@ commit      record             verdict         setup ss      hold ff     failed 
 038ca54     signoff first      SIGNOFF FAIL    +0.863 ns     +0.108 ns   structure, crossings, electrical, slack, record
 0a27de9     signoff pass       SIGNOFF PASS    +0.881 ns     +0.131 ns   none
 83bec0f     signoff pass       SIGNOFF PASS    +0.915 ns     +0.136 ns   none
+d78e3f6     strip outline      SIGNOFF FAIL    +0.377 ns     +0.110 ns   electrical (105 slew pins), record
+61ff9ac     strip outline      SIGNOFF OPEN    +0.083 ns     +0.112 ns   none; die area open (``--record``)
+c538013     strip outline      SIGNOFF FAIL    +0.111 ns     +0.102 ns   clocks (one port register 0.586 ns off)
+1d22408     strip outline      SIGNOFF FAIL    +0.161 ns     +0.129 ns   antenna (one net at a ratio of 400)
+8c92bdc     strip outline      SIGNOFF OPEN    +0.161 ns     +0.129 ns   none; die area open (``--record``)
+8c92bdc     change 1           SIGNOFF FAIL    +0.090 ns     +0.041 ns   record; goals die area and cells listed after the run
 ==========  =================  ==============  ============  ==========  ==========================================
+
+The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f.
 
 - ``2026-12-22-signoff-first.rst``: the first whole sign-off run and its five failures.
 - ``2026-12-22-signoff-pass.rst``: the whole run that passes, recorded in ``signoff.csv``.
