@@ -78,6 +78,8 @@ c538013     strip outline      SIGNOFF FAIL    +0.111 ns     +0.102 ns   clocks 
 1d22408     strip outline      SIGNOFF FAIL    +0.161 ns     +0.129 ns   antenna (one net at a ratio of 400)
 8c92bdc     strip outline      SIGNOFF OPEN    +0.161 ns     +0.129 ns   none; die area open (``--record``)
 8c92bdc     change 1           SIGNOFF FAIL    +0.090 ns     +0.041 ns   record; goals die area and cells listed after the run
+8c92bdc     change 1           SIGNOFF OPEN    +0.090 ns     +0.041 ns   none; die area and cell count open (``--record``)
+8c92bdc     change 2           SIGNOFF OPEN    +0.093 ns     +0.042 ns   none; die area open (``--record``)
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f.

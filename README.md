@@ -6,64 +6,78 @@ channelizer (16-bit I and Q on valid/ready), removes the AM host by four passes 
 decision-directed regeneration, slices the 64-QAM and QPSK subcarriers, tracks each station's
 channel estimates, and sends 4-bit LLRs to the FEC decoder. A 32-bit AHB-Lite port on its own
 50 MHz clock carries control and status. The block is one flat level in sky130hd at 89.30 MHz,
-with ten 512x32 SRAMs and about 31,000 placed cells.
+with ten 512x32 SRAMs and about 35,000 placed cells.
 
 ![Routed layout](runs/demod-routed.png)
 
-The routed layout: the four working banks sit in columns 1 and 2, the six estimate banks in
-columns 3 to 5, and the logic in the central channel (picture from `make routed-picture`).
+The routed base layout on the 3.5:1 strip: the four working banks sit in columns 1 and 2, the six
+estimate banks in columns 3 to 5, and the logic in the central and vertical channels (picture from
+`make routed-picture`).
 
 ## Targets and results
 
-All figures come from the whole sign-off run of commit 83bec0f (`signoff run signoff/demod.toml
---record`, recorded in `runs/signoff.csv` and [its record](runs/2026-12-22-signoff-pass.rst)) and the
-project's own checks on the same build, unless the row says otherwise. Timing and power that involve
-the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
+The base (`demod`) figures come from the whole sign-off run of commit 8c92bdc, recorded in
+`runs/signoff.csv` (`signoff run signoff/demod.toml --record`), and the project's own checks on
+the same build; the record [Strip outline](runs/2026-12-22-strip-outline.rst) has the details.
+The revisions' figures come from their whole runs on the layouts that `make eco1` and `make eco2`
+built from that base (records [change 1](runs/2026-12-22-eco1.rst) and
+[change 2](runs/2026-12-22-eco2.rst)). The RTL is that of commit 83bec0f. Timing and power that
+involve the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
 
-| target | required | measured |
-| --- | --- | --- |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | setup slack +0.915 ns (func), +4.279 ns (shift) |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.136 ns at ff, +0.253 ns at tt, +0.474 ns at ss |
-| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked |
-| scan shift | full scan, 20 MHz | 8 chains (7 of 756 to 764 flops on clk, 1 of 83 on hclk), every chain flushed |
-| clock gating | throughout | 117 gate cells in the routed netlist |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | sign-off sdc and constrained checks pass; port register skew 0.159 ns |
-| outline | 3.5:1 strip | core 4,388.86 x 1,253.92 um (3.50:1), die 4,399.90 x 1,264.80 um |
-| starting utilization | 45% | **12.2% at placement, missed** (listed, see Status) |
-| pin sides | samples south, LLRs north, AHB-Lite, clocks and scan west | met (`check-floorplan`) |
-| routing layers | signals met1 to met4, grid on met4 and met5 | met (sign-off routing check) |
-| static IR drop | 3% a rail, 5 mW a SRAM | VDD 0.46%, VSS 0.47% (8.46 mV) |
-| butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) |
-| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704; `symbol_latency` 6,700 |
-| size | about 37,000 placed cells | 22,858 synthesized, 31,524 placed (`BUTTERFLIES` = 2) |
-| DRC, LVS | clean | 0 markers, LVS clean, 0 router markers, 0 antenna |
-| power | reported | 87.10 mW on the workload, 63.93 mW of it the SRAMs' 5 mW each |
-| coverage, mutants | 90%, 85% and 70% | 99.8% of lines, 99.3% of branches; 100% of 30, 85% of 20 in control |
-| clock tree | reported | clk insertion 4.25 ns at ss, register skew 0.52 ns; macro pins 0.03 ns before the registers on average, 0.57 ns of skew over both at ss ([macro clock record](runs/2026-12-22-macro-clock.rst)) |
+| target | required | base `demod` | delivered `demod_eco2` |
+| --- | --- | --- | --- |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.161 ns (func), +4.042 ns (shift) | +0.093 ns |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.129 ns at ff, +0.223 ns at tt, +0.398 ns at ss | +0.042 ns |
+| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked | met |
+| scan shift | full scan, 20 MHz | 8 chains, every chain flushed | 8 chains, every chain flushed |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.264 ns | met |
+| die area | at most 3,850,000 um2 | **4,134,767 um2, missed** (die 3,790.86 x 1,090.72 um) | same outline |
+| outline | 3.5:1 strip | core 3,779.82 x 1,079.84 um (3.50:1) | same |
+| starting utilization | 45% | **27.0% at placement, missed** | |
+| pin sides, routing layers | samples south, LLRs north, the rest west; signals met1 to met4 | met | met |
+| static IR drop | 3% a rail, 5 mW a SRAM | 0.53% (9.5 mV) | 0.53% |
+| butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) | unchanged RTL |
+| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 |
+| size | about 37,000 placed cells | 22,858 synthesized, 34,986 placed | 23,164 synthesized, 35,871 placed |
+| late changes | at most 250 cells added or moved each | | **change 1: 768 added (765 by sign-off), missed**; change 2: 167 added (166), none moved |
+| equivalence | proved | sign-off equiv and rtl | eqcheck and sign-off equiv and rtl |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 router markers, 0 antenna | same |
+| power | reported | 92.50 mW on the workload, 63.92 mW of it the SRAMs' 5 mW each | 92.60 mW |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 |
+| clock tree | reported | clk 4.09 ns at ss, register skew 0.49 ns (sign-off); own report 0.60 ns over registers, 0.66 ns with the SRAM pins | own report 0.60 ns, 0.65 ns |
 
 ## Status
 
-The whole sign-off run of commit 83bec0f gave **SIGNOFF PASS**: 29 checks passed and five had
-nothing to judge (frozen, rebuilt, levels, faults, and record, which that run wrote). The limits
-have since gained the die-area goal of the block's column, so the same layout is now **not signed
-off**. The open items stand in [tb/pending](tb/pending), the only pending list:
+The base's whole sign-off run of commit 8c92bdc gives **SIGNOFF OPEN**: 28 checks passed and only
+the die-area goal is open. The design is **not signed off**: the open items stand in
+[tb/pending](tb/pending), the only pending list.
 
-- die area: 5,564,990 um2 (die 4,399.90 x 1,264.80 um) against 3,850,000 um2. The central channel
-  is 300 um wide for the east-west wires between the butterflies and the equalizer.
+- Die area: 4,134,767 um2 against 3,850,000 um2. The die shrank 25.7% from 5,564,990 um2, but three
+  attempts at the 3.85 mm2 strip missed (records [net count](runs/2026-12-22-strip-net-count.rst),
+  [attempt 1](runs/2026-12-22-strip-attempt-1.rst), [attempt 2](runs/2026-12-22-strip-attempt-2.rst),
+  [attempt 3](runs/2026-12-22-strip-attempt-3.rst)). The logic of the working banks must stand
+  beside two macro columns, and at the height that 3.85 mm2 allows the central channel there has
+  too few horizontal tracks for its wires; 205 um is the narrowest that routed.
+- Utilization: 27.0% of the free core area against the 45% starting target, for the same cause and
+  because the netlist is half the planned size.
+- Change 1 adds 768 cells against its 250 (sign-off counts 765). The patch itself is about 330
+  cells, and the repairs of its long nets add the rest; the record gives a cheaper form that was
+  not tried.
 
-- utilization: 12.2% of the free core area against the 45% starting target. The netlist is
-  244,000 um2 of cells against the 520,000 um2 planned, and the macros block met1 to met4, so the
-  central channel is sized at 300 um by the east-west wire count. The records under `runs/` show
-  the floorplans that were tried.
+The delivered revision `demod_eco2` gives **SIGNOFF OPEN** in its whole run: 29 checks passed,
+the frozen start among them, and only the die-area goal is open; change 2 adds 166 cells by
+sign-off's count. `demod_eco1` passes every check but its two goals (die area and change 1's
+cell count) in its whole `--record` run. Both changed netlists are proved equal to their patched
+RTL by eqcheck, and their four-state, scan and clock checks pass.
 
-Closed: the specification, the reference model, the full RTL, the bench and unit benches, the
-constraints for both modes, the flow from synthesis to GDS, every sign-off check, the four-state
-and scan simulations, and the second review's six cases (see [the review table](doc/design_review.rst)).
-Open: the miss above, the model's limits R8 to R12 in the review table, and the two
-late changes (`demod_eco1`, `demod_eco2`), which are not built yet.
+Closed: the strip floorplan and its clock tree, the routed repair, both late changes as patches
+and as scripts on the routed layout, their benches, the hand-off views (`make handoff`) and the
+second floorplan review (S1 to S10 in [the review table](doc/design_review.rst)). Open: the three
+misses above, the model's limits R8 to R12 in the review table, and release 1.0, which is not
+marked: no single `make signoff` run from a clean checkout has been made of one commit.
 
-The RTL is frozen at commit 83bec0f. A later RTL change needs a reason from a report, a review or a
-failing test. Flat timing across a hierarchy does not apply, because the block is one flat level.
+The RTL is frozen at commit 83bec0f. The one-bus-a-bank-port RTL of attempt 2 gave no gain at
+global route and joins the history at commit eb6c07d without its changes.
 
 ## Using the repository
 
@@ -71,7 +85,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about nine minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the unit benches
+It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
+lock, design and bench checks on the delivered revision's patched sources, the unit benches
 (`tests/run_unit.sh`), the model's own checks (`model/check_model.py`), and then the flow through
 placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
@@ -82,7 +97,10 @@ RTL.
 | `make synth` | synthesis at the slow corner into `build/synth/demod.v` |
 | `make place` | floorplan, scan swap, placement, chain stitching and `check-place` |
 | `make route`, `make gds`, `make final` | clock tree, routing, repair, fill, GDS and the views sign-off reads |
-| `make signoff` | everything above from a clean checkout, the whole sign-off, and the own checks (`xstate`, `scan-check`, `check-clocks`) |
+| `make eco1`, `make eco2` | the late changes applied to copies of the sources (`eco/apply.sh`) and scripted on the routed layout, change 2 on change 1 |
+| `make eco1-equivalence`, `make eco2-equivalence`, `make eco1-checks`, `make eco2-checks` | equivalence of each changed netlist with its patched RTL, and its own checks |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists and SDC of `demod` and `demod_eco2` in `build/handoff/` |
+| `make signoff` | everything above from a clean checkout, the whole sign-off of all three levels, and the own checks of each |
 | `make equivalence`, `make early` | equivalence of the placed netlist, sign-off's early check |
 | `make picture`, `make routed-picture` | layout pictures |
 
@@ -105,6 +123,8 @@ the step each one runs.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | the layout flow's settings and hooks, and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of the three levels and the locked limits |
+| `eco/` | the patches of the two late changes and the make rules that apply and run them |
+| `designs/` | the design descriptions of the two revisions |
 | `doc/` | [specification](doc/plan.rst), [ports and registers](doc/interface.rst), [integration notes](doc/integration.rst), [review table](doc/design_review.rst) |
 | `runs/` | the run table and a record of each run that decided something |
