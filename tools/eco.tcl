@@ -185,6 +185,24 @@ global_route -start_incremental
 update_netlist $::env(ECO_SCAN_NETLIST)
 name_new_cells
 
+# Keep the start's tie cells and their nets through every repair of the change
+# Routed repair otherwise put the work banks' mask pins of change 1 on 16 new tie cells.
+set start_ties {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [dict exists $start [$inst getName]] } {
+    lappend start_ties [$inst getName]
+  }
+}
+set_dont_touch [get_cells $start_ties]
+foreach name $start_ties {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+puts "ECO netlist: [llength $start_ties] tie cells of the start kept as they are"
+
 # Sort the cells into added, removed and resized
 set added {}
 set new_flops {}
@@ -212,6 +230,76 @@ foreach name $new_flops {
     utl::error FLW 9111 "New flip-flop $name is a synchronizer stage, which the chain splice does not handle."
   }
 }
+
+# Move each new cell to the median of the pins that it connects with, a few rounds over
+# The router puts a new cell beside one of its pins. The skip compare of change 1 takes the stage 9
+# sum from both ends of the equalizer, and cells left beside one end made its path zigzag. Clock
+# and scan pins are left out, since both are joined later, and so are nets of over 32 pins. A new
+# flip-flop goes to the register of its own clock gate nearest to that median, so that it finds a
+# leaf there: left at the median, flip-flops of change 1 took new leaves up to 800 um from their
+# gate's registers, whose long nets the slew split then buffered, and hold failed by 0.25 ns.
+set new_cells {}
+set flop_sites [dict create]
+foreach name $added {
+  set inst [$block findInst $name]
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend new_cells $inst
+  }
+  if { $name in $new_flops } {
+    set sites {}
+    dict for {net sinks} [clock_leaves [lindex [clock_root [$inst findITerm CLK]] 1]] {
+      foreach sink $sinks {
+        if { [$sink getName] ni $new_flops } {
+          lappend sites [$sink getLocation]
+        }
+      }
+    }
+    dict set flop_sites $name $sites
+  }
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SCD SCE} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32 } {
+        continue
+      }
+      foreach other [concat [$net getITerms] [$net getBTerms]] {
+        if { $other eq $iterm } {
+          continue
+        }
+        set box [$other getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+    if { [llength $xs] == 0 } {
+      continue
+    }
+    set middle [expr { [llength $xs] / 2 }]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    if { [dict exists $flop_sites [$inst getName]] && [llength [dict get $flop_sites [$inst getName]]] > 0 } {
+      set nearest ""
+      foreach site [dict get $flop_sites [$inst getName]] {
+        set gap [distance [list $x $y] $site]
+        if { $nearest eq "" || $gap < $nearest_gap } {
+          set nearest $site
+          set nearest_gap $gap
+        }
+      }
+      lassign $nearest x y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO placement: [llength $new_cells] new cells at the median of their pins"
 
 # Place the new cells beside the logic they join, with every start cell locked
 set ::start_cells {}
@@ -405,10 +493,12 @@ foreach links $chains {
   }
 }
 
-# Repair slew and capacitance of the changed nets before routing, with the margins of the flow
-# Nets that keep their wires are held: on placement estimates the margins buffered a routed start
-# net, and the 0.47 ns buffer made its path miss setup by 0.010 ns at sign-off. Start cells are
-# locked first, since repair_design otherwise moves them to make room for the cells that it sizes up.
+# Repair slew and capacitance of the changed nets before routing, without margins
+# The routed repair keeps the flow's margins on extracted wires. On placement estimates the margins
+# added about 20 buffers to change 1 that routing did not need. Nets that keep their wires are held:
+# on placement estimates the margins buffered a routed start net, and the 0.47 ns buffer made its
+# path miss setup by 0.010 ns at sign-off. Start cells are locked first, since repair_design
+# otherwise moves them to make room for the cells that it sizes up.
 set held_nets {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL" } {
@@ -418,13 +508,15 @@ foreach net [$block getNets] {
 }
 set_start_status LOCKED
 estimate_parasitics -placement
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_design
 
 # Repair setup on the changed logic before routing, with margin for the routes to come
-# Change 1 puts a compare behind the equalizer's stage 8 adder, which missed setup by 0.54 ns at
-# sign-off when only the routed repair tried it, since that repair undid every round that broke a
-# limit elsewhere.
-repair_timing -setup -setup_margin 0.3
+# An earlier form of change 1 put a compare behind the equalizer's stage 8 adder, which missed setup
+# by 0.54 ns at sign-off when only the routed repair tried it, since that repair undid every round
+# that broke a limit elsewhere. The margin stays under the start's worst slack (0.168 ns), because a
+# margin of 0.3 ns set the repair on start paths that it may not change.
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin 0.1
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
@@ -552,6 +644,14 @@ foreach {kind cells} [list added $added moved $moved removed $removed resized $r
 close $report
 puts "ECO cells: [llength $added] added, [llength $moved] moved, [llength $removed] removed, [llength $resized] resized, listed in $::env(ECO_REPORT)"
 
+unset_dont_touch [get_cells $start_ties]
+foreach name $start_ties {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Report a change over the budget
