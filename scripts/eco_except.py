@@ -28,6 +28,14 @@ def main():
     if len(removed) != count:
         fail(f"{report_path} lists {len(removed)} removed cells, its count says {count}")
 
+    # Read the moved start cells, which a change may resize and move where it adds a gate input
+    if not re.search(r"^cells moved: \d+$", report, re.M):
+        fail(f"{report_path} has no line 'cells moved'")
+    moved = re.findall(r"^moved (\S+) ", report, re.M)
+    count = int(re.search(r"^cells moved: (\d+)$", report, re.M).group(1))
+    if len(moved) != count:
+        fail(f"{report_path} lists {len(moved)} moved cells, its count says {count}")
+
     # Keep the patterns of the list and put the removed names after them
     match = re.search(r"^except = \[\n(.*?)^\]", config, re.M | re.S)
     if not match:
@@ -35,7 +43,7 @@ def main():
     patterns = re.findall(r'"([^"]*\*[^"]*)"', match.group(1))
     if not patterns:
         fail(f"{config_path} has no pattern in its except list")
-    names = patterns + sorted(removed)
+    names = patterns + sorted(removed + moved)
     lines = []
     line = " "
     for name in names:
@@ -47,7 +55,7 @@ def main():
     lines.append(line)
     config = config[:match.start(1)] + "\n".join(lines) + "\n" + config[match.end(1):]
     open(config_path, "w").write(config)
-    print(f"eco except: {config_path} excepts {len(patterns)} patterns and {len(removed)} removed cells")
+    print(f"eco except: {config_path} excepts {len(patterns)} patterns, {len(removed)} removed and {len(moved)} moved cells")
 
 
 if __name__ == "__main__":

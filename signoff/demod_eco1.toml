@@ -8,26 +8,31 @@ def = "build/eco1/layout/results/sky130hd/demod/eco/6_final.def"
 gds = "build/eco1/layout/results/sky130hd/demod/eco/6_final.gds"
 
 # Change 1 on the routed base, which make eco1 copies as its start
-# The cells named one by one are the start's cells that the change removes. The list is written by
+# The cells named one by one are the start's cells that the change removes or moves. The list is written by
 # scripts/eco_except.py from build/eco1/eco_cells.txt, and must be written again whenever the
 # start's layout changes, since their names come from its build.
 [frozen]
 start = "build/eco1/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = [
-  "u_eq.s3_power_low*", "u_eq.s4_power_low*", "u_eq.s5_power_low*", "u_eq.s6_skip_limit*",
-  "u_eq.s7_skip_limit*", "u_eq.s8_skip_limit*", "u_eq.s9_skip*", "u_tracker.write_old*",
-  "u_tracker.even_old*", "u_tracker.even_skip*", "u_tracker.skip_count*",
-  "u_tracker.write_keep_old*", "eco1_clkbuf_leaf*", "hold15407", "hold15420", "hold17472",
-  "hold17473", "hold17479", "hold17483", "hold17485", "hold17490", "hold17509", "hold17510",
-  "hold17511", "hold17512", "hold17516", "hold17517", "hold17518", "hold17523", "hold17524",
-  "hold17528", "hold17529", "hold17531", "hold17534", "hold17540", "hold17541", "hold17544",
-  "hold17545", "hold17550", "hold17552", "hold17653", "hold17655", "hold17660", "hold17663",
-  "hold17710", "hold17717", "hold17719", "hold17721", "hold17746", "hold17750", "hold18534",
-  "hold18541", "hold18570", "hold18573", "hold18574", "hold18596", "hold18598", "rebuffer11573",
-  "rebuffer11574", "rebuffer8188", "remap12887", "remap12889", "u_est_ports._0487_",
+  "u_eq.s6_unit*", "u_eq.s7_unit*", "u_eq.s8_unit*", "u_eq.s9_unit*", "u_eq.qam_at[7]$_DFF_P_*",
+  "u_eq.qam_at[8]$_DFF_P_*", "u_eq.qam_at[9]$_DFF_P_*", "u_eq.track_skip*", "u_tracker.even_pending*",
+  "u_tracker.even_skip*", "u_tracker.skip_count*", "u_est_ports.south_halves*",
+  "u_est_ports.north_halves*", "eco1_clkbuf_leaf*", "u_est_ports.u_est0.u_macro_82",
+  "u_est_ports.u_est0.u_macro_84", "u_est_ports.u_est0.u_macro_85",
+  "u_est_ports.u_est0.u_macro_9172", "u_est_ports.u_est1.u_macro_86",
+  "u_est_ports.u_est1.u_macro_87", "u_est_ports.u_est1.u_macro_88", "u_est_ports.u_est1.u_macro_89",
+  "u_est_ports.u_est2.u_macro_91", "u_est_ports.u_est2.u_macro_9173",
+  "u_est_ports.u_est2.u_macro_9174", "u_est_ports.u_est2.u_macro_9175",
+  "u_est_ports.u_est3.u_macro_9176", "u_est_ports.u_est3.u_macro_94",
+  "u_est_ports.u_est3.u_macro_96", "u_est_ports.u_est3.u_macro_97",
+  "u_est_ports.u_est4.u_macro_100", "u_est_ports.u_est4.u_macro_101",
+  "u_est_ports.u_est4.u_macro_98", "u_est_ports.u_est4.u_macro_99",
+  "u_est_ports.u_est5.u_macro_103", "u_est_ports.u_est5.u_macro_104",
+  "u_est_ports.u_est5.u_macro_9177", "u_est_ports.u_est5.u_macro_9178",
+  "u_tracker.u_control_gate._03_", "u_tracker.u_control_gate._04_",
 ]
-reason = "change 1 adds the skip decision in the equalizer, and the skip count and the write selection in the tracker. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
+reason = "change 1 carries the slicer unit to stage 9 and adds the skip compare in the equalizer, the skip count and the keep bits in the tracker, and the byte-mask registers of the estimate ports. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed, or take a new input at the tracker's control clock gate and are resized and moved. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
 
 # change 1 may add and move at most 250 cells
 [[goal]]

@@ -8,14 +8,14 @@ def = "build/eco2/layout/results/sky130hd/demod/eco/6_final.def"
 gds = "build/eco2/layout/results/sky130hd/demod/eco/6_final.gds"
 
 # Change 2 on the layout of change 1, which make eco2 copies as its start
-# The cells named one by one are the start's cells that the change removes. The list is written by
+# The cells named one by one are the start's cells that the change removes or moves. The list is written by
 # scripts/eco_except.py from build/eco2/eco_cells.txt, and must be written again whenever the
 # start's layout changes, since their names come from its build.
 [frozen]
 start = "build/eco2/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = [
-  "u_regs.err_rise*", "eco2_clkbuf_leaf*",
+  "u_regs.err_rise*", "eco2_clkbuf_leaf*", "u_regs._0722_",
 ]
 reason = "change 2 adds the sticky error-rise flag and its slot to STATUS in the register file. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco2_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco2_ and change no start cell."
 

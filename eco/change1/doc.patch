@@ -1,21 +1,24 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 9949a03..3cd6cce 100644
+index 9949a03..8a2d8ba 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -252,9 +252,32 @@ In pass 3 the tracker updates each estimate from the final error::
+@@ -252,9 +252,35 @@ In pass 3 the tracker updates each estimate from the final error::
     G'r = sat8(gr + ((dr + 2048) >>> 12))
     G'i = sat8(gi + ((di + 2048) >>> 12))
  
 +A subcarrier whose error exceeds a quarter of the constellation spacing is
 +skipped and keeps its old coefficient (G' = G). In the received-sample
 +domain the spacing is the magnitude of G for 64-QAM and four times that for
-+QPSK, so with the error term of the pass 3 sum the test is::
++QPSK. The limit takes g2 as 128 units, with the slicer's unit t, so with the
++error term of the pass 3 sum the test is::
 +
 +   e2 = er*er + ei*ei                          as added to acc[3]
-+   64-QAM: skip when 16*e2 > g2
-+   QPSK:   skip when e2 > g2
++   64-QAM: skip when e2 > 8*t
++   QPSK:   skip when e2 > 128*t
 +
 +Both compares are exact, and an error exactly on the limit is not skipped.
++Because t is g2 rounded to a multiple of 128, the limit differs from g2 / 16
++(64-QAM) or g2 (QPSK) by at most 4 or 64.
 +
 +The tracker also counts the skipped subcarriers of the symbol, 0, 1 or 2 a
 +word, from word 0. Once the words before word w hold 24 skips or more, word
@@ -29,15 +32,15 @@ index 9949a03..3cd6cce 100644
  After odd s = 2w + 1 the word {G'(2w+1), G'(2w)} is written back to estimate
 -word w. Both the old and the new coefficient of each subcarrier are present
 -at the tracker's write register, and ``wmask0`` stays all ones.
-+word w, each half the updated or, when skipped or held, the old
-+coefficient. Both are present at the tracker's write register, which
-+selects between them per half, and ``wmask0`` stays all ones. Skipping
-+changes only the estimates that the slot's later symbols start from. The
-+symbol's own decisions, LLRs and error sums are those without it.
++word w. A half that is skipped or held keeps its stored coefficient, because
++the write clears that half's two bits of ``wmask0``. History writes and the
++fill keep ``wmask0`` all ones. Skipping changes only the estimates that the
++slot's later symbols start from. The symbol's own decisions, LLRs and error
++sums are those without it.
  
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
-@@ -1039,17 +1062,36 @@ Later changes
+@@ -1039,17 +1065,32 @@ Later changes
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -59,30 +62,26 @@ index 9949a03..3cd6cce 100644
 +   in the section Re-encoder, error sums and tracker. The change awaits the
 +   customer's field trials.
 +
-+   The equalizer forms e2 at its eighth stage, where g2 no longer exists,
-+   so the power g2 + 64 of the third stage is carried on. Its top nine
-+   bits already travel as the unit t to the fifth stage, and seven low bits
-+   are added beside them. The sixth stage rebuilds g2 and registers the
-+   limit g2 >> 4 (64-QAM, the same test as 16*e2 > g2 because e2 is an
-+   integer) or g2 (QPSK), which travels to the eighth stage. The compare
-+   is registered at the ninth stage as ``track_skip``, which reaches the
-+   tracker two cycles after its subcarrier's ``track_valid``, in step with
-+   the tracker's delta stage. The tracker keeps the even subcarrier's skip
-+   beside its half, counts skips in a 5-bit counter on its control clock
-+   that stops at 24 or 25, and registers a keep-old bit for each half at
-+   the write register. Every new flop is on an existing gated clock of
-+   ``clk`` (stages 6 to 9, control, even and write clocks).
-+
-+   Synthesis of the patched sources with the project's script gives
-+   23,107 cells against 22,858 for the frozen sources: the equalizer adds
-+   97, the tracker 48 and the estimate ports 56, because the per-half
-+   selection is merged into their write-data gating. The other units move
-+   by a net 48 cells, which is restructuring that an ECO on the routed
-+   database does not repeat.
++   The equalizer forms e2 at its ninth stage, where only the unit t of the
++   slicer is left of the estimate's power, so t travels on from the fifth
++   stage to the ninth beside the stage 9 sum, and the 64-QAM flag from the
++   sixth. The compare follows the stage 9 register and is registered on the
++   equalizer's control clock as ``track_skip``, which reaches the tracker
++   three cycles after its subcarrier's ``track_valid``, one cycle after its
++   delta stage. The stage 9 sum lies at both ends of the equalizer, so the
++   compare gets that cycle to itself. The tracker keeps the even
++   subcarrier's skip until its word is written, and counts skips in a 5-bit
++   counter that stops at 24 or 25, both on its control clock. An odd
++   subcarrier's skip arrives in the cycle of its word's write, in which the
++   tracker drives a keep bit for each half beside the write data. The
++   estimate ports register the inverted keep bits beside each row bus's
++   write data and drive them to ``wmask0`` of its three banks, two bits a
++   half, so a kept half is not written. Every new flop is on an existing
++   gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1214,6 +1256,8 @@ only from a start that is not all zeros.
+@@ -1214,6 +1255,8 @@ only from a start that is not all zeros.
  
  The design is not signed off while the die area and the utilization stand in
  ``tb/pending``, with change 1's cell count.

@@ -63,7 +63,7 @@ index 04f5062..da519e6 100644
  Framing
  -------
 diff --git a/model/check_model.py b/model/check_model.py
-index 69b87e9..d2eecba 100755
+index 69b87e9..7b194c6 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -10,7 +10,7 @@ import numpy
@@ -75,20 +75,18 @@ index 69b87e9..d2eecba 100755
  
  
  # Injected faults
-@@ -33,6 +33,12 @@ def late_window_sums(residual):
+@@ -33,6 +33,10 @@ def late_window_sums(residual):
      return [sum(residual[n - 1:n + 2 * model.WINDOW_HALF]) if n else sum(residual[0:28]) for n in range(model.POINTS)]
  
  
 +def skipped_at_equal(g, e, qam):
-+    g2 = g[0] * g[0] + g[1] * g[1]
-+    e2 = e[0] * e[0] + e[1] * e[1]
-+    return 16 * e2 >= g2 if qam else e2 >= g2
++    return e[0] * e[0] + e[1] * e[1] >= model.skip_limit(g, qam)
 +
 +
  def inject(fault):
      if fault == "forward-twiddle-conjugate":
          model.forward_transform = conjugate_twiddle_forward
-@@ -40,6 +46,10 @@ def inject(fault):
+@@ -40,6 +44,10 @@ def inject(fault):
          model.inverse_transform = scaled_inverse
      elif fault == "window-late":
          model.window_sums = late_window_sums
@@ -99,7 +97,7 @@ index 69b87e9..d2eecba 100755
  
  
  # Checks
-@@ -128,6 +138,43 @@ def check_window():
+@@ -128,6 +136,43 @@ def check_window():
      return aligned > 20.0
  
  
@@ -108,7 +106,7 @@ index 69b87e9..d2eecba 100755
 +    qams = [56 <= s <= 105 for s in range(model.SUBCARRIERS)]
 +    points = [(224, 224) if qam else (128, 128) for qam in qams]
 +
-+    # Put every other error exactly on the limit, g2 = 4096 = 16 e2 (64-QAM) or e2 (QPSK)
++    # Put every other error exactly on the limit, t = 32 so e2 = 8t = 256 (64-QAM) or 128t = 4096 (QPSK)
 +    errors = [(16, 0) if qam else (64, 0) for qam in qams]
 +    for s, error in large_errors.items():
 +        errors[s] = error
@@ -143,7 +141,7 @@ index 69b87e9..d2eecba 100755
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fault", choices=FAULTS, help="inject a known fault to see the checks fail")
-@@ -140,7 +187,8 @@ def main():
+@@ -140,7 +185,8 @@ def main():
      checks = [("forward transform", lambda: check_forward(rng)),
                ("inverse amplitude", check_amplitude),
                ("error sums fall", check_error_sums),
@@ -154,27 +152,30 @@ index 69b87e9..d2eecba 100755
      for name, check in checks:
          print("check %s" % name)
 diff --git a/model/demod_model.py b/model/demod_model.py
-index d072992..c92076a 100644
+index d072992..600e61f 100644
 --- a/model/demod_model.py
 +++ b/model/demod_model.py
-@@ -16,6 +16,7 @@ ESTIMATE_ONE = 64
+@@ -16,6 +16,9 @@ ESTIMATE_ONE = 64
  QPSK_LEVEL = 128
  QAM_UNIT = 32
  TRACKER_SHIFT = 12
 +SKIP_LIMIT = 24
++SKIP_QAM_UNITS = 8
++SKIP_QPSK_UNITS = 128
  PASSES = 4
  
  
-@@ -212,13 +213,41 @@ def track(g, e, p):
+@@ -212,13 +215,42 @@ def track(g, e, p):
      return (sat8(g[0] + ((dr + 2048) >> TRACKER_SHIFT)), sat8(g[1] + ((di + 2048) >> TRACKER_SHIFT)))
  
  
++def skip_limit(g, qam):
++    t = constellation_unit(g)
++    return SKIP_QAM_UNITS * t if qam else SKIP_QPSK_UNITS * t
++
++
 +def skipped(g, e, qam):
-+    g2 = g[0] * g[0] + g[1] * g[1]
-+    e2 = e[0] * e[0] + e[1] * e[1]
-+    if qam:
-+        return 16 * e2 > g2
-+    return e2 > g2
++    return e[0] * e[0] + e[1] * e[1] > skip_limit(g, qam)
 +
 +
 +def track_symbol(estimates, errors, points, qams):
@@ -208,7 +209,7 @@ index d072992..c92076a 100644
      for k in DIGITAL_BINS:
          s = subcarrier_of_bin(k)
          qam = is_qam(k)
-@@ -236,10 +265,18 @@ def equalize(spectrum, host_spectrum, estimates, pass_index, slot):
+@@ -236,10 +268,18 @@ def equalize(spectrum, host_spectrum, estimates, pass_index, slot):
          if final:
              beats.append({"first": int(s == 0), "last": int(s == SUBCARRIERS - 1), "qam": int(qam),
                            "slot": slot, "data": pack_llrs(u, t, qam)})
@@ -229,7 +230,7 @@ index d072992..c92076a 100644
  
  
  # Per-slot state
-@@ -293,7 +330,8 @@ class Demodulator:
+@@ -293,7 +333,8 @@ class Demodulator:
          state.history = new_history
          state.estimates = passes[-1]["estimates"]
          return {"slot": slot, "sums": sums, "beats": passes[-1]["beats"],

@@ -1,8 +1,16 @@
 diff --git a/rtl/demod.sv b/rtl/demod.sv
-index 0189472..4c8f6ee 100644
+index 0189472..66e28b9 100644
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -139,6 +139,7 @@ module demod
+@@ -117,6 +117,7 @@ module demod
+   logic [5:0] estimate_wr_en;
+   logic [8:0] estimate_wr_addr;
+   logic [31:0] estimate_wr_data;
++  logic [1:0] estimate_wr_keep;
+   logic [31:0] est_rd_data;
+ 
+   logic credit_available;
+@@ -139,6 +140,7 @@ module demod
    logic [3:0] track_point_i;
    logic [7:0] track_estimate_r;
    logic [7:0] track_estimate_i;
@@ -10,7 +18,7 @@ index 0189472..4c8f6ee 100644
    logic track_done;
  
    logic err_valid;
-@@ -364,6 +365,7 @@ module demod
+@@ -364,6 +366,7 @@ module demod
      .track_point_i    (track_point_i),
      .track_estimate_r (track_estimate_r),
      .track_estimate_i (track_estimate_i),
@@ -18,7 +26,7 @@ index 0189472..4c8f6ee 100644
      .track_done       (track_done),
      .err_valid        (err_valid),
      .err_slot         (err_slot),
-@@ -389,6 +391,7 @@ module demod
+@@ -389,10 +392,12 @@ module demod
      .track_point_i    (track_point_i),
      .track_estimate_r (track_estimate_r),
      .track_estimate_i (track_estimate_i),
@@ -26,8 +34,22 @@ index 0189472..4c8f6ee 100644
      .track_done       (track_done),
      .estimate_wr_en   (estimate_wr_en),
      .estimate_wr_addr (estimate_wr_addr),
+-    .estimate_wr_data (estimate_wr_data)
++    .estimate_wr_data (estimate_wr_data),
++    .estimate_wr_keep (estimate_wr_keep)
+   );
+ 
+   // Estimate banks
+@@ -415,6 +420,7 @@ module demod
+     .estimate_wr_en   (estimate_wr_en),
+     .estimate_wr_addr (estimate_wr_addr),
+     .estimate_wr_data (estimate_wr_data),
++    .estimate_wr_keep (estimate_wr_keep),
+     .est_rd_data      (est_rd_data)
+   );
+ 
 diff --git a/rtl/equalizer.sv b/rtl/equalizer.sv
-index 6a06406..9512ff9 100644
+index 6a06406..8db266b 100644
 --- a/rtl/equalizer.sv
 +++ b/rtl/equalizer.sv
 @@ -48,6 +48,7 @@ module equalizer
@@ -38,133 +60,209 @@ index 6a06406..9512ff9 100644
    input  logic             track_done,
  
    // Error sums
-@@ -316,6 +317,7 @@ module equalizer
-   logic signed [15:0] s3_u_r;
-   logic signed [15:0] s3_u_i;
-   logic [8:0] s3_unit;
-+  logic [6:0] s3_power_low;
-   logic signed [15:0] s3_yh_r;
-   logic signed [15:0] s3_yh_i;
-   logic signed [7:0] s3_g_r;
-@@ -335,6 +337,7 @@ module equalizer
-     s3_u_r <= saturate16(18'(u_sum_r >>> 6));
-     s3_u_i <= saturate16(18'(u_sum_i >>> 6));
-     s3_unit <= unit;
-+    s3_power_low <= power[6:0];
-     s3_yh_r <= s2_yh_r;
-     s3_yh_i <= s2_yh_i;
-     s3_g_r <= s2_g_r;
-@@ -347,6 +350,7 @@ module equalizer
-   logic [15:0] s4_magnitude_r;
-   logic [15:0] s4_magnitude_i;
-   logic [8:0] s4_unit;
-+  logic [6:0] s4_power_low;
-   logic [10:0] s4_unit6;
-   logic signed [15:0] s4_yh_r;
-   logic signed [15:0] s4_yh_i;
-@@ -359,6 +363,7 @@ module equalizer
-     s4_magnitude_r <= s3_u_r[15] ? 16'(-s3_u_r) : 16'(s3_u_r);
-     s4_magnitude_i <= s3_u_i[15] ? 16'(-s3_u_i) : 16'(s3_u_i);
-     s4_unit <= s3_unit;
-+    s4_power_low <= s3_power_low;
-     s4_unit6 <= {s3_unit, 2'b00} + {1'b0, s3_unit, 1'b0};
-     s4_yh_r <= s3_yh_r;
-     s4_yh_i <= s3_yh_i;
-@@ -382,6 +387,7 @@ module equalizer
-   logic signed [17:0] s5_fold_r;
-   logic signed [17:0] s5_fold_i;
-   logic [8:0] s5_unit;
-+  logic [6:0] s5_power_low;
-   logic signed [15:0] s5_yh_r;
-   logic signed [15:0] s5_yh_i;
-   logic signed [7:0] s5_g_r;
-@@ -401,6 +407,7 @@ module equalizer
-     s5_fold_r <= $signed({2'b00, s4_magnitude_r}) - $signed(unit4);
-     s5_fold_i <= $signed({2'b00, s4_magnitude_i}) - $signed(unit4);
-     s5_unit <= s4_unit;
-+    s5_power_low <= s4_power_low;
-     s5_yh_r <= s4_yh_r;
-     s5_yh_i <= s4_yh_i;
-     s5_g_r <= s4_g_r;
-@@ -425,6 +432,14 @@ module equalizer
+@@ -135,7 +136,7 @@ module equalizer
+ 
+   logic [PIPELINE_STAGES:1] valid_at;
+   logic [PIPELINE_STAGES:1] digital_at;
+-  logic [6:1] qam_at;
++  logic [9:1] qam_at;
+   logic [7:1] odd_at;
+   logic [7:1] first_at;
+   logic [PIPELINE_STAGES:1] last_at;
+@@ -261,7 +262,7 @@ module equalizer
+     read_last <= {read_last[1:0], subcarrier == LAST_SUBCARRIER};
+     read_bank <= {read_bank[1:0], spec_bank_now};
+     digital_at <= {digital_at[PIPELINE_STAGES-1:1], read_digital[2]};
+-    qam_at <= {qam_at[5:1], read_qam[2]};
++    qam_at <= {qam_at[8:1], read_qam[2]};
+     odd_at <= {odd_at[6:1], read_odd[2]};
+     first_at <= {first_at[6:1], read_first[2]};
+     last_at <= {last_at[PIPELINE_STAGES-1:1], read_last[2]};
+@@ -425,6 +426,7 @@ module equalizer
    logic signed [15:0] s6_yh_i;
    logic signed [7:0] s6_g_r;
    logic signed [7:0] s6_g_i;
-+  logic [15:0] s6_skip_limit;
-+
-+  // Rebuild g2 from the carried power g2 + 64, for the skip limit g2 / 16 (64-QAM) or g2 (QPSK)
-+  // The tracker skips when 16 e2 > g2 or e2 > g2. Because e2 is an integer, e2 > floor(g2 / 16)
-+  // is the same test for 64-QAM, so the limit is a plain shift.
-+  logic [15:0] estimate_power;
-+
-+  assign estimate_power = {s5_unit, s5_power_low} - 16'd64;
++  logic [8:0] s6_unit;
  
    assign unit2 = $signed({8'd0, s5_unit, 1'b0});
    assign lc_r = soft_bit(s5_fold_r[17] ? unit2 + s5_fold_r : unit2 - s5_fold_r);
-@@ -445,6 +460,7 @@ module equalizer
+@@ -445,6 +447,7 @@ module equalizer
      s6_yh_i <= s5_yh_i;
      s6_g_r <= s5_g_r;
      s6_g_i <= s5_g_i;
-+    s6_skip_limit <= qam_at[5] ? estimate_power >> 4 : estimate_power;
++    s6_unit <= s5_unit;
    end
  
    // Send the beat in the final pass
-@@ -479,6 +495,7 @@ module equalizer
+@@ -479,6 +482,7 @@ module equalizer
    logic signed [3:0] s7_point_i;
    logic signed [7:0] s7_g_r;
    logic signed [7:0] s7_g_i;
-+  logic [15:0] s7_skip_limit;
++  logic [8:0] s7_unit;
  
    always_ff @(posedge stage_clk[7]) begin
      s7_error_r <= saturate16(18'(s6_yh_r) - 18'(s6_reencoded_r));
-@@ -487,6 +504,7 @@ module equalizer
+@@ -487,6 +491,7 @@ module equalizer
      s7_point_i <= s6_point_i;
      s7_g_r <= s6_g_r;
      s7_g_i <= s6_g_i;
-+    s7_skip_limit <= s6_skip_limit;
++    s7_unit <= s6_unit;
    end
  
    assign track_valid = valid_at[7] & digital_at[7] & final_pass;
-@@ -513,6 +531,7 @@ module equalizer
+@@ -513,6 +518,7 @@ module equalizer
    logic signed [16:0] s8_cross_i;
    logic [15:0] s8_low_r;
    logic [15:0] s8_low_i;
-+  logic [15:0] s8_skip_limit;
++  logic [8:0] s8_unit;
  
    assign error_high_r = s7_error_r[15:8];
    assign error_high_i = s7_error_i[15:8];
-@@ -526,10 +545,12 @@ module equalizer
+@@ -526,10 +532,12 @@ module equalizer
      s8_cross_i <= 17'(error_high_i) * $signed({9'd0, error_low_i});
      s8_low_r <= 16'(error_low_r) * 16'(error_low_r);
      s8_low_i <= 16'(error_low_i) * 16'(error_low_i);
-+    s8_skip_limit <= s7_skip_limit;
++    s8_unit <= s7_unit;
    end
  
--  // Sum the squared error er^2 + ei^2
-+  // Sum the squared error er^2 + ei^2 and compare it with the skip limit
+   // Sum the squared error er^2 + ei^2
    logic [31:0] s9_term;
-+  logic s9_skip;
++  logic [8:0] s9_unit;
    logic [31:0] term_sum;
  
    assign term_sum = 32'($signed({3'd0, s8_high_r, 16'd0}) + $signed({3'd0, s8_high_i, 16'd0})
-@@ -538,8 +559,12 @@ module equalizer
+@@ -538,6 +546,19 @@ module equalizer
  
    always_ff @(posedge stage_clk[9]) begin
      s9_term <= term_sum;
-+    s9_skip <= term_sum > {16'd0, s8_skip_limit};
++    s9_unit <= s8_unit;
++  end
++
++  // Compare the squared error with the skip limit, 8t for 64-QAM and 128t for QPSK
++  // The compare follows the stage 9 register and has a cycle of its own, because the stage 9 sum
++  // lies at both ends of the equalizer. The skip reaches the tracker three cycles after its
++  // subcarrier's track_valid.
++  logic [15:0] skip_limit;
++
++  assign skip_limit = qam_at[9] ? {4'd0, s9_unit, 3'd0} : {s9_unit, 7'd0};
++
++  always_ff @(posedge control_clk) begin
++    track_skip <= s9_term > {16'd0, skip_limit};
    end
  
-+  // Send the skip in step with the tracker's delta stage, two cycles after track_valid
-+  assign track_skip = s9_skip;
-+
    // Accumulate the pass's sum, cleared when the pass starts
-   logic [3:0][31:0] error_sum;
-   logic [32:0] accumulated;
+diff --git a/rtl/est_ports.sv b/rtl/est_ports.sv
+index 4f70af4..77ddf06 100644
+--- a/rtl/est_ports.sv
++++ b/rtl/est_ports.sv
+@@ -25,6 +25,7 @@ module est_ports (
+   input  logic [5:0]  estimate_wr_en,
+   input  logic [8:0]  estimate_wr_addr,
+   input  logic [31:0] estimate_wr_data,
++  input  logic [1:0]  estimate_wr_keep,
+ 
+   output logic [31:0] est_rd_data
+ );
+@@ -62,9 +63,13 @@ module est_ports (
+   logic [2:0] south_select_n;
+   logic [8:0] south_addr;
+   logic [31:0] south_data;
++  logic [1:0] south_halves;
++  logic [3:0] south_mask;
+   logic [2:0] north_select_n;
+   logic [8:0] north_addr;
+   logic [31:0] north_data;
++  logic [1:0] north_halves;
++  logic [3:0] north_mask;
+ 
+   logic [5:0] read_select_n;
+   logic [8:0] read_addr;
+@@ -113,6 +118,10 @@ module est_ports (
+   assign write_addr = history_wr_addr | estimate_wr_addr | (fill_active ? fill_count : 9'd0);
+   assign write_data = history_wr_data | estimate_wr_data;
+ 
++  // Write each half whose coefficient the tracker does not keep, two mask bits a half
++  assign south_mask = {{2{south_halves[1]}}, {2{south_halves[0]}}};
++  assign north_mask = {{2{north_halves[1]}}, {2{north_halves[0]}}};
++
+   // Load the south row write bus, banks 0 to 2
+   clock_gate u_south_select_gate (
+     .clk       (clk),
+@@ -139,6 +148,7 @@ module est_ports (
+   always_ff @(posedge south_data_clk) begin
+     south_addr <= write_addr;
+     south_data <= write_data | (fill_active ? fill_south : 32'd0);
++    south_halves <= ~estimate_wr_keep;
+   end
+ 
+   // Load the north row write bus, banks 3 to 5
+@@ -167,6 +177,7 @@ module est_ports (
+   always_ff @(posedge north_data_clk) begin
+     north_addr <= write_addr;
+     north_data <= write_data | (fill_active ? fill_north : 32'd0);
++    north_halves <= ~estimate_wr_keep;
+   end
+ 
+   // Register the read request
+@@ -207,7 +218,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (south_select_n[0]),
+-    .wmask0  (4'b1111),
++    .wmask0  (south_mask),
+     .addr0   (south_addr),
+     .din0    (south_data),
+     .csb1    (read_select_n[0]),
+@@ -219,7 +230,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (south_select_n[1]),
+-    .wmask0  (4'b1111),
++    .wmask0  (south_mask),
+     .addr0   (south_addr),
+     .din0    (south_data),
+     .csb1    (read_select_n[1]),
+@@ -231,7 +242,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (south_select_n[2]),
+-    .wmask0  (4'b1111),
++    .wmask0  (south_mask),
+     .addr0   (south_addr),
+     .din0    (south_data),
+     .csb1    (read_select_n[2]),
+@@ -243,7 +254,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (north_select_n[0]),
+-    .wmask0  (4'b1111),
++    .wmask0  (north_mask),
+     .addr0   (north_addr),
+     .din0    (north_data),
+     .csb1    (read_select_n[3]),
+@@ -255,7 +266,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (north_select_n[1]),
+-    .wmask0  (4'b1111),
++    .wmask0  (north_mask),
+     .addr0   (north_addr),
+     .din0    (north_data),
+     .csb1    (read_select_n[4]),
+@@ -267,7 +278,7 @@ module est_ports (
+     .clk     (clk),
+     .scan_en (scan_en),
+     .csb0    (north_select_n[2]),
+-    .wmask0  (4'b1111),
++    .wmask0  (north_mask),
+     .addr0   (north_addr),
+     .din0    (north_data),
+     .csb1    (read_select_n[5]),
 diff --git a/rtl/tracker.sv b/rtl/tracker.sv
-index b4643ac..69c9a2d 100644
+index b4643ac..86d6b31 100644
 --- a/rtl/tracker.sv
 +++ b/rtl/tracker.sv
-@@ -17,6 +17,7 @@ module tracker (
+@@ -17,12 +17,14 @@ module tracker (
    input  logic [3:0]  track_point_i,
    input  logic [7:0]  track_estimate_r,
    input  logic [7:0]  track_estimate_i,
@@ -172,48 +270,47 @@ index b4643ac..69c9a2d 100644
    output logic        track_done,
  
    // Estimate banks
-@@ -51,6 +52,8 @@ module tracker (
+   output logic [5:0]  estimate_wr_en,
+   output logic [8:0]  estimate_wr_addr,
+-  output logic [31:0] estimate_wr_data
++  output logic [31:0] estimate_wr_data,
++  output logic [1:0]  estimate_wr_keep
+ );
+ 
+   function automatic logic [7:0] saturate8(input logic signed [14:0] value);
+@@ -51,6 +53,10 @@ module tracker (
    logic write_last;
    logic [2:0] word_bank;
    logic [3:0] word_row;
 +  logic [4:0] skip_count;
 +  logic estimates_held;
++  logic even_pending;
++  logic even_skip;
  
    logic even_load;
    logic odd_load;
-@@ -138,30 +141,35 @@ module tracker (
-   // Hold the even subcarrier until its odd partner, across the centre bins for subcarrier 80
-   logic [15:0] even_updated;
-   logic [15:0] even_old;
-+  logic even_skip;
+@@ -60,7 +66,7 @@ module tracker (
  
-   always_ff @(posedge even_clk) begin
-     even_updated <= updated_half;
-     even_old <= old_half;
-+    even_skip <= track_skip;
-   end
- 
--  // Keep the old word beside the updated one at the write register, so that a per-subcarrier
--  // choice between them can be added here without moving other logic.
-+  // Keep the old word beside the updated one, and mark each half that keeps its old coefficient
-+  // A word is held once the words before it hold 24 skips, so the word whose skips reach 24 is
-+  // still written half by half.
-   logic [31:0] write_updated;
--  /* verilator lint_off UNUSEDSIGNAL */
-   (* keep *) logic [31:0] write_old;
--  /* verilator lint_on UNUSEDSIGNAL */
-+  logic [1:0] write_keep_old;
+   clock_gate u_control_gate (
+     .clk       (clk),
+-    .enable    (track_valid | product_valid | delta_valid | write_valid | track_done),
++    .enable    (track_valid | product_valid | delta_valid | even_pending | write_valid | track_done),
+     .scan_en   (scan_en),
+     .gated_clk (control_clk)
+   );
+@@ -153,6 +159,11 @@ module tracker (
    logic [2:0] write_bank;
    logic [3:0] write_row;
  
++  // Hold the word once the words before it hold 24 skips
++  // The skip of a subcarrier arrives in the cycle after its delta stage, which for an odd one is
++  // the cycle of its word's write, so the word whose skips reach 24 is still written half by half.
 +  assign estimates_held = skip_count >= 5'd24;
 +
    always_ff @(posedge write_clk) begin
      write_updated <= {updated_half, even_updated};
      write_old <= {old_half, even_old};
-+    write_keep_old <= {track_skip | estimates_held, even_skip | estimates_held};
-     write_bank <= word_bank;
-     write_row <= word_row;
+@@ -161,7 +172,7 @@ module tracker (
      write_last <= delta_last;
    end
  
@@ -222,15 +319,25 @@ index b4643ac..69c9a2d 100644
    always_ff @(posedge control_clk or negedge rst_n) begin
      if (!rst_n) begin
        product_valid <= 1'b0;
-@@ -174,6 +182,7 @@ module tracker (
+@@ -174,7 +185,17 @@ module tracker (
        track_done <= 1'b0;
        word_bank <= '0;
        word_row <= '0;
 +      skip_count <= '0;
++      even_pending <= 1'b0;
++      even_skip <= 1'b0;
      end else begin
++      even_pending <= even_load;
++      if (even_pending) begin
++        even_skip <= track_skip;
++      end
++      if (write_valid && !estimates_held) begin
++        skip_count <= skip_count + 5'(even_skip) + 5'(track_skip);
++      end
        product_valid <= track_valid;
        product_odd <= track_odd;
-@@ -186,9 +195,13 @@ module tracker (
+       product_last <= track_last;
+@@ -186,6 +207,7 @@ module tracker (
        if (track_valid && track_first) begin
          word_bank <= '0;
          word_row <= '0;
@@ -238,19 +345,16 @@ index b4643ac..69c9a2d 100644
        end else if (odd_load) begin
          word_bank <= word_bank == 3'd5 ? 3'd0 : word_bank + 3'd1;
          word_row <= word_bank == 3'd5 ? word_row + 4'd1 : word_row;
-+        if (!estimates_held) begin
-+          skip_count <= skip_count + 5'(even_skip) + 5'(track_skip);
-+        end
-       end
-     end
-   end
-@@ -201,7 +214,8 @@ module tracker (
+@@ -198,10 +220,12 @@ module tracker (
+     estimate_wr_en = '0;
+     estimate_wr_addr = '0;
+     estimate_wr_data = '0;
++    estimate_wr_keep = '0;
      if (write_valid) begin
        estimate_wr_en[write_bank] = 1'b1;
        estimate_wr_addr = {track_slot, write_row};
--      estimate_wr_data = write_updated;
-+      estimate_wr_data[31:16] = write_keep_old[1] ? write_old[31:16] : write_updated[31:16];
-+      estimate_wr_data[15:0] = write_keep_old[0] ? write_old[15:0] : write_updated[15:0];
+       estimate_wr_data = write_updated;
++      estimate_wr_keep = {track_skip | estimates_held, even_skip | estimates_held};
      end
    end
  

@@ -12,7 +12,7 @@
 +    sys.exit(eco_cases.main() or status)
 --- /dev/null
 +++ b/model/eco_cases.py
-@@ -0,0 +1,258 @@
+@@ -0,0 +1,285 @@
 +# ECO test vector generator
 +
 +import math
@@ -54,7 +54,16 @@
 +    return sent, points
 +
 +
-+def exact_errors(source, sent, state, subcarriers):
++def on_circle(power):
++    points = []
++    for a in range(-math.isqrt(power), math.isqrt(power) + 1):
++        b = math.isqrt(power - a * a)
++        if a * a + b * b == power:
++            points += [(a, b), (a, -b)]
++    return points
++
++
++def exact_errors(source, sent, state, powers):
 +    noise_state = source.rng.bit_generator.state
 +    index = source.index
 +    for attempt in range(40):
@@ -63,13 +72,14 @@
 +        samples, _ = source.symbol(sent)
 +        final = contract_passes(samples, state.estimates, state.history)[2]
 +        misses = {}
-+        for s in subcarriers:
++        for s, power in powers.items():
 +            qam, g, e, p = final[s]
 +
-+            # Aim at e = g for QPSK (e2 = g2) and e = g / 4 for 64-QAM (16 e2 = g2)
-+            if qam and (g[0] % 4 or g[1] % 4):
-+                raise SystemExit("tracker_hold: estimate %s of subcarrier %d has no exact limit" % (g, s))
-+            target = (g[0] // 4, g[1] // 4) if qam else g
++            # Aim at the error of that power nearest to the present one
++            targets = on_circle(power)
++            if not targets:
++                raise SystemExit("tracker_hold: %d on subcarrier %d is no sum of two squares" % (power, s))
++            target = min(targets, key=lambda point: (point[0] - e[0]) ** 2 + (point[1] - e[1]) ** 2)
 +            if e != target:
 +                misses[s] = (target[0] - e[0], target[1] - e[1])
 +        if not misses:
@@ -102,8 +112,18 @@
 +        sent, points = skipping_points(sources[slot], plans[slot] if skipping else [])
 +
 +        # Put two errors of slot 13 exactly on the limit, so that a skip at equal error makes 25 skips
++        # Slot 6 takes its 24th skip with an error whose power equals the estimate's, just above the
++        # limit of 128 units, so that a limit taken from the estimate's power holds nothing.
++        estimates = demodulator.slots[slot].estimates
 +        if slot == 13 and skipping:
-+            samples = exact_errors(sources[slot], sent, demodulator.slots[slot], (26, 70))
++            powers = {s: skip_limit(model.is_qam(model.bin_of_subcarrier(s)), estimates[s], CONTRACT) for s in (26, 70)}
++            samples = exact_errors(sources[slot], sent, demodulator.slots[slot], powers)
++        elif slot == 6 and skipping:
++            g = estimates[122]
++            power = g[0] * g[0] + g[1] * g[1]
++            if power <= skip_limit(False, g, CONTRACT):
++                raise SystemExit("tracker_hold: estimate %s of subcarrier 122 has its power within the limit" % (g,))
++            samples = exact_errors(sources[slot], sent, demodulator.slots[slot], {122: power})
 +        else:
 +            samples, _ = sources[slot].symbol(sent)
 +        demodulator.process_symbol(slot, samples)
@@ -115,8 +135,9 @@
 +
 +# Tracker rules read from the change, and wrong readings that the tracker case must tell apart
 +
-+CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_factor": 16, "qpsk_factor": 1, "hold_reaching_word": False,
-+            "whole_word": False, "carry_count": False, "hold_history": False, "skip_at_equal": False}
++CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_units": 8, "qpsk_units": 128, "hold_reaching_word": False,
++            "whole_word": False, "carry_count": False, "hold_history": False, "skip_at_equal": False,
++            "power_limit": False}
 +
 +WRONG_RULES = (("no skip and no hold", {"skip": False, "hold": False}),
 +               ("skip without hold", {"hold": False}),
@@ -124,12 +145,13 @@
 +               ("hold from 23 skips", {"limit": 23}),
 +               ("hold from 25 skips", {"limit": 25}),
 +               ("hold the word that reaches 24", {"hold_reaching_word": True}),
-+               ("QPSK threshold on 64-QAM", {"qam_factor": 1}),
-+               ("64-QAM threshold on QPSK", {"qpsk_factor": 16}),
++               ("QPSK threshold on 64-QAM", {"qam_units": 128}),
++               ("64-QAM threshold on QPSK", {"qpsk_units": 8}),
 +               ("skip both halves of a word", {"whole_word": True}),
 +               ("count kept from symbol to symbol", {"carry_count": True}),
 +               ("history held after a held symbol", {"hold_history": True}),
-+               ("skip at an error on the limit", {"skip_at_equal": True}))
++               ("skip at an error on the limit", {"skip_at_equal": True}),
++               ("limit from the estimate's power in place of the unit", {"power_limit": True}))
 +
 +
 +def contract_passes(samples, estimates, history):
@@ -162,13 +184,18 @@
 +    return sums, beats, final, new_history
 +
 +
++def skip_limit(qam, g, rule):
++    power = g[0] * g[0] + g[1] * g[1]
++    if rule["power_limit"]:
++        return power >> 4 if qam else power
++    return (rule["qam_units"] if qam else rule["qpsk_units"]) * ((power + 64) >> 7)
++
++
 +def exceeds(qam, g, e, p, rule):
-+    factor = rule["qam_factor"] if qam else rule["qpsk_factor"]
-+    error_power = factor * (e[0] * e[0] + e[1] * e[1])
-+    estimate_power = g[0] * g[0] + g[1] * g[1]
++    error_power = e[0] * e[0] + e[1] * e[1]
 +    if rule["skip_at_equal"]:
-+        return error_power >= estimate_power
-+    return error_power > estimate_power
++        return error_power >= skip_limit(qam, g, rule)
++    return error_power > skip_limit(qam, g, rule)
 +
 +
 +def contract_track(estimates, final, rule, count):

@@ -45,7 +45,7 @@ index da519e6..0c86589 100644
  no longer change. Across the repeats of a slot they fall as the tracker follows
  the channel (slot 2 of the workload: 365,272, 345,030 and 331,623 in pass 3).
 diff --git a/model/check_model.py b/model/check_model.py
-index d2eecba..ea52ef3 100755
+index 7b194c6..85c3763 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -10,7 +10,8 @@ import numpy
@@ -58,7 +58,7 @@ index d2eecba..ea52ef3 100755
  
  
  # Injected faults
-@@ -50,6 +51,8 @@ def inject(fault):
+@@ -48,6 +49,8 @@ def inject(fault):
          model.SKIP_LIMIT = 23
      elif fault == "skip-at-equal":
          model.skipped = skipped_at_equal
@@ -67,7 +67,7 @@ index d2eecba..ea52ef3 100755
  
  
  # Checks
-@@ -175,6 +178,26 @@ def check_skip_hold():
+@@ -173,6 +176,26 @@ def check_skip_hold():
      return passed
  
  
@@ -94,7 +94,7 @@ index d2eecba..ea52ef3 100755
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fault", choices=FAULTS, help="inject a known fault to see the checks fail")
-@@ -188,7 +211,8 @@ def main():
+@@ -186,7 +209,8 @@ def main():
                ("inverse amplitude", check_amplitude),
                ("error sums fall", check_error_sums),
                ("host window phase", check_window),
@@ -105,10 +105,10 @@ index d2eecba..ea52ef3 100755
      for name, check in checks:
          print("check %s" % name)
 diff --git a/model/demod_model.py b/model/demod_model.py
-index c92076a..bcb1947 100644
+index 600e61f..e9d7f6c 100644
 --- a/model/demod_model.py
 +++ b/model/demod_model.py
-@@ -304,9 +304,32 @@ class SlotState:
+@@ -307,9 +307,32 @@ class SlotState:
          self.history = [0] * HISTORY_SAMPLES
  
  
@@ -141,7 +141,7 @@ index c92076a..bcb1947 100644
  
      def restart(self, slot):
          self.slots[slot] = SlotState()
-@@ -326,9 +349,10 @@ class Demodulator:
+@@ -329,9 +352,10 @@ class Demodulator:
              if pass_index < PASSES - 1:
                  digital_time = inverse_transform(result["digital"])
  
@@ -154,7 +154,7 @@ index c92076a..bcb1947 100644
                  "decisions": [result["decisions"] for result in passes],
                  "skips": passes[-1]["skips"], "held_from": passes[-1]["held_from"]}
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c42cc4a..365bcc3 100755
+index 0155f31..b448d7b 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -21,6 +21,7 @@ class Case:

@@ -1,6 +1,8 @@
+diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
+index 724c61b..8d61479 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,7 @@ module demod_tb;
    localparam logic [11:0] ERR_SLOT_ADDR = 12'h018;
    localparam logic [11:0] ERR_SUM0_ADDR = 12'h020;
    localparam logic [31:0] ID_VALUE = 32'h444D_0001;
@@ -8,7 +10,7 @@
    localparam int REGISTER_COUNT = 11;
  
    // AHB encodings
-@@ -1858,6 +1859,196 @@
+@@ -1858,6 +1859,196 @@ module demod_tb;
                           checked_beats, checked_records));
    endtask
  
@@ -205,7 +207,7 @@
    // Select the run
    initial begin
      rst_n = 1'b1;
-@@ -1885,6 +2076,8 @@
+@@ -1885,6 +2076,8 @@ module demod_tb;
        "snapshot": run_snapshot();
        "amplitude": run_amplitude();
        "tracker_hold": run_tracker_hold();

@@ -1,6 +1,8 @@
+diff --git a/model/eco_cases.py b/model/eco_cases.py
+index 46a5e65..d178d42 100644
 --- a/model/eco_cases.py
 +++ b/model/eco_cases.py
-@@ -98,6 +98,68 @@
+@@ -118,6 +118,68 @@ def tracker_hold_case():
      return case
  
  
@@ -68,8 +70,8 @@
 +
  # Tracker rules read from the change, and wrong readings that the tracker case must tell apart
  
- CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_factor": 16, "qpsk_factor": 1, "hold_reaching_word": False,
-@@ -236,7 +298,7 @@
+ CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_units": 8, "qpsk_units": 128, "hold_reaching_word": False,
+@@ -263,7 +325,7 @@ def check_tracker_case(case, results):
  # Writing the cases
  
  def main():
