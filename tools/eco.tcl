@@ -301,6 +301,33 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "ECO placement: [llength $new_cells] new cells at the median of their pins"
 
+# Give a new flip-flop the strongest drive of its kind where its output net is long
+# A stage register of change 1 drives its successor 300 to 800 um away, and with the weakest drive
+# each such net took one to three buffers.
+set strong 0
+foreach name $new_flops {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Q] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set master [[$inst getMaster] getName]
+  set stronger [regsub {_[0-9]+$} $master _4]
+  if { $span > 200 * $dbu && $stronger ne $master && [[ord::get_db] findMaster $stronger] ne "NULL" } {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr strong
+  }
+}
+puts "ECO placement: $strong new flip-flops with long outputs given the strongest drive"
+
 # Place the new cells beside the logic they join, with every start cell locked
 set ::start_cells {}
 foreach inst [$block getInsts] {
@@ -385,6 +412,17 @@ set new_leaves 0
 dict for {sibling insts} $overflow {
   set driver [net_driver $sibling]
   set driver_input [single_input $driver]
+
+  # Hang the registers on the leaf itself where a clock gate drives it with no buffer between
+  # Such a leaf clocks a few registers beside their gate, as the estimate banks' selects do.
+  if { $driver_input eq "NULL" } {
+    foreach inst $insts {
+      [$inst findITerm CLK] connect $sibling
+      puts "ECO clock: [$inst getName] on [$sibling getName], which its clock gate drives"
+    }
+    unroute $sibling
+    continue
+  }
   set driver_output [$driver findITerm X]
   set leaf_master sky130_fd_sc_hd__clkbuf_4
   if { $driver_output eq "NULL" } {
