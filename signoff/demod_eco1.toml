@@ -16,10 +16,10 @@ start = "build/eco1/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = [
   "u_eq.s6_unit*", "u_eq.s7_unit*", "u_eq.s8_unit*", "u_eq.s9_unit*", "u_eq.qam_at[7]$_DFF_P_*",
-  "u_eq.qam_at[8]$_DFF_P_*", "u_eq.qam_at[9]$_DFF_P_*", "u_eq.track_skip*", "u_tracker.even_pending*",
-  "u_tracker.even_skip*", "u_tracker.skip_count*", "u_est_ports.south_halves*",
-  "u_est_ports.north_halves*", "eco1_clkbuf_leaf*", "u_est_ports.u_est0.u_macro_82",
-  "u_est_ports.u_est0.u_macro_84", "u_est_ports.u_est0.u_macro_85",
+  "u_eq.qam_at[8]$_DFF_P_*", "u_eq.qam_at[9]$_DFF_P_*", "u_eq.track_skip*",
+  "u_tracker.even_pending*", "u_tracker.even_skip*", "u_tracker.skip_count*",
+  "u_est_ports.south_halves*", "u_est_ports.north_halves*", "eco1_clkbuf_leaf*",
+  "u_est_ports.u_est0.u_macro_82", "u_est_ports.u_est0.u_macro_84", "u_est_ports.u_est0.u_macro_85",
   "u_est_ports.u_est0.u_macro_9172", "u_est_ports.u_est1.u_macro_86",
   "u_est_ports.u_est1.u_macro_87", "u_est_ports.u_est1.u_macro_88", "u_est_ports.u_est1.u_macro_89",
   "u_est_ports.u_est2.u_macro_91", "u_est_ports.u_est2.u_macro_9173",

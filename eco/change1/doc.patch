@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 9949a03..8a2d8ba 100644
+index 9949a03..ca0a70e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,9 +252,35 @@ In pass 3 the tracker updates each estimate from the final error::
@@ -40,7 +40,7 @@ index 9949a03..8a2d8ba 100644
  
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
-@@ -1039,17 +1065,32 @@ Later changes
+@@ -1039,17 +1065,33 @@ Later changes
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -69,7 +69,8 @@ index 9949a03..8a2d8ba 100644
 +   equalizer's control clock as ``track_skip``, which reaches the tracker
 +   three cycles after its subcarrier's ``track_valid``, one cycle after its
 +   delta stage. The stage 9 sum lies at both ends of the equalizer, so the
-+   compare gets that cycle to itself. The tracker keeps the even
++   compare gets that cycle to itself, and it is written as a tree of
++   greater and equal pairs, a few gates deep. The tracker keeps the even
 +   subcarrier's skip until its word is written, and counts skips in a 5-bit
 +   counter that stops at 24 or 25, both on its control clock. An odd
 +   subcarrier's skip arrives in the cycle of its word's write, in which the
@@ -81,7 +82,7 @@ index 9949a03..8a2d8ba 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1214,6 +1255,8 @@ only from a start that is not all zeros.
+@@ -1214,6 +1256,8 @@ only from a start that is not all zeros.
  
  The design is not signed off while the die area and the utilization stand in
  ``tb/pending``, with change 1's cell count.

@@ -49,7 +49,7 @@ index 0189472..66e28b9 100644
    );
  
 diff --git a/rtl/equalizer.sv b/rtl/equalizer.sv
-index 6a06406..8db266b 100644
+index 6a06406..8a935da 100644
 --- a/rtl/equalizer.sv
 +++ b/rtl/equalizer.sv
 @@ -48,6 +48,7 @@ module equalizer
@@ -131,12 +131,28 @@ index 6a06406..8db266b 100644
    logic [31:0] term_sum;
  
    assign term_sum = 32'($signed({3'd0, s8_high_r, 16'd0}) + $signed({3'd0, s8_high_i, 16'd0})
-@@ -538,6 +546,19 @@ module equalizer
+@@ -538,6 +546,35 @@ module equalizer
  
    always_ff @(posedge stage_clk[9]) begin
      s9_term <= term_sum;
 +    s9_unit <= s8_unit;
 +  end
++
++  // Compare through a tree of greater and equal pairs
++  // Mapped as a ripple of majority gates, the compare took 10 ns at ss before any wire.
++  function automatic logic greater16(input logic [15:0] a, input logic [15:0] b);
++    logic [15:0] greater;
++    logic [15:0] equal;
++    greater = a & ~b;
++    equal = ~(a ^ b);
++    for (int width = 1; width < 16; width *= 2) begin
++      for (int i = 0; i < 16; i += 2 * width) begin
++        greater[i] = greater[i + width] | (equal[i + width] & greater[i]);
++        equal[i] = equal[i + width] & equal[i];
++      end
++    end
++    return greater[0];
++  endfunction
 +
 +  // Compare the squared error with the skip limit, 8t for 64-QAM and 128t for QPSK
 +  // The compare follows the stage 9 register and has a cycle of its own, because the stage 9 sum
@@ -147,7 +163,7 @@ index 6a06406..8db266b 100644
 +  assign skip_limit = qam_at[9] ? {4'd0, s9_unit, 3'd0} : {s9_unit, 7'd0};
 +
 +  always_ff @(posedge control_clk) begin
-+    track_skip <= s9_term > {16'd0, skip_limit};
++    track_skip <= (|s9_term[31:16]) | greater16(s9_term[15:0], skip_limit);
    end
  
    // Accumulate the pass's sum, cleared when the pass starts

@@ -78,7 +78,7 @@ index 0d783ad..5e9cef7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 8a2d8ba..c2e8067 100644
+index ca0a70e..058392d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -285,7 +285,9 @@ sums are those without it.
@@ -92,7 +92,7 @@ index 8a2d8ba..c2e8067 100644
  
  
  Limits of operation
-@@ -1092,12 +1094,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1093,12 +1095,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     half, so a kept half is not written. Every new flop is on an existing
     gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
@@ -121,7 +121,7 @@ index 8a2d8ba..c2e8067 100644
  
  
  Verification
-@@ -1255,8 +1268,9 @@ only from a start that is not all zeros.
+@@ -1256,8 +1269,9 @@ only from a start that is not all zeros.
  
  The design is not signed off while the die area and the utilization stand in
  ``tb/pending``, with change 1's cell count.
