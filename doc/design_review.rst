@@ -93,11 +93,11 @@ typical-only view.
        holds two subcarriers that can need different answers, and holding
        the slot also froze its audio history.
      - high
-     - The change selects the old coefficient per subcarrier, counts 0 to 2
-       skips a word and holds estimate words only. The base keeps old and
-       new coefficients at the write register.
+     - The change keeps the stored coefficient per subcarrier by clearing
+       that half's bits of the bank's byte mask, counts 0 to 2 skips a word
+       and holds estimate words only, so history words are still written.
      - test of the first change on the patched testbench
-     - open
+     - closed by the ``tracker_hold`` run of the patched testbench (eb6b958)
    * - D8
      - A bank function fixed for the butterflies alone put the equalizer's
        two reads, and the host estimator's, in one bank, doubling those

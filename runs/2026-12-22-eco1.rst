@@ -2,35 +2,43 @@ Change 1 on the routed layout
 =============================
 
 Change 1 (the tracker's skip and hold, *Brambling-DEMOD specification*, section Later changes, as
-patched by ``eco/change1``) applied by ``make eco1`` to the routed base of commit 8c92bdc
-(``build/flow``), in ``build/eco1``. The base's placement, clock tree and grid are kept.
+patched by ``eco/change1``) applied by ``make eco1`` to the routed base (``build/flow``), in
+``build/eco1``. The base's placement, clock tree and grid are kept. The figures below are those of
+commit eb6b958 and its whole sign-off run.
 
 Change
 ------
 
-Synthesis of the patched copy (``build/eco1/src``) gives the new and changed registers of the
-equalizer and the tracker: the skip decision at stages 3 to 9 of the equalizer (the squared error
-against the power of the channel estimate) and the skip count, the held halves and the per-half
-selection at the tracker's write register. The router takes on the patched netlist on the routed
-database, keeps every start cell that the patch does not change, removes the 50 start cells that
-lose their loads, and places the new cells in free sites beside the cells they connect with, with
-every start cell locked. Each new flop is clocked from a leaf of its own clock gate, and new leaf
-drivers stand beside leaves that were full. The new flops join the nearest scan chain. Setup of the
-change's logic is repaired before routing, then the changed nets are routed, repaired on
-extracted parasitics, split where they near the slew limit, given antenna diodes and filled.
+The patch carries the slicer's unit t from stage 5 to stage 9 of the equalizer beside the 64-QAM
+flag, compares the squared error of stage 9 with 8t or 128t in a cycle of its own, and registers
+the result as ``track_skip``. The tracker keeps the even subcarrier's skip, counts skips and
+drives a keep bit for each half of the word it writes. The estimate ports register the inverted
+keep bits beside each row bus's write data and drive them to the banks' ``wmask0``, so a skipped
+or held half keeps its stored coefficient and no old coefficient is stored in logic.
+
+Synthesis of the patched copy gives 51 new flops and 80 new gates. The router takes on the patched
+netlist, removes the 24 tie cells that held the estimate banks' masks, and places each new cell at
+the median of the pins it connects with, each new flop beside the nearest register of its own
+clock gate, with every start cell locked. The stage 6 to 9 registers of t stand with their stages
+between x = 2,240 and 3,120 um, the compare's register in the central channel beside the tracker
+(x = 2,269 um), and the mask registers in the vertical channel between the first and second
+estimate bank of each row. Flops whose output runs
+over 200 um take the strongest drive of their kind (37 of the 51). Each new flop is clocked from a
+leaf of its own clock gate, 12 new leaf drivers stand beside full leaves, and the new flops join
+the nearest scan chains.
 
 =========================  ======
-cells added                768
-cells moved                0
-cells removed              50
-cells resized              0
+cells added                246
+cells moved                2
+cells removed              24
+cells resized              2
 =========================  ======
 
-Of the 768, 126 are new scan flops: 69 carry the estimate's power and the limit from stage 3 to
-the compare at stage 8, 48 hold the old halves (``write_old``, ``even_old``), which the base's
-synthesis had dropped as unread, and 9 count, flag and select. About 440 are buffers, inverters
-and clock buffers of the repairs and the new clock leaves, 28 are tie cells and the rest the
-change's gates.
+The 246 are 51 flops, 72 gates, 110 buffers and inverters, 12 leaf drivers and one antenna diode.
+The two moved and resized cells are the enable gates of the tracker's control clock gate, which
+take the new even-skip term. About half the buffers repeat the unit's bits along the stages and the mask
+bits along the three banks of each row, and the rest carry the stage 9 sum from the equalizer's
+west end, where half of its register lies, to the compare.
 
 Timing
 ------
@@ -38,32 +46,52 @@ Timing
 ===================================  =============  ==============
 figure                               base           with change 1
 ===================================  =============  ==============
-setup slack, func, ss (sign-off)     +0.161 ns      +0.090 ns
-hold slack, ff (sign-off)            +0.129 ns      +0.041 ns
-register skew, clk, ss (own report)  0.599 ns       0.606 ns
+setup slack, func, ss (sign-off)     +0.161 ns      +0.121 ns
+hold slack, ff (sign-off)            +0.129 ns      +0.022 ns
+setup slack, change's own report     +0.168 ns      +0.117 ns
+register skew, clk, ss (own report)  0.599 ns       0.634 ns
 ===================================  =============  ==============
 
-Without the repair before routing, the compare behind the stage 8 adder missed setup by 0.54 ns
-(``u_eq.s8_low_i[1]`` to ``u_eq.s9_skip``), because the routed repair undid each round that broke
-a limit elsewhere.
+How the count came down
+-----------------------
+
+Each row is one ``make eco1`` run on the same base, with the change of its row added to the row
+above it, except the two rows marked as not kept. The first row is the first form of the change,
+built at commit 8c92bdc.
+
+================================================================  =====  ===============
+change form and router script                                      cells  pre-route buffers
+================================================================  =====  ===============
+old halves stored, limit from g2 carried as power bits              768    219
+byte mask, limit in units of t, compare in the delta cycle         411    154
+as above, start tie cells held, new cells at the median of pins     394    121
+as above, new flops beside their own gate's registers               370    129
+compare registered in a cycle of its own                            376    128
+30 rounds of the median                                             343    132
+no slew margins before routing                                      324    129
+t on the control clock, not kept                                    370    113
+compare as a tree of greater and equal pairs                        279    122
+mask registers per bank beside each select, not kept               302    131
+strongest drive on new flops with long outputs                      248     98
+================================================================  =====  ===============
+
+The largest single cause was the compare: synthesis mapped ``s9_term > limit`` to a ripple of
+majority gates about 10 ns deep at ss before any wire, which setup repair then rebuilt with about
+170 buffers and new gates. Written as a tree it is a few gates deep, and no setup repair is needed
+on placement. The mask registers per bank and the unit on the control clock both cost more than
+they saved and were not kept. Weighting a gate's output pins three times in the median clustered
+the compare so tightly that detailed routing took eight minutes a pass; that run was stopped.
 
 Checks
 ------
 
 eqcheck proves the changed netlist equal to the patched RTL (``make eco1-equivalence``). The
-four-state check, the scan flush of all eight chains and the clock report pass on this revision
-(``make eco1-checks``). The sign-off figures are those of its whole run, recorded in the README.
-
-Miss
-----
-
-The 250-cell budget is missed by 518 cells, and the goal stays in ``tb/pending``. The patch alone
-is about 330 cells, since the base does not keep the old halves at its write register and the
-estimate's power is not carried to the stage where the squared error exists; the repairs of the
-new nets that reach the estimate banks' write registers add the rest. A cheaper form would write
-a skipped half with the SRAM's byte mask in place of the old coefficient, which needs no stored
-halves, and take the limit from the slicer's unit, which the equalizer already carries. Neither
-was tried.
+four-state check, the scan flush of all eight chains and the clock report pass
+(``make eco1-checks``). The patched bench passes its 12 runs, ``tracker_hold`` among them. Three
+wrong forms of the RTL were each seen to fail the bench: masks that always write (8 of 16 items
+fail), the tree without its equal terms (9 fail), and the even skip taken in the delta cycle
+instead of the next (8 fail). The sign-off figures are those of its whole run, recorded in the
+README.
 
 The reference documents (*Multiple Design Error Diagnosis and Correction in Digital VLSI
 Circuits*; the ITC paper on ATPG-based rewiring for soft error rate reduction, paper 29.3) were not

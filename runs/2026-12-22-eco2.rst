@@ -3,7 +3,7 @@ Change 2 on the routed layout
 
 Change 2 (the sticky error-rise status, *Brambling-DEMOD ports and registers*, section Registers,
 as patched by ``eco/change2``) applied by ``make eco2`` to the layout of change 1, in
-``build/eco2``.
+``build/eco2``. The figures below are those of commit eb6b958 and its whole sign-off run.
 
 Change
 ------
@@ -11,17 +11,19 @@ Change
 The register file gains ``STATUS.ERR_RISE`` and ``STATUS.ERR_RISE_SLOT``: six new flops with an
 enable, the compare of the last error sum with the first, and the write-one-to-clear decode. The
 new cells are placed beside the register file in the central channel, with every start cell
-locked; the six flops join an existing leaf of ``clk`` and the nearest scan chain.
+locked. The six flops stand beside the register file's own registers, whose leaf of ``clk`` was
+full, so they hang on two new leaf drivers beside it, and join the nearest scan chain.
 
 =========================  ======
-cells added                167
+cells added                142
 cells moved                0
-cells removed              0
+cells removed              2
 cells resized              0
 =========================  ======
 
-The 167 are the six flops, about 70 gates of the 32-bit compare and the decode, 23 tie cells and
-about 65 buffers and inverters of the repairs. The change stays within its 250-cell budget.
+The 142 are the six flops, 109 gates of the 32-bit compare and the decode, 25 buffers of the
+repairs and two leaf drivers. Since the start's tie cells are now held through the change, no tie
+cell is added. The change stays within its 250-cell budget.
 
 Timing
 ------
@@ -29,9 +31,9 @@ Timing
 ===================================  ===============  ==============
 figure                               change 1         with change 2
 ===================================  ===============  ==============
-setup slack, func, ss (sign-off)     +0.090 ns        +0.093 ns
-hold slack, ff (sign-off)            +0.041 ns        +0.042 ns
-register skew, clk, ss (own report)  0.606 ns         0.602 ns
+setup slack, func, ss (sign-off)     +0.121 ns        +0.125 ns
+hold slack, ff (sign-off)            +0.022 ns        +0.023 ns
+register skew, clk, ss (own report)  0.634 ns         0.631 ns
 ===================================  ===============  ==============
 
 Checks

@@ -36,8 +36,10 @@ h1                  strip attempt 3  global route  --        --        --       
 u1                  strip attempt 3  global route  --        --        --         11,573    --   29.9% at floorplan
 k205                strip outline    routed        +0.58     --        +0.15      7,486     0    22.5% at floorplan
 make final          strip outline    GDS           +0.161    0.00      +0.129     8,837     0    27.0%
-make eco1           change 1         GDS           +0.090    0.00      +0.041     --        0    --
-make eco2           change 2         GDS           +0.093    0.00      +0.042     --        0    --
+eco1, first form    change 1         GDS           +0.090    0.00      +0.041     --        0    --
+eco2, first form    change 2         GDS           +0.093    0.00      +0.042     --        0    --
+make eco1           change 1         GDS           +0.121    0.00      +0.022     --        0    --
+make eco2           change 2         GDS           +0.125    0.00      +0.023    --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
@@ -80,6 +82,10 @@ c538013     strip outline      SIGNOFF FAIL    +0.111 ns     +0.102 ns   clocks 
 8c92bdc     change 1           SIGNOFF FAIL    +0.090 ns     +0.041 ns   record; goals die area and cells listed after the run
 8c92bdc     change 1           SIGNOFF OPEN    +0.090 ns     +0.041 ns   none; die area and cell count open (``--record``)
 8c92bdc     change 2           SIGNOFF OPEN    +0.093 ns     +0.042 ns   none; die area open (``--record``)
+b0989d4     change 1           SIGNOFF FAIL    +0.067 ns     +0.026 ns   record (cells 322 against the recorded 765); release rehearsal
+b0989d4     change 2           SIGNOFF FAIL    +0.062 ns     +0.026 ns   record (cells 145 against the recorded 166); release rehearsal
+eb6b958     change 1           SIGNOFF OPEN    +0.121 ns     +0.022 ns   none; die area open (``--record``)
+eb6b958     change 2           SIGNOFF OPEN    +0.125 ns     +0.023 ns   none; die area open (``--record``)
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f.
