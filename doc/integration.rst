@@ -11,10 +11,11 @@ macros and about 31,000 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
 The outline, the pin positions and the clock insertion delays below are
-read from the base layout of the strip floorplan (record Strip outline), from its final
-database (``6_final.odb`` of the flow's ``base`` variant) and from the
-Liberty views that ``make handoff`` wrote from it. The power and port timing
-figures come from the whole sign-off run of that layout (record Strip outline). Timing and
+read from the layouts of the release run (record Release run), from their
+final databases and from the Liberty views that ``make handoff`` wrote from
+them. The late changes keep the base's outline and pins. The power and port
+timing figures come from the whole sign-off run of the base layout (record
+Strip outline). Timing and
 power that touch the SRAMs rest on their typical-only view and are
 estimates. The block is not yet signed off, and the open items are named
 where they concern you. Coordinates are in um from the die's south-west
@@ -285,17 +286,21 @@ the latest clocked pins inside the block are reached at:
    :header-rows: 1
 
    * - Corner
-     - ``clk``
-     - ``hclk``
+     - ``clk``, ``demod``
+     - ``clk``, ``demod_eco2``
+     - ``hclk``, both
    * - ss
-     - 3.75 to 4.70 ns
-     - 0.95 to 1.00 ns
+     - 3.59 to 4.22 ns
+     - 3.59 to 4.31 ns
+     - 0.86 to 0.90 ns
    * - tt
-     - 2.03 to 2.50 ns
-     - 0.50 to 0.52 ns
+     - 1.95 to 2.29 ns
+     - 1.96 to 2.34 ns
+     - 0.46 to 0.48 ns
    * - ff
-     - 1.33 to 1.62 ns
-     - 0.33 to 0.35 ns
+     - 1.29 to 1.51 ns
+     - 1.29 to 1.53 ns
+     - 0.31 to 0.32 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,

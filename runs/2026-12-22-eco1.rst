@@ -50,7 +50,12 @@ setup slack, func, ss (sign-off)     +0.161 ns      +0.121 ns
 hold slack, ff (sign-off)            +0.129 ns      +0.022 ns
 setup slack, change's own report     +0.168 ns      +0.117 ns
 register skew, clk, ss (own report)  0.599 ns       0.634 ns
+skew with SRAM pins, ss (own)        0.656 ns       0.785 ns
 ===================================  =============  ==============
+
+The latest SRAM clock pin arrives 0.13 ns later than in the base (4.34 against 4.21 ns at ss).
+Its cause was not traced. The clock report's limit still holds, and sign-off's clocks check
+passes.
 
 How the count came down
 -----------------------

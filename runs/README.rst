@@ -53,6 +53,7 @@ Records:
 - ``2026-12-22-strip-attempt-1.rst``, ``-2.rst``, ``-3.rst``: the three attempts at 3.85 mm2.
 - ``2026-12-22-strip-outline.rst``: the strip that routes, its clock tree and routed repair.
 - ``2026-12-22-eco1.rst``, ``2026-12-22-eco2.rst``: the two late changes on the routed layout.
+- ``2026-12-22-release.rst``: the release run of ``make signoff`` from a clean checkout.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
@@ -86,6 +87,9 @@ b0989d4     change 1           SIGNOFF FAIL    +0.067 ns     +0.026 ns   record 
 b0989d4     change 2           SIGNOFF FAIL    +0.062 ns     +0.026 ns   record (cells 145 against the recorded 166); release rehearsal
 eb6b958     change 1           SIGNOFF OPEN    +0.121 ns     +0.022 ns   none; die area open (``--record``)
 eb6b958     change 2           SIGNOFF OPEN    +0.125 ns     +0.023 ns   none; die area open (``--record``)
+2efd983     release run        SIGNOFF OPEN    +0.161 ns     +0.129 ns   none; base, die area open (``make signoff``)
+2efd983     release run        SIGNOFF OPEN    +0.121 ns     +0.022 ns   none; change 1, die area open
+2efd983     release run        SIGNOFF OPEN    +0.125 ns     +0.023 ns   none; change 2, die area open
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f.

@@ -16,41 +16,43 @@ estimate banks in columns 3 to 5, and the logic in the central and vertical chan
 
 ## Targets and results
 
-The base (`demod`) figures come from the whole sign-off run of commit 8c92bdc, recorded in
-`runs/signoff.csv` (`signoff run signoff/demod.toml --record`), and the project's own checks on
-the same build; the record [Strip outline](runs/2026-12-22-strip-outline.rst) has the details.
-The revisions' figures come from their whole runs on the layouts that `make eco1` and `make eco2`
-built from that base (records [change 1](runs/2026-12-22-eco1.rst) and
-[change 2](runs/2026-12-22-eco2.rst)). The RTL is that of commit 83bec0f. Timing and power that
-involve the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
+Release 1.0 is tagged `v1.0`. Every figure below comes from one `make signoff` run from a clean
+checkout of commit 2efd983, the release run (record [release run](runs/2026-12-22-release.rst)):
+it built the base, both late changes and their proofs, ran the whole sign-off of each level and
+the project's own checks. The commit that carries the tag adds only documents to that commit:
+this README, the run records and the integration notes. Timing and power that involve the SRAMs
+rest on their typical-only view with a 10% derate, so they are estimates. The changes are described in the records
+[change 1](runs/2026-12-22-eco1.rst) and [change 2](runs/2026-12-22-eco2.rst).
 
-| target | required | base `demod` | delivered `demod_eco2` |
-| --- | --- | --- | --- |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.161 ns (func), +4.042 ns (shift) | +0.093 ns |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.129 ns at ff, +0.223 ns at tt, +0.398 ns at ss | +0.042 ns |
-| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked | met |
-| scan shift | full scan, 20 MHz | 8 chains, every chain flushed | 8 chains, every chain flushed |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.264 ns | met |
-| die area | at most 3,850,000 um2 | **4,134,767 um2, missed** (die 3,790.86 x 1,090.72 um) | same outline |
-| outline | 3.5:1 strip | core 3,779.82 x 1,079.84 um (3.50:1) | same |
-| starting utilization | 45% | **27.0% at placement, missed** | |
-| pin sides, routing layers | samples south, LLRs north, the rest west; signals met1 to met4 | met | met |
-| static IR drop | 3% a rail, 5 mW a SRAM | 0.53% (9.5 mV) | 0.53% |
-| butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) | unchanged RTL |
-| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 |
-| size | about 37,000 placed cells | 22,858 synthesized, 34,986 placed | 23,164 synthesized, 35,871 placed |
-| late changes | at most 250 cells added or moved each | | **change 1: 768 added (765 by sign-off), missed**; change 2: 167 added (166), none moved |
-| equivalence | proved | sign-off equiv and rtl | eqcheck and sign-off equiv and rtl |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 router markers, 0 antenna | same |
-| power | reported | 92.50 mW on the workload, 63.92 mW of it the SRAMs' 5 mW each | 92.60 mW |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 |
-| clock tree | reported | clk 4.09 ns at ss, register skew 0.49 ns (sign-off); own report 0.60 ns over registers, 0.66 ns with the SRAM pins | own report 0.60 ns, 0.65 ns |
+| target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` |
+| --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 checks passed, die area open | **SIGNOFF OPEN**, 29 passed, die area open | **SIGNOFF OPEN**, 29 passed, die area open |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.161 ns (func), +4.042 ns (shift) | +0.121 ns (func), +4.042 ns (shift) | +0.125 ns (func), +3.212 ns (shift) |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.129 ns at ff, +0.246 ns at tt, +0.439 ns at ss | +0.022 ns at ff, +0.093 ns at tt, +0.337 ns at ss | +0.023 ns at ff, +0.093 ns at tt, +0.338 ns at ss |
+| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked | met; 765 crossings | met; 837 crossings |
+| scan shift | full scan, 20 MHz | 8 chains, every chain flushed | 8 chains, every chain flushed | 8 chains, every chain flushed |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.264 ns | met; 0.254 ns | met; 0.254 ns |
+| die area | at most 3,850,000 um2 | **4,134,767 um2, missed** (die 3,790.86 x 1,090.72 um) | same outline | same outline |
+| outline | 3.5:1 strip | core 3,779.82 x 1,079.84 um (3.50:1) | same | same |
+| starting utilization | 45% | **27.0% at placement, missed** | | |
+| pin sides, routing layers | samples south, LLRs north, the rest west; signals met1 to met4 | met | met | met |
+| static IR drop | 3% a rail, 5 mW a SRAM | 0.53% (9.5 mV) | 0.53% | 0.53% |
+| butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) | unchanged RTL | unchanged RTL |
+| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 | 6,704 |
+| size | about 37,000 placed cells | 22,858 synthesized, 34,986 placed | 23,077 synthesized, 35,208 placed | 23,115 synthesized, 35,348 placed |
+| late changes | at most 250 cells added or moved each | | change 1: 245 added, 2 moved (247) | change 2: 142 added, none moved |
+| equivalence | proved | sign-off equiv and rtl | eqcheck, sign-off equiv and rtl | eqcheck, sign-off equiv and rtl |
+| frozen start | placement, clock tree, pins and outline kept | | passed | passed |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 router markers, 0 antenna | same | same |
+| power | reported | 92.50 mW on the workload, 63.92 mW of it the SRAMs' 5 mW each | 92.50 mW | 92.57 mW |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 |
+| clock tree | reported | clk 4.09 ns at ss, register skew 0.49 ns (sign-off); own report 0.60 ns over registers, 0.66 ns with the SRAM pins | clk 4.10 ns, skew 0.59 ns; own report 0.63 ns over registers, 0.79 ns with the SRAM pins | clk 4.11 ns, skew 0.59 ns; own report 0.63 ns, 0.78 ns |
 
 ## Status
 
-The base's whole sign-off run of commit 8c92bdc gives **SIGNOFF OPEN**: 28 checks passed and only
-the die-area goal is open. The design is **not signed off**: the open items stand in
-[tb/pending](tb/pending), the only pending list.
+Release 1.0 is marked by the tag `v1.0`. No level is signed off: the release run gives
+**SIGNOFF OPEN** on `demod`, `demod_eco1` and `demod_eco2`, and the only open items are the misses
+in [tb/pending](tb/pending), the only pending list, with their figures and causes.
 
 - Die area: 4,134,767 um2 against 3,850,000 um2. The die shrank 25.7% from 5,564,990 um2, but three
   attempts at the 3.85 mm2 strip missed (records [net count](runs/2026-12-22-strip-net-count.rst),
@@ -60,21 +62,18 @@ the die-area goal is open. The design is **not signed off**: the open items stan
   too few horizontal tracks for its wires; 205 um is the narrowest that routed.
 - Utilization: 27.0% of the free core area against the 45% starting target, for the same cause and
   because the netlist is half the planned size.
-- Change 1 adds 768 cells against its 250 (sign-off counts 765). The patch itself is about 330
-  cells, and the repairs of its long nets add the rest; the record gives a cheaper form that was
-  not tried.
 
-The delivered revision `demod_eco2` gives **SIGNOFF OPEN** in its whole run: 29 checks passed,
-the frozen start among them, and only the die-area goal is open; change 2 adds 166 cells by
-sign-off's count. `demod_eco1` passes every check but its two goals (die area and change 1's
-cell count) in its whole `--record` run. Both changed netlists are proved equal to their patched
-RTL by eqcheck, and their four-state, scan and clock checks pass.
+Both late changes meet their 250-cell budgets. Change 1 now writes a skipped or held half through
+the estimate banks' byte mask and takes its limit in the slicer's units, and its router script
+places new cells at the median of their pins and beside their own clock gate's registers; it fell
+from 768 to 247 cells. Both changed netlists are proved equal to their patched RTL by eqcheck,
+and their four-state, scan and clock checks pass. Hold at ff is thinner on the revisions (+0.022
+ns) than on the base (+0.129 ns), since the changes' routed repair keeps no hold margin.
 
 Closed: the strip floorplan and its clock tree, the routed repair, both late changes as patches
-and as scripts on the routed layout, their benches, the hand-off views (`make handoff`) and the
-second floorplan review (S1 to S10 in [the review table](doc/design_review.rst)). Open: the three
-misses above, the model's limits R8 to R12 in the review table, and release 1.0, which is not
-marked: no single `make signoff` run from a clean checkout has been made of one commit.
+and as scripts on the routed layout within their budgets, their benches, the hand-off views (`make
+handoff`), the second floorplan review (S1 to S10 in [the review table](doc/design_review.rst)),
+and release 1.0. Open: the two misses above and the model's limits R8 to R12 in the review table.
 
 The RTL is frozen at commit 83bec0f. The one-bus-a-bank-port RTL of attempt 2 gave no gain at
 global route and joins the history at commit eb6c07d without its changes.
