@@ -64,21 +64,21 @@ Each row is one ``make eco1`` run on the same base, with the change of its row a
 above it, except the two rows marked as not kept. The first row is the first form of the change,
 built at commit 8c92bdc.
 
-================================================================  =====  ===============
-change form and router script                                      cells  pre-route buffers
-================================================================  =====  ===============
-old halves stored, limit from g2 carried as power bits              768    219
-byte mask, limit in units of t, compare in the delta cycle         411    154
-as above, start tie cells held, new cells at the median of pins     394    121
-as above, new flops beside their own gate's registers               370    129
-compare registered in a cycle of its own                            376    128
-30 rounds of the median                                             343    132
-no slew margins before routing                                      324    129
-t on the control clock, not kept                                    370    113
-compare as a tree of greater and equal pairs                        279    122
-mask registers per bank beside each select, not kept               302    131
-strongest drive on new flops with long outputs                      248     98
-================================================================  =====  ===============
+===============================================================  =====  =================
+change form and router script                                    cells  pre-route buffers
+===============================================================  =====  =================
+old halves stored, limit from g2 carried as power bits             768  219
+byte mask, limit in units of t, compare in the delta cycle         411  154
+as above, start tie cells held, new cells at the median of pins    394  121
+as above, new flops beside their own gate's registers              370  129
+compare registered in a cycle of its own                           376  128
+30 rounds of the median                                            343  132
+no slew margins before routing                                     324  129
+t on the control clock, not kept                                   370  113
+compare as a tree of greater and equal pairs                       279  122
+mask registers per bank beside each select, not kept               302  131
+strongest drive on new flops with long outputs                     248  98
+===============================================================  =====  =================
 
 The largest single cause was the compare: synthesis mapped ``s9_term > limit`` to a ripple of
 majority gates about 10 ns deep at ss before any wire, which setup repair then rebuilt with about

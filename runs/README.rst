@@ -39,7 +39,7 @@ make final          strip outline    GDS           +0.161    0.00      +0.129   
 eco1, first form    change 1         GDS           +0.090    0.00      +0.041     --        0    --
 eco2, first form    change 2         GDS           +0.093    0.00      +0.042     --        0    --
 make eco1           change 1         GDS           +0.121    0.00      +0.022     --        0    --
-make eco2           change 2         GDS           +0.125    0.00      +0.023    --        0    --
+make eco2           change 2         GDS           +0.125    0.00      +0.023     --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
