@@ -165,6 +165,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco2-src
 	signoff run signoff/demod_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+	$(MAKE) eco1-early eco2-early
 	tests/run_unit.sh
 	python3 model/check_model.py
 	$(MAKE) ci-flow

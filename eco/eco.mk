@@ -1,6 +1,7 @@
 # Functional changes on the routed layout
 
-.PHONY: eco1 eco2 eco1-src eco2-src eco1-equivalence eco2-equivalence eco1-checks eco2-checks
+.PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco1-early eco2-early eco1-equivalence eco2-equivalence \
+    eco1-checks eco2-checks
 
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
@@ -46,6 +47,14 @@ endef
 # Patched sources of each revision
 eco1-src eco2-src: eco%-src:
 	eco/apply.sh eco$*
+
+# Synthesis of each revision's patched RTL, which CI judges before any layout
+eco1-synth eco2-synth: eco%-synth: eco%-src
+	tools/eco_synth.sh $(ECO$*_SRC) $(ECO$*_DIR)/synth $(BUTTERFLIES)
+
+# Sign-off's early check of each revision's constraints on its synthesized netlist
+eco1-early eco2-early: eco%-early: eco%-synth
+	signoff run signoff/$(DESIGN)_eco$*.toml --early $(ECO$*_DIR)/synth/$(DESIGN).v
 
 # Change 1 on the routed base, change 2 on change 1
 eco1: eco1-src

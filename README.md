@@ -85,7 +85,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
-lock, design and bench checks on the delivered revision's patched sources, the unit benches
+lock, design and bench checks on the delivered revision's patched sources, sign-off's early check
+on each revision's synthesized netlist (`make eco1-early eco2-early`), the unit benches
 (`tests/run_unit.sh`), the model's own checks (`model/check_model.py`), and then the flow through
 placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
@@ -97,6 +98,7 @@ RTL.
 | `make place` | floorplan, scan swap, placement, chain stitching and `check-place` |
 | `make route`, `make gds`, `make final` | clock tree, routing, repair, fill, GDS and the views sign-off reads |
 | `make eco1`, `make eco2` | the late changes applied to copies of the sources (`eco/apply.sh`) and scripted on the routed layout, change 2 on change 1 |
+| `make eco1-early`, `make eco2-early` | synthesis of each revision's patched RTL and sign-off's early check on that netlist |
 | `make eco1-equivalence`, `make eco2-equivalence`, `make eco1-checks`, `make eco2-checks` | equivalence of each changed netlist with its patched RTL, and its own checks |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists and SDC of `demod` and `demod_eco2` in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, the whole sign-off of all three levels, and the own checks of each |
