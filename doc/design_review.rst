@@ -293,10 +293,12 @@ typical-only view.
      - The criterion is stated as gcell edges over their physical tracks
        and detailed-routing violations, not the derated overflow. A 167 um
        channel was run twice and failed global routing (26,320 and 13,014,
-       up to 5,207 edges over their tracks). One butterfly takes about
-       10,900 cycles a symbol, over the 8,100 of the locked goal, so it was
-       not tried.
-     - records Strip attempt 1 to 3, Strip outline
+       up to 5,207 edges over their tracks). With the released flow, a
+       mirrored column 3 and a placement density of 0.65 its first global
+       route passed, but the repairs on global routes left 127 to 247 edges
+       short and the route stopped. One butterfly takes about 10,900 cycles
+       a symbol, over the 8,100 of the locked goal, so it was not tried.
+     - records Strip attempt 1 to 4, Strip outline
      - open: the die area stays in ``tb/pending``
    * - S2
      - The column 1 and 2 spans hold about 95,000 um² at 27% and 37%, so

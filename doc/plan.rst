@@ -689,7 +689,7 @@ Outline
 A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². The limits
 hold the die to 3,850,000 um², a strip whose core is about 3,644 um by
 1,041 um with a central channel of about 162 um. That outline does not route
-(records Strip attempt 1 to 3). The macros block met1 to met4, so an
+(records Strip attempt 1 to 4). The macros block met1 to met4, so an
 east-west wire passes a column only in the central or an outer channel, on
 met1 and met3, and the logic of the working banks (butterflies, bank ports,
 transform control, sample input, about 160,000 um²) must stand beside two

@@ -40,6 +40,9 @@ eco1, first form    change 1         GDS           +0.090    0.00      +0.041   
 eco2, first form    change 2         GDS           +0.093    0.00      +0.042     --        0    --
 make eco1           change 1         GDS           +0.121    0.00      +0.022     --        0    --
 make eco2           change 2         GDS           +0.125    0.00      +0.023     --        0    --
+F                   strip attempt 4  global route  --        --        --         9,173     --   29.2% at floorplan
+M2                  strip attempt 4  global route  --        --        --         9,304     --   29.2% at floorplan
+P                   strip attempt 4  global route  --        --        --         9,332     --   29.2% at floorplan
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
@@ -50,7 +53,8 @@ is sign-off's at ff.
 Records:
 
 - ``2026-12-22-strip-net-count.rst``: nets across each column boundary of the wide strip.
-- ``2026-12-22-strip-attempt-1.rst``, ``-2.rst``, ``-3.rst``: the three attempts at 3.85 mm2.
+- ``2026-12-22-strip-attempt-1.rst``, ``-2.rst``, ``-3.rst`` and ``2026-12-23-strip-attempt-4.rst``:
+  the four attempts at 3.85 mm2.
 - ``2026-12-22-strip-outline.rst``: the strip that routes, its clock tree and routed repair.
 - ``2026-12-22-eco1.rst``, ``2026-12-22-eco2.rst``: the two late changes on the routed layout.
 - ``2026-12-22-release.rst``: the release run of ``make signoff`` from a clean checkout.

@@ -54,12 +54,14 @@ Release 1.0 is marked by the tag `v1.0`. No level is signed off: the release run
 **SIGNOFF OPEN** on `demod`, `demod_eco1` and `demod_eco2`, and the only open items are the misses
 in [tb/pending](tb/pending), the only pending list, with their figures and causes.
 
-- Die area: 4,134,767 um2 against 3,850,000 um2. The die shrank 25.7% from 5,564,990 um2, but three
+- Die area: 4,134,767 um2 against 3,850,000 um2. The die shrank 25.7% from 5,564,990 um2, but four
   attempts at the 3.85 mm2 strip missed (records [net count](runs/2026-12-22-strip-net-count.rst),
   [attempt 1](runs/2026-12-22-strip-attempt-1.rst), [attempt 2](runs/2026-12-22-strip-attempt-2.rst),
-  [attempt 3](runs/2026-12-22-strip-attempt-3.rst)). The logic of the working banks must stand
-  beside two macro columns, and at the height that 3.85 mm2 allows the central channel there has
-  too few horizontal tracks for its wires; 205 um is the narrowest that routed.
+  [attempt 3](runs/2026-12-22-strip-attempt-3.rst), [attempt 4](runs/2026-12-23-strip-attempt-4.rst)).
+  The logic of the working banks must stand beside two macro columns, and at the height that
+  3.85 mm2 allows the central channel there has too few horizontal tracks for its wires: at a
+  167 um channel about 1,260 nets must leave the region over column 2 across about 1,170 tracks.
+  205 um is the narrowest channel that routed.
 - Utilization: 27.0% of the free core area against the 45% starting target, for the same cause and
   because the netlist is half the planned size.
 
