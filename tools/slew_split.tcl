@@ -1,9 +1,30 @@
 # Split of nets over the slew limit
 
+# Return the strongest master of a cell's family, or an empty string if it has none stronger
+# Only a movable cell qualifies, so that locked start cells of a change keep their masters.
+proc stronger_master {inst} {
+  if { [$inst getPlacementStatus] in {LOCKED FIRM FIXED} || [$inst isDoNotTouch] } {
+    return ""
+  }
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.+_)(\d+)$} $name -> family drive] } {
+    return ""
+  }
+  set best ""
+  foreach size {1 2 4} {
+    if { $size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL" } {
+      set best $family$size
+    }
+  }
+  return $best
+}
+
 # Split each net that still breaks the slew limit with a buffer halfway along it
 # Repair leaves a few of these where the router detours a long net through the crowded outer
 # channel. A buffer at the middle of the driver and the load halves the wire that each drives;
 # up to three rounds, since a half can still be too long. The caller gives the extraction rules.
+# A weak driver that can be made stronger is sized up instead: a split buffer's input would load
+# it more, and a change's own gates, placed close together, broke the limit that way.
 proc split_slow_nets {rules prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -19,15 +40,34 @@ proc split_slow_nets {rules prefix} {
     if { [llength $split_pins] == 0 } {
       return
     }
-    global_route -start_incremental
-    set changed_nets {}
+    # Take each net once, whichever of its pins broke the limit
+    set slow_nets {}
     foreach pin_name [lsort -unique $split_pins] {
       set pin [$block findITerm $pin_name]
-      if { $pin eq "NULL" } {
+      if { $pin ne "NULL" && [$pin getNet] ni $slow_nets } {
+        lappend slow_nets [$pin getNet]
+        set slow_pin([$pin getNet]) $pin_name
+      }
+    }
+    global_route -start_incremental
+    set changed_nets {}
+    foreach net $slow_nets {
+      set pin_name $slow_pin($net)
+      set driver [$net getFirstOutput]
+      if { $net in $changed_nets } {
         continue
       }
-      set net [$pin getNet]
-      set driver [$net getFirstOutput]
+      set stronger [expr { $driver eq "NULL" ? "" : [stronger_master [$driver getInst]] }]
+      if { $stronger ne "" } {
+        replace_cell [$driver getInst] $stronger
+        foreach term [[$driver getInst] getITerms] {
+          if { [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL" } {
+            lappend changed_nets [$term getNet]
+          }
+        }
+        puts "Slew split: round $round sized [[$driver getInst] getName] up to $stronger"
+        continue
+      }
       set loads [lmap term [$net getITerms] { expr { [$term isOutputSignal] ? [continue] : $term } }]
       set load [lindex $loads 0]
       lassign [[$load getInst] getLocation] load_x load_y
@@ -57,7 +97,7 @@ proc split_slow_nets {rules prefix} {
       lappend changed_nets $net
 
       # Join the fence at that place, which would otherwise push the buffer to its edge
-      set buffer [[[$pin getNet] getFirstOutput] getInst]
+      set buffer [[[$load getNet] getFirstOutput] getInst]
       foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
           if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
