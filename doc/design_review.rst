@@ -277,7 +277,7 @@ typical-only view.
    * - F2
      - With 244,000 um² of synthesized cells, 45% starting utilization and
        3.5:1 cannot both hold. On the wide strip the cells filled 12.7% of
-       the free area; on the strip outline they fill 27.0%, and 45% would
+       the free area; on the 3.85 mm² strip they fill 34.2%, and 45% would
        need a central channel of about 137 um, which does not route.
      - medium
      - None in the floorplan, because the channels are set by their wires.
@@ -294,12 +294,14 @@ typical-only view.
        and detailed-routing violations, not the derated overflow. A 167 um
        channel was run twice and failed global routing (26,320 and 13,014,
        up to 5,207 edges over their tracks). With the released flow, a
-       mirrored column 3 and a placement density of 0.65 its first global
-       route passed, but the repairs on global routes left 127 to 247 edges
-       short and the route stopped. One butterfly takes about 10,900 cycles
-       a symbol, over the 8,100 of the locked goal, so it was not tried.
+       mirrored column 3, a placement density of 0.65 and a setup margin
+       and slew repair after the tree, its global route ends 173 edges
+       short of free tracks, and detailed routing clears them with no
+       violation. That 167.28 um channel is now the floorplan (die
+       3,849,989 um²). One butterfly takes about 10,900 cycles a symbol,
+       over the 8,100 of the locked goal, so it was not tried.
      - records Strip attempt 1 to 4, Strip outline
-     - open: the die area stays in ``tb/pending``
+     - closed by the sign-off run of the 3.85 mm² strip
    * - S2
      - The column 1 and 2 spans hold about 95,000 um² at 27% and 37%, so
        part of the working-bank logic sits east of column 2.

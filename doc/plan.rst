@@ -661,7 +661,7 @@ scan pins on the west. The ten macros stand in two rows of five, and every
 macro edge faces a channel, because every edge carries pins. Most of the
 logic sits in the central channel between the rows, and the rest in the
 vertical channels. The figures in this section come from the layout of
-``make final`` at the commit that sets this floorplan (record Strip outline
+``make final`` at the commit that sets this floorplan (record Strip attempt 4
 under ``runs/``).
 
 .. code-block:: text
@@ -670,45 +670,62 @@ under ``runs/``).
    +----+---------------------------------------------------------------+--+
    |    | north channel, 20.7 um: write registers of work1 and work3    |  |
    |    |  +-------+ V1 +-------+ V2 +-------+ V3 +-------+ V4 +-------+  |
-   | W  |  | work1 |    | work3 |    | est3  |    | est4  |    | est5  |  |E |
+   | W  |  | work1 |    | work3 |    | est3< |    | est4  |    | est5  |  |E |
    | 30 |  +-------+    +-------+    +-------+    +-------+    +-------+  |20|
-   | um |  central channel, 205.36 um                                     |um|
+   | um |  central channel, 167.28 um                                     |um|
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
-   |    |  | work0 |    | work2 |    | est0  |    | est1  |    | est2  |  |  |
+   |    |  | work0 |    | work2 |    | est0< |    | est1  |    | est2  |  |  |
    |    |  +-------+    +-------+    +-------+    +-------+    +-------+  |  |
    |    | south channel, 20.7 um: write registers of work0 and work2    |  |
    +----+---------------------------------------------------------------+--+
                         south edge: smp_* pins under columns 1 and 2
 
-The drawing is not to scale. The vertical channels V1 to V4 are 78.58 um
-wide.
+The drawing is not to scale. The vertical channels V1 to V4 are 45.23 um
+wide, and ``<`` marks the mirrored column 3.
 
 Outline
 -------
 
 A macro is 683.1 um by 416.54 um, so the ten take 2,845,385 um². The limits
-hold the die to 3,850,000 um², a strip whose core is about 3,644 um by
-1,041 um with a central channel of about 162 um. That outline does not route
-(records Strip attempt 1 to 4). The macros block met1 to met4, so an
-east-west wire passes a column only in the central or an outer channel, on
-met1 and met3, and the logic of the working banks (butterflies, bank ports,
-transform control, sample input, about 160,000 um²) must stand beside two
-macro columns. At 162 um the central channel over those columns overflowed
-its tracks in every floorplan tried, by 5,000 to 25,000 over the derated
-capacity. The smallest central channel that routed with every channel at
-least 20 um wide is 205 um, and the outline follows from it:
+hold the die to 3,850,000 um², a strip whose core is about 3,646 um by
+1,042 um. The macros block met1 to met4, so an east-west wire passes a
+column only in the central or an outer channel, on met1 and met3, and the
+logic of the working banks (butterflies, bank ports, transform control,
+sample input, about 160,000 um²) must stand beside two macro columns. The
+outer channels and the 3.5:1 ratio leave the central channel 167.2 um, and
+the outline follows:
 
 .. code-block:: text
 
-   H = 2 * 416.54 + 20.7 + 205 + 20.7        = 1,079.48 um, 1,079.84 um in whole rows
-   W = 3.5 * H                               = 3,779.82 um in whole sites
-   vertical channel = (W - 5 * 683.1 - 30 - 20) / 4 = 78.58 um
+   H = 2 * 416.54 + 20.7 + 167.2 + 20.7      = 1,041.68 um, 1,041.76 um in whole rows
+   W = 3.5 * H                               = 3,646.42 um in whole sites
+   vertical channel = (W - 5 * 683.1 - 30 - 20) / 4 = 45.23 um
    die = core + 5.52 um west and east, 5.44 um south and north
-       = 3,790.86 um by 1,090.72 um, 4,134,767 um²
+       = 3,657.46 um by 1,052.64 um, 3,849,989 um²
 
-The die is 7.4% over the limit, which stays open in ``tb/pending``. The
-rounding of the height to whole rows goes to the central channel, which is
-205.36 um. The macros fill 69.7% of the core and leave 1,236,216 um² free.
+The rounding of the height to whole rows goes to the central channel, which
+is 167.28 um. The macros fill 74.9% of the core and leave 953,310 um² free.
+
+At this height the central channel over column 2 is the limit: about 1,250
+nets must leave the region over that column, where the butterflies sit,
+across about 1,170 tracks (the global router's GRT-1285 line). Three
+settings bring the route within reach, and detailed routing then ends with
+no violation (record Strip attempt 4):
+
+* Column 3 is mirrored, so that the write ports of columns 3 and 4 face
+  each other across V3 and V2 carries only port 1 addresses (below).
+* Global placement targets a density of 0.65 instead of 0.55, which keeps
+  the working banks' logic over columns 1 to 3 and shortens the nets that
+  leave column 2.
+* The repair after the clock tree keeps 0.6 ns of setup in hand and repairs
+  slew and capacitance with a 25% margin, because global routes time the
+  long port 0 paths up to 2.5 ns slower than placement does. Buffers added
+  then are placed before any wire is routed.
+
+Global routing still ends with about 170 gcell edges over their free tracks
+near the mouths of V2, and the flow lets it finish with them
+(``-allow_congestion``). Detailed routing clears them, and sign-off's
+routing and DRC checks judge the result.
 
 Macro placement and channels
 ----------------------------
@@ -723,62 +740,71 @@ the two west columns, next to the butterflies, and the estimate banks the
 three east columns, next to the equalizer and the tracker. With the working
 banks in columns 2 and 3, the estimate rows were split over both ends of the
 strip and the overflow rose (records Central channel and bank columns, Strip
-attempt 1). Each macro snaps to the met3 and met4 track patterns at the offset that puts
-most of its pins on tracks. All 16 met3 pins then lie on tracks; the met4 pins stand on a
-0.68 um grid against 0.92 um tracks, so at most 12 of 107 can, and the router reaches the
-others off track.
+attempt 1 and 4).
+
+Column 3 is mirrored (MY in the south row, R180 in the north). The estimate
+banks of a row share one write bus (``south_data``, ``south_addr``), and
+with every column in the same orientation each bank took its copy of the bus
+down the vertical channel to its west, V2 for column 3. Mirrored, the port 0
+edges of columns 3 and 4 face each other, one copy of the bus in V3 serves
+both, and V2, beside the working banks, keeps only the port 1 addresses of
+columns 2 and 3.
+
+Each macro snaps to the met3 and met4 track patterns at the offset that puts
+most of its pins on tracks, computed for each orientation. All 16 met3 pins
+then lie on tracks; the met4 pins stand on a 0.68 um grid against 0.92 um
+tracks, so at most 12 of 107 can, and the router reaches the others off
+track.
 
 .. list-table:: Macro sites (lower left corner, um)
    :header-rows: 1
 
    * - Column
-     - South row, R0
-     - North row, MX
+     - South row
+     - North row
      - x
    * - 1
-     - ``u_work0``
-     - ``u_work1``
+     - ``u_work0``, R0
+     - ``u_work1``, MX
      - 35.39
    * - 2
-     - ``u_work2``
-     - ``u_work3``
-     - 797.15
+     - ``u_work2``, R0
+     - ``u_work3``, MX
+     - 763.11
    * - 3
-     - ``u_est0``
-     - ``u_est3``
-     - 1,557.99
+     - ``u_est0``, MY
+     - ``u_est3``, R180
+     - 1,491.35
    * - 4
-     - ``u_est1``
-     - ``u_est4``
-     - 2,319.75
+     - ``u_est1``, R0
+     - ``u_est4``, MX
+     - 2,220.39
    * - 5
-     - ``u_est2``
-     - ``u_est5``
-     - 3,081.51
+     - ``u_est2``, R0
+     - ``u_est5``, MX
+     - 2,948.11
 
-The south row stands at y = 25.99 um and the north row at y = 647.51 um, with
+The south row stands at y = 25.99 um and the north row at y = 609.43 um, with
 a halo of 5 um around every macro.
 
 The channel widths come from these needs:
 
-* **Central channel, 205.36 um.** It is sized by the east-west wires. About
-  250 to 450 nets cross each column boundary on the wide strip, and 450 to
-  700 once the channel narrows and the placer spreads the units (record Strip
-  net count). Global routing ends with 99 gcell edges over their tracks and
-  8,837 over the capacity derated by 20%, and detailed routing ends with no
-  violation.
+* **Central channel, 167.28 um.** It takes what the outer channels leave at
+  the die area's limit, and its wires set the settings above. About 250 to
+  450 nets cross each column boundary on the wide strip, and 450 to 700 once
+  the channel narrows and the placer spreads the units (record Strip net
+  count).
 * **Outer channels, 20.7 um.** Each holds the write registers of the two
   working banks of its row, fenced in front of their macros (the clock
   gates of the macro ports stay free, since fenced there they clocked
   ``u_work3``'s write port 1.0 ns after the registers), so that only
   wire lies between a write register and its macro. The estimate rows' shared
   write registers are not fenced: the placer puts them in the central
-  channel, and each bank's bus goes down the vertical channel beside it.
-  The macros snap down to the tracks, so 20.7 um leaves at least 20 um
-  (20.70 um south and north as placed). The same snap takes up to 0.6 um
-  from the central channel, which is 205.36 um before it.
-* **Vertical channels V1 to V4, 78.58 um.** They take what the 3.5:1 outline
-  leaves, and they hold logic as well as the port 0 buses. The outline script
+  channel, and the bus goes down V3 for columns 3 and 4 and down V4 for
+  column 5. The macros snap down to the tracks, so 20.7 um leaves at least
+  20 um (20.70 um south and north as placed).
+* **Vertical channels V1 to V4, 45.23 um.** They take what the 3.5:1 outline
+  leaves, and they hold logic as well as the port buses. The outline script
   stops with an error if they would be narrower than 40 um.
 * **East channel, 20 um.** It gives the last column's east-edge pins room to
   turn and reach the central channel.
@@ -794,8 +820,9 @@ Regions
 
 Only the working banks' write registers are fenced. The other units are
 placed freely and measured by region after global placement
-(``make check-regions``), which fails when a region exceeds 60%. The central
-channel is measured in five spans, one a column.
+(``make check-regions``), which fails when a region exceeds 70%, five points
+over the placer's target density. The central channel is measured in five
+spans, one a column.
 
 .. list-table:: Regions as built
    :header-rows: 1
@@ -804,26 +831,26 @@ channel is measured in five spans, one a column.
      - Cells
      - Density
    * - Central channel, columns 1 to 5
-     - 23,300
-     - 29.6%, 29.6%, 45.0%, 48.3%, 15.4%
+     - 25,606
+     - 54.1%, 46.5%, 63.0%, 63.2%, 19.1%
    * - Vertical and east channels
-     - 5,687
-     - 29.4%
+     - 2,853
+     - 29.0%
    * - West channel
-     - 305
-     - 13.7%
+     - 87
+     - 3.0%
    * - South channel
-     - 261
-     - 6.3%
+     - 297
+     - 6.5%
    * - North channel
-     - 264
-     - 6.3%
+     - 281
+     - 6.8%
 
 Utilization
 -----------
 
-The placed cells (31,243 cells, 333,256 um² without fill and taps) fill
-27.0% of the free area, against the starting target of 45%. This target is
+The placed cells (30,268 cells, 325,767 um² without fill and taps) fill
+34.2% of the free area, against the starting target of 45%. This target is
 missed and stands in ``tb/pending``. The netlist is 244,000 um² after
 synthesis, not the 520,000 um² of the first estimate, and the central
 channel is sized by its wires, not by its cells. With this netlist the 45%
@@ -876,11 +903,11 @@ Power grid
 ==========
 
 The grid uses met1 rails along the cell rows, met4 straps 1.6 um wide at a
-pitch of 58 um, and met5 straps 3.2 um wide running east to west across the
-whole die, 54.4 um apart on each rail (20 straps a rail). The met4 pattern
+pitch of 56 um, and met5 straps 3.2 um wide running east to west across the
+whole die, 54.4 um apart on each rail (19 straps a rail). The met4 pattern
 is phased on the centre of the first vertical channel, with 13 pairs a
-column pitch rounded to whole tracks, so it drifts by up to 8 um a column
-from the other channels' centres. Every 78.58 um vertical channel still
+column pitch rounded to whole tracks, so it drifts by 0.33 um a column
+from the other channels' centres. Every 45.23 um vertical channel still
 holds at least one pair, and sign-off's grid check finds every rail joined
 to the met5 straps. The met5 straps reach each macro's met4 supply pins through
 via4. Supply enters only at the west and east ends of the met5 straps, where
@@ -890,12 +917,12 @@ Liberty power.
 
 The static drop is dominated by the met5 straps. The estimate takes 50 mW
 for the ten macros and about 30 mW for the logic and clock tree, 80 mW in
-all or 44 mA at 1.8 V. Each of the 20 straps of a rail is 3,791 um long and
-carries 2.2 mA spread along its length, fed at both ends. Such a strap drops
+all or 44 mA at 1.8 V. Each of the 19 straps of a rail is 3,657 um long and
+carries 2.3 mA spread along its length, fed at both ends. Such a strap drops
 I · R / 8 at its middle::
 
-   R  = 0.0285 ohm/sq * 3,791 um / 3.2 um = 33.8 ohm
-   dV = 2.2 mA * 33.8 ohm / 8            = 9.3 mV, about 0.5% of 1.8 V
+   R  = 0.0285 ohm/sq * 3,657 um / 3.2 um = 32.6 ohm
+   dV = 2.3 mA * 32.6 ohm / 8            = 9.4 mV, about 0.5% of 1.8 V
 
 The met1 rails add microvolts between met4 straps. The estimate is 0.5% per
 rail (0.6% at 1.60 V) against the limit of 3%. It scales with the strap

@@ -47,9 +47,12 @@ proc pin_track_offset {master orient layer_name direction pitch track_origin} {
         }
         if { $direction eq "x" } {
           set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          if { $orient in {MY R180} } {
+            set centre [expr { [$master getWidth] - $centre }]
+          }
         } else {
           set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
-          if { $orient eq "MX" } {
+          if { $orient in {MX R180} } {
             set centre [expr { $height - $centre }]
           }
         }
@@ -101,19 +104,22 @@ proc floorplan_geometry {} {
     } else {
       lassign [$grid getGridPatternY 0] origin count pitch
     }
-    foreach orient {R0 MX} {
+    foreach orient {R0 MX MY R180} {
       set shift($direction,$orient) [pin_track_offset $master $orient $layer_name $direction $pitch $origin]
     }
     set track_pitch($direction) $pitch
   }
 
   # Place columns west to east, the south row at R0 and the north row at MX
+  # A mirrored column (MY and R180) turns its port 0 to the east.
   set sites [dict create]
   set x [expr { [$core xMin] + $channel(west) }]
   set south_y [expr { [$core yMin] + $channel(south) }]
   set north_y [expr { $south_y + $macro_height + $channel(central) }]
+  set mirrored [expr { [info exists ::env(MACRO_MIRRORED_COLUMNS)] ? $::env(MACRO_MIRRORED_COLUMNS) : {} }]
   for {set column 0} {$column < $columns} {incr column} {
-    foreach row {south north} orient {R0 MX} y [list $south_y $north_y] {
+    set orients [expr { ($column + 1) in $mirrored ? {MY R180} : {R0 MX} }]
+    foreach row {south north} orient $orients y [list $south_y $north_y] {
       set bank [lindex [set ${row}_row] $column]
       set snap_x [expr { $x - (($x - $shift(x,$orient)) % $track_pitch(x)) }]
       set snap_y [expr { $y - (($y - $shift(y,$orient)) % $track_pitch(y)) }]

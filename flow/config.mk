@@ -37,16 +37,16 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # Floorplan outline
 # Channels in um. The macros block met1 to met4, so east-west wires cross a column only in the
 # central and outer channels, and the central channel's height is set by that traffic: about
-# 450 to 700 nets cross each column boundary (scripts/net_crossings.py). At 205 um global routing
-# stays within the physical tracks; at 162 um, which the 3.85 mm2 die allows, it does not
-# (runs/2026-12-22-strip-outline.rst). The outer channels hold the working banks' port 0
-# registers and are 20.7 um, so that each stays 20 um after the macros snap to the tracks. The
-# aspect ratio then sets the vertical channels, which carry every port 0 bus and need 40 um.
+# 1,250 nets leave the region over column 2, where the butterflies sit. The 167.2 um channel is
+# the most that the 3.85 mm2 die allows (runs/2026-12-23-strip-attempt-4.rst). The outer channels
+# hold the working banks' port 0 registers and are 20.7 um, so that each stays 20 um after the
+# macros snap to the tracks. The aspect ratio then sets the vertical channels, which carry every
+# port 0 bus and need 40 um.
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
 export OUTLINE_UTILIZATION = 0.45
 export OUTLINE_ASPECT_RATIO = 3.5
 export OUTLINE_UTILIZATION_TOLERANCE = 0.03
-export FLOORPLAN_CHANNELS = west 30 vertical 40 east 20 south 20.7 central 205 north 20.7
+export FLOORPLAN_CHANNELS = west 30 vertical 40 east 20 south 20.7 central 167.2 north 20.7
 
 # Scan swap
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
@@ -56,6 +56,10 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 # over both ends, and the cut counts and overflow rose.
 export MACRO_SOUTH_ROW = u_work0 u_work2 u_est0 u_est1 u_est2
 export MACRO_NORTH_ROW = u_work1 u_work3 u_est3 u_est4 u_est5
+# Column 3 is mirrored: the estimate banks of a row share one write bus, so with the port 0 of
+# columns 3 and 4 facing each other one copy of it in V3 serves both, and V2, beside the working
+# banks, carries only port 1 addresses.
+export MACRO_MIRRORED_COLUMNS = 3
 export MACRO_KEEPOUT = 5
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export MACRO_CHANNEL_WIDTH = 20
@@ -98,8 +102,11 @@ export IO_PLACER_V = met2
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
-export PLACE_DENSITY = 0.55
-export REGION_DENSITY_LIMIT = 0.60
+# A density above the stock one keeps the working banks' logic together over columns 1 to 3,
+# which shortens the nets that must leave the channel over column 2.
+export PLACE_DENSITY = 0.65
+# The region check allows 5 points over the placer's target, as it did at the stock 0.55.
+export REGION_DENSITY_LIMIT = 0.70
 
 # Detailed placement
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/padding.tcl
@@ -111,9 +118,19 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 
+# Repair after the tree
+# Global routes time the long port 0 paths up to 2.5 ns slower than placement does, and the
+# repairs on global routes then add buffers in the crowded channel. The repair after the tree
+# therefore buffers slew and capacitance with a 25% margin and keeps 0.6 ns of setup in hand.
+export CTS_SLEW_MARGIN = 25
+export CTS_SETUP_MARGIN = 0.6
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.2
+# The route over column 2 ends with about 170 gcell edges over their free tracks, which detailed
+# routing clears (0 violations), so global routing is allowed to finish with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Repair after global routing
 # The flow's own hold repair on global routes comes after its last repair_design, so this hook

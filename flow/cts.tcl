@@ -76,8 +76,16 @@ foreach name $macro_clock_pins {
   puts [format "Clock: %-34s %.3f ns" $name [get_property [get_pins $name] arrival_max_rise]]
 }
 
-# Repair timing with the balanced tree
+# Repair slew and capacitance with a margin for the wires that global routing will detour
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN) -cap_margin $::env(CTS_SLEW_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# Repair timing with the balanced tree, keeping a setup margin for the global routes
+set routed_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $routed_margin
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

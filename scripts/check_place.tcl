@@ -108,7 +108,7 @@ foreach inst $macros {
   if { [$box xMin] % $grid || [$box yMin] % $grid } {
     lappend problems "off the [expr { $grid / double($dbu) }] um grid"
   }
-  if { [$inst getOrient] ni {R0 MX} } {
+  if { [$inst getOrient] ni {R0 MX MY R180} } {
     lappend problems "orientation [$inst getOrient]"
   }
   foreach other $macros {
