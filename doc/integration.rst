@@ -5,20 +5,19 @@ Brambling-DEMOD integration notes
 Brambling-DEMOD (``demod``) is a hard block for one column of the receiver,
 between the wideband channelizer to its south and the FEC decoder to its
 north. The fabric's AHB-Lite interconnect, the clocks, the resets and the
-scan ports reach it from the west. Its die is 3,790.86 um by 1,090.72 um
-around a core of 3,779.82 um by 1,079.84 um, and it contains ten SRAM
-macros and about 31,000 placed cells. The function of every port is
+scan ports reach it from the west. Its die is 3,657.46 um by 1,052.64 um
+around a core of 3,646.42 um by 1,041.76 um, and it contains ten SRAM
+macros and about 32,600 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
 The outline, the pin positions and the clock insertion delays below are
 read from the layouts of the release run (record Release run), from their
 final databases and from the Liberty views that ``make handoff`` wrote from
 them. The late changes keep the base's outline and pins. The power and port
-timing figures come from the whole sign-off run of the base layout (record
-Strip outline). Timing and
-power that touch the SRAMs rest on their typical-only view and are
-estimates. The block is not yet signed off, and the open items are named
-where they concern you. Coordinates are in um from the die's south-west
+timing figures come from the whole sign-off run of the base layout in the
+release run. Timing and power that touch the SRAMs rest on their
+typical-only view and are estimates. All three levels are signed off, and
+the one open target, the starting utilization, does not concern you. Coordinates are in um from the die's south-west
 corner.
 
 
@@ -172,14 +171,14 @@ and ``outline.txt`` its position.
      - ``smp_valid``, ``smp_ready``, ``smp_i[15:0]``, ``smp_q[15:0]``,
        ``smp_slot[4:0]``, ``smp_sos``
      - 40
-     - met2, x = 1,443.64 to 1,479.66, under the east end of the second
+     - met2, x = 1,409.60 to 1,445.62, under the east end of the second
        macro column
    * - North
      - FEC decoder
      - ``llr_valid``, ``llr_ready``, ``llr_data[23:0]``, ``llr_qam``,
        ``llr_slot[4:0]``, ``llr_first``, ``llr_last``
      - 34
-     - met2, x = 2,320.40 to 2,365.62, over the west end of the fourth
+     - met2, x = 2,221.04 to 2,265.34, over the west end of the fourth
        macro column
    * - West
      - AHB-Lite interconnect
@@ -187,28 +186,29 @@ and ``outline.txt`` its position.
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
        ``hresp``, ``hrdata[31:0]``
      - 86
-     - met3, ``haddr`` at y = 5.63 to 68.19, ``hwdata`` and ``hrdata`` at
-       y = 145.71 to 247.71, ``htrans[0]`` at y = 37.06, the others near the
-       south-west corner
+     - met3, ``haddr`` at y = 5.63 to 78.01, ``hrdata`` at y = 89.95 to
+       461.53, ``hwdata`` at y = 425.87 to 479.21, ``htrans[0]`` at
+       y = 1,050.26 (the north-west corner), the others near the south-west
+       corner
    * - West
      - clock and reset sources
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
      - 4
-     - met3, ``clk`` at y = 519.86, ``rst_n`` at 447.78, ``hresetn`` at
-       151.30 and ``hclk`` at 106.42 (pin centres)
+     - met3, ``clk`` at y = 499.46, ``rst_n`` at 447.78, ``hresetn`` at
+       239.70 and ``hclk`` at 152.66 (pin centres)
    * - West
      - scan controller
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3, the chain pins near the south-west and north-west corners,
-       ``scan_en`` at y = 980.90 and ``test_mode`` at 66.98 (pin
+       ``scan_en`` at y = 413.78 and ``test_mode`` at 37.06 (pin
        centres)
    * - West and east
      - your supply straps
      - ``VDD``, ``VSS``
-     - 20 of each on each edge
+     - 19 of each on each edge
      - met5, 3.2 um wide, one at each end of every met5 strap, from
-       y = 17.44 to 1,081.44
+       y = 17.44 to 1,027.04
    * - East
      - none
      - no signal pin
@@ -290,17 +290,17 @@ the latest clocked pins inside the block are reached at:
      - ``clk``, ``demod_eco2``
      - ``hclk``, both
    * - ss
-     - 3.59 to 4.22 ns
-     - 3.59 to 4.31 ns
-     - 0.86 to 0.90 ns
+     - 3.20 to 3.91 ns
+     - 3.21 to 3.91 ns
+     - 1.75 to 1.87 ns
    * - tt
-     - 1.95 to 2.29 ns
-     - 1.96 to 2.34 ns
-     - 0.46 to 0.48 ns
+     - 1.75 to 2.08 ns
+     - 1.75 to 2.08 ns
+     - 0.96 to 1.02 ns
    * - ff
-     - 1.29 to 1.51 ns
-     - 1.29 to 1.53 ns
-     - 0.31 to 0.32 ns
+     - 1.14 to 1.35 ns
+     - 1.14 to 1.35 ns
+     - 0.63 to 0.67 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,
@@ -340,7 +340,7 @@ Power
 =====
 
 The block's grid is met5 straps 3.2 um wide running east to west across the
-whole die, 54.4 um apart on each rail, with met4 straps at a 58 um pitch and
+whole die, 54.4 um apart on each rail, with met4 straps at a 56 um pitch and
 met1 rails in the cell rows. Supply enters only at the west and east ends of
 the met5 straps, where a ``VDD`` or ``VSS`` pin stands on every strap end.
 Your met5 straps must continue from every strap end on both edges, and both
@@ -354,11 +354,11 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Item
      - Value
    * - Power, estimate
-     - 92.5 mW on the workload, with the ten macros counted at 5 mW each
+     - 88.9 mW on the workload, with the ten macros counted at 5 mW each
    * - Current, estimate
-     - about 51 mA at 1.8 V
+     - about 49 mA at 1.8 V
    * - Static IR drop inside the block, estimate
-     - 0.53% from the feed points (9.5 mV), limit 3%
+     - 0.46% from the feed points (8.3 mV), limit 3%
 
 The 3% limit is the block's own, measured from its feed points. The drop of
 the chip's grid up to those points adds to it, so your grid must keep its
@@ -404,7 +404,7 @@ driving each input and 20 fF on each output:
 The time left inside shrinks by up to 0.5 ns where a port register's clock
 arrives away from the mean insertion delay. Every setup and hold check
 passed in both modes and at every corner in the whole sign-off run of the
-strip layout, and so did every slew limit. Hold at the inputs is met with
+base layout, and so did every slew limit. Hold at the inputs is met with
 the 0 ns minimum delay measured from the clock at the block's pin. If your
 clock reaches the neighbours' flops later than the block's pin, add that
 difference to the hold check at chip level.

@@ -1164,8 +1164,8 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives the results of the whole sign-off run of the strip layout
-(commit 8c92bdc, record Strip outline) and of the project's own checks on
+The table gives the results of the whole sign-off run of the 3.85 mm² strip
+(commit b5d2b70, record Strip attempt 4) and of the project's own checks on
 the same build. Timing and power figures that touch the SRAMs rest on their
 typical-only view, derated by 10%, and are estimates. The revisions' figures
 are in the records of the two changes.
@@ -1177,8 +1177,8 @@ are in the records of the two changes.
      - Result
      - Run
    * - sign-off, both modes, three corners
-     - SIGNOFF OPEN, 28 checks passed, the die-area goal open
-     - commit 8c92bdc
+     - SIGNOFF PASS, 29 checks passed
+     - commit b5d2b70
    * - testbench on the RTL and on both netlists
      - all 11 runs pass, from zero, from ones and from three random starts
      - sign-off bench and gate simulation
@@ -1198,21 +1198,21 @@ are in the records of the two changes.
      - proved, final netlist to synthesis and to the RTL
      - sign-off equiv and rtl
    * - setup at ss, func and shift
-     - +0.161 ns and +4.042 ns
+     - +0.077 ns and +3.360 ns
      - sign-off slack
    * - hold at ff, tt and ss
-     - +0.129 ns, +0.223 ns and +0.398 ns
+     - +0.124 ns, +0.201 ns and +0.446 ns
      - sign-off slack
    * - clock tree
-     - ``clk`` insertion 4.09 ns at ss, skew 0.49 ns over registers, port
-       register skew 0.264 ns, clock slew 142 ps at tt
+     - ``clk`` insertion 3.74 ns at ss, skew 0.49 ns over registers, port
+       register skew 0.252 ns, clock slew 120 ps at tt
      - sign-off clocks
    * - macro clock pins
-     - 0.66 ns of skew over registers and SRAM pins at ss and 0.30 ns at ff
+     - 0.76 ns of skew over registers and SRAM pins at ss and 0.25 ns at ff
        (limit 1.12 ns)
      - own clock report
    * - power and static IR drop
-     - 92.50 mW on the workload (63.92 mW in the SRAMs), 0.53% (9.5 mV)
+     - 88.94 mW on the workload (63.97 mW in the SRAMs), 0.46% (8.3 mV)
      - sign-off power and ir
    * - DRC, LVS, routing, antenna
      - 0 markers, clean, 0 router markers, 0 violations
@@ -1225,13 +1225,13 @@ are in the records of the two changes.
      - 8 chains flushed, 5,413 scan flops in all
      - ``make scan-check``
    * - die area
-     - 4,134,767 um² against 3,850,000 (open)
+     - 3,849,989 um² against 3,850,000
      - sign-off goals
    * - utilization
-     - 27.0% of the free area at placement (target 45%, open)
+     - 34.2% of the free area at placement (target 45%, open)
      - ``make check-floorplan``
    * - size
-     - 22,858 synthesized and 34,986 placed cells
+     - 22,858 synthesized and 32,596 placed cells
      - sign-off size and placement
 
 The mutants that survive are bit 21 of ``SYMBOLS``, which a short run
@@ -1239,8 +1239,8 @@ cannot reach, and two registers without reset
 (``u_work_ports.write_select`` and ``u_seq.he_start``), whose lost reset shows
 only from a start that is not all zeros.
 
-The design is not signed off while the die area and the utilization stand in
-``tb/pending``, with change 1's cell count.
+All three levels are signed off. The starting utilization, which sign-off
+does not judge, stays in ``tb/pending``.
 
 RTL freeze
 ----------
@@ -1249,7 +1249,7 @@ The RTL is frozen at commit 83bec0f. None of the sign-off items, the coverage
 or the mutants asked for an RTL change, and the strip outline's attempt at
 narrower bank-port buses (record Strip attempt 2) gave no gain, so it was not
 kept. A later RTL change needs a reason from a report, a review or a failing
-test. The frozen netlist on the strip floorplan gives a core of 3,779.82 x
-1,079.84 um and a die of 3,790.86 x 1,090.72 um (4.135 mm²) at 3.50:1. With
+test. The frozen netlist on the 3.85 mm² floorplan gives a core of 3,646.42 x
+1,041.76 um and a die of 3,657.46 x 1,052.64 um (3.850 mm²) at 3.50:1. With
 45% of the free area the central channel would be too narrow to route, so
 the channels set the outline, as the section Floorplan derives.

@@ -3,8 +3,10 @@ Change 1 on the routed layout
 
 Change 1 (the tracker's skip and hold, *Brambling-DEMOD specification*, section Later changes, as
 patched by ``eco/change1``) applied by ``make eco1`` to the routed base (``build/flow``), in
-``build/eco1``. The base's placement, clock tree and grid are kept. The figures below are those of
-commit eb6b958 and its whole sign-off run.
+``build/eco1``. The base's placement, clock tree and grid are kept. The change was first built on
+the strip outline's base (commit eb6b958) and then again, with the same patches and script, on the
+3.85 mm2 base (commits b5d2b70 and 5df2e3b). The figures below are those of the 3.85 mm2 base and
+its whole sign-off run; the table of how the count came down is from the strip outline.
 
 Change
 ------
@@ -20,21 +22,20 @@ Synthesis of the patched copy gives 51 new flops and 80 new gates. The router ta
 netlist, removes the 24 tie cells that held the estimate banks' masks, and places each new cell at
 the median of the pins it connects with, each new flop beside the nearest register of its own
 clock gate, with every start cell locked. The stage 6 to 9 registers of t stand with their stages
-between x = 2,240 and 3,120 um, the compare's register in the central channel beside the tracker
-(x = 2,269 um), and the mask registers in the vertical channel between the first and second
-estimate bank of each row. Flops whose output runs
-over 200 um take the strongest drive of their kind (37 of the 51). Each new flop is clocked from a
-leaf of its own clock gate, 12 new leaf drivers stand beside full leaves, and the new flops join
-the nearest scan chains.
+in the central channel between x = 1,995 and 3,111 um, the compare's register beside the tracker
+(x = 2,471 um), and the mask registers in V3 and over column 4, next to the write ports of the
+estimate banks. Flops whose output runs over 200 um take the strongest drive of their kind. Each
+new flop is clocked from a leaf of its own clock gate, 8 new leaf drivers stand beside full leaves,
+and the new flops join the nearest scan chains.
 
 =========================  ======
-cells added                246
+cells added                238
 cells moved                2
 cells removed              24
 cells resized              2
 =========================  ======
 
-The 246 are 51 flops, 72 gates, 110 buffers and inverters, 12 leaf drivers and one antenna diode.
+The 238 are 51 flops, 72 gates, 107 buffers and inverters and 8 leaf drivers.
 The two moved and resized cells are the enable gates of the tracker's control clock gate, which
 take the new even-skip term. About half the buffers repeat the unit's bits along the stages and the mask
 bits along the three banks of each row, and the rest carry the stage 9 sum from the equalizer's
@@ -46,23 +47,30 @@ Timing
 ===================================  =============  ==============
 figure                               base           with change 1
 ===================================  =============  ==============
-setup slack, func, ss (sign-off)     +0.161 ns      +0.121 ns
-hold slack, ff (sign-off)            +0.129 ns      +0.022 ns
-setup slack, change's own report     +0.168 ns      +0.117 ns
-register skew, clk, ss (own report)  0.599 ns       0.634 ns
-skew with SRAM pins, ss (own)        0.656 ns       0.785 ns
+setup slack, func, ss (sign-off)     +0.077 ns      +0.074 ns
+hold slack, ff (sign-off)            +0.124 ns      +0.075 ns
+setup slack, change's own report     --             +0.105 ns
+register skew, clk, ss (own report)  0.517 ns       0.536 ns
+skew with SRAM pins, ss (own)        0.759 ns       0.751 ns
 ===================================  =============  ==============
 
-The latest SRAM clock pin arrives 0.13 ns later than in the base (4.34 against 4.21 ns at ss).
-Its cause was not traced. The clock report's limit still holds, and sign-off's clocks check
-passes.
+On the strip outline's base the latest SRAM clock pin arrived 0.13 ns later with the change
+(4.34 against 4.21 ns at ss). The path was traced afterwards: the net driven by
+``clkbuf_10_12_0_clk``, which feeds a chain of five ``clkbuf_1`` cells to ``u_work3``'s read
+clock and ``u_est3``'s write clock, was rerouted by the change's detailed route. Its length rose
+from 486 to 508 um but its wire capacitance from 0.088 to 0.117 pF, with new neighbours and
+layers, so its slew rose from 0.29 to 0.38 ns and the weak chain after it added the rest. On the
+3.85 mm2 base the latest SRAM clock pin is 4.063 ns in both.
 
 How the count came down
 -----------------------
 
 Each row is one ``make eco1`` run on the same base, with the change of its row added to the row
 above it, except the two rows marked as not kept. The first row is the first form of the change,
-built at commit 8c92bdc.
+built at commit 8c92bdc. The last two rows are on the 3.85 mm2 base: there the slew split after
+routing put 17 buffers on the short nets of the compare, three rounds running on the same nets,
+because a split buffer's input loaded a weak ``o21ai_0`` further. Sizing such a driver up first
+took two cells up in size instead. The pre-route buffers were not counted on that base.
 
 ===============================================================  =====  =================
 change form and router script                                    cells  pre-route buffers
@@ -78,6 +86,8 @@ t on the control clock, not kept                                   370  113
 compare as a tree of greater and equal pairs                       279  122
 mask registers per bank beside each select, not kept               302  131
 strongest drive on new flops with long outputs                     248  98
+3.85 mm2 base, same script                                         256  --
+weak drivers sized up before a slew split                          240  --
 ===============================================================  =====  =================
 
 The largest single cause was the compare: synthesis mapped ``s9_term > limit`` to a ripple of

@@ -3,7 +3,9 @@ Change 2 on the routed layout
 
 Change 2 (the sticky error-rise status, *Brambling-DEMOD ports and registers*, section Registers,
 as patched by ``eco/change2``) applied by ``make eco2`` to the layout of change 1, in
-``build/eco2``. The figures below are those of commit eb6b958 and its whole sign-off run.
+``build/eco2``. It was first built on the strip outline's layouts (commit eb6b958) and then
+again, with the same patches and script, on those of the 3.85 mm2 strip (commits b5d2b70 and
+5df2e3b). The figures below are those of the 3.85 mm2 strip and its whole sign-off run.
 
 Change
 ------
@@ -15,14 +17,15 @@ locked. The six flops stand beside the register file's own registers, whose leaf
 full, so they hang on two new leaf drivers beside it, and join the nearest scan chain.
 
 =========================  ======
-cells added                142
+cells added                143
 cells moved                0
 cells removed              2
 cells resized              0
 =========================  ======
 
-The 142 are the six flops, 109 gates of the 32-bit compare and the decode, 25 buffers of the
-repairs and two leaf drivers. Since the start's tie cells are now held through the change, no tie
+The 143 are the six flops, 71 gates of the 32-bit compare and the decode, 64 buffers and
+inverters of the repairs and two leaf drivers. One slow net, whose driver is a locked start cell,
+was split by a buffer after routing. Since the start's tie cells are now held through the change, no tie
 cell is added. The change stays within its 250-cell budget.
 
 Timing
@@ -31,9 +34,9 @@ Timing
 ===================================  ===============  ==============
 figure                               change 1         with change 2
 ===================================  ===============  ==============
-setup slack, func, ss (sign-off)     +0.121 ns        +0.125 ns
-hold slack, ff (sign-off)            +0.022 ns        +0.023 ns
-register skew, clk, ss (own report)  0.634 ns         0.631 ns
+setup slack, func, ss (sign-off)     +0.074 ns        +0.065 ns
+hold slack, ff (sign-off)            +0.075 ns        +0.077 ns
+register skew, clk, ss (own report)  0.536 ns         0.553 ns
 ===================================  ===============  ==============
 
 Checks

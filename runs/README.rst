@@ -43,12 +43,15 @@ make eco2           change 2         GDS           +0.125    0.00      +0.023   
 F                   strip attempt 4  global route  --        --        --         9,173     --   29.2% at floorplan
 M2                  strip attempt 4  global route  --        --        --         9,304     --   29.2% at floorplan
 P                   strip attempt 4  global route  --        --        --         9,332     --   29.2% at floorplan
+make final          strip attempt 4  GDS           +0.077    0.00      +0.124     9,366     0    34.2%
+make eco1           change 1         GDS           +0.074    0.00      +0.075     --        0    --
+make eco2           change 2         GDS           +0.065    0.00      +0.077     --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
 as above; the records also give the edges over their physical tracks. WNS of the strip rows is
-the flow's figure after the clock tree, of the last three rows sign-off's at ss, and their hold
-is sign-off's at ff.
+the flow's figure after the clock tree, of the rows from ``make final`` on sign-off's at ss, and
+their hold is sign-off's at ff. The last three rows are the 3.85 mm2 strip and its changes.
 
 Records:
 
@@ -94,9 +97,15 @@ eb6b958     change 2           SIGNOFF OPEN    +0.125 ns     +0.023 ns   none; d
 2efd983     release run        SIGNOFF OPEN    +0.161 ns     +0.129 ns   none; base, die area open (``make signoff``)
 2efd983     release run        SIGNOFF OPEN    +0.121 ns     +0.022 ns   none; change 1, die area open
 2efd983     release run        SIGNOFF OPEN    +0.125 ns     +0.023 ns   none; change 2, die area open
+b5d2b70     strip attempt 4    SIGNOFF FAIL    +0.077 ns     +0.124 ns   goals (die-area row no longer fails), record
+b5d2b70     strip attempt 4    SIGNOFF PASS    +0.077 ns     +0.124 ns   none (``--record``)
+5df2e3b     change 1           SIGNOFF PASS    +0.074 ns     +0.075 ns   none (``--record``)
+5df2e3b     change 2           SIGNOFF PASS    +0.065 ns     +0.077 ns   none (``--record``)
 ==========  =================  ==============  ============  ==========  ==========================================
 
-The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f.
+The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The
+first b5d2b70 row is the run on the same layout built from the flow's local copy, before that
+commit.
 
 - ``2026-12-22-signoff-first.rst``: the first whole sign-off run and its five failures.
 - ``2026-12-22-signoff-pass.rst``: the whole run that passes, recorded in ``signoff.csv``.

@@ -6,76 +6,81 @@ channelizer (16-bit I and Q on valid/ready), removes the AM host by four passes 
 decision-directed regeneration, slices the 64-QAM and QPSK subcarriers, tracks each station's
 channel estimates, and sends 4-bit LLRs to the FEC decoder. A 32-bit AHB-Lite port on its own
 50 MHz clock carries control and status. The block is one flat level in sky130hd at 89.30 MHz,
-with ten 512x32 SRAMs and about 35,000 placed cells.
+with ten 512x32 SRAMs and about 33,000 placed cells.
 
 ![Routed layout](runs/demod-routed.png)
 
-The routed base layout on the 3.5:1 strip: the four working banks sit in columns 1 and 2, the six
-estimate banks in columns 3 to 5, and the logic in the central and vertical channels (picture from
-`make routed-picture`).
+The routed base layout on the 3.85 mm2 strip at 3.5:1: the four working banks sit in columns 1 and
+2, the six estimate banks in columns 3 to 5 (column 3 mirrored), and the logic in the central and
+vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.0 is tagged `v1.0`. Every figure below comes from one `make signoff` run from a clean
-checkout of commit 2efd983, the release run (record [release run](runs/2026-12-22-release.rst)):
-it built the base, both late changes and their proofs, ran the whole sign-off of each level and
-the project's own checks. The commit that carries the tag adds only documents to that commit:
-this README, the run records and the integration notes. Timing and power that involve the SRAMs
-rest on their typical-only view with a 10% derate, so they are estimates. The changes are described in the records
+All three levels give **SIGNOFF PASS**. Every figure below comes from the whole sign-off run of
+each level on the layouts of commit b5d2b70, with both changes built by the script of commit
+5df2e3b (figures in [runs/signoff.csv](runs/signoff.csv)), and from the project's own checks on
+the same layouts. Timing and power that involve the SRAMs rest on their typical-only view with a
+10% derate, so they are estimates. The 3.85 mm2 floorplan is described in the record
+[strip attempt 4](runs/2026-12-23-strip-attempt-4.rst), and the changes in the records
 [change 1](runs/2026-12-22-eco1.rst) and [change 2](runs/2026-12-22-eco2.rst).
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 checks passed, die area open | **SIGNOFF OPEN**, 29 passed, die area open | **SIGNOFF OPEN**, 29 passed, die area open |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.161 ns (func), +4.042 ns (shift) | +0.121 ns (func), +4.042 ns (shift) | +0.125 ns (func), +3.212 ns (shift) |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.129 ns at ff, +0.246 ns at tt, +0.439 ns at ss | +0.022 ns at ff, +0.093 ns at tt, +0.337 ns at ss | +0.023 ns at ff, +0.093 ns at tt, +0.338 ns at ss |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.077 ns (func), +3.360 ns (shift) | +0.074 ns (func), +3.356 ns (shift) | +0.065 ns (func), +2.724 ns (shift) |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.124 ns at ff, +0.201 ns at tt, +0.446 ns at ss | +0.075 ns at ff, +0.201 ns at tt, +0.445 ns at ss | +0.077 ns at ff, +0.201 ns at tt, +0.445 ns at ss |
 | fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked | met; 765 crossings | met; 837 crossings |
 | scan shift | full scan, 20 MHz | 8 chains, every chain flushed | 8 chains, every chain flushed | 8 chains, every chain flushed |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.264 ns | met; 0.254 ns | met; 0.254 ns |
-| die area | at most 3,850,000 um2 | **4,134,767 um2, missed** (die 3,790.86 x 1,090.72 um) | same outline | same outline |
-| outline | 3.5:1 strip | core 3,779.82 x 1,079.84 um (3.50:1) | same | same |
-| starting utilization | 45% | **27.0% at placement, missed** | | |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.252 ns | met; 0.238 ns | met; 0.242 ns |
+| die area | at most 3,850,000 um2 | 3,849,989 um2 (die 3,657.46 x 1,052.64 um) | same outline | same outline |
+| outline | 3.5:1 strip | core 3,646.42 x 1,041.76 um (3.50:1) | same | same |
+| starting utilization | 45% | **34.2% at placement, missed** | | |
 | pin sides, routing layers | samples south, LLRs north, the rest west; signals met1 to met4 | met | met | met |
-| static IR drop | 3% a rail, 5 mW a SRAM | 0.53% (9.5 mV) | 0.53% | 0.53% |
+| static IR drop | 3% a rail, 5 mW a SRAM | 0.46% (8.3 mV) | 0.46% | 0.46% |
 | butterfly read to write-back | at most 8 cycles | 7 cycles for all 16,128 pairs (unit bench) | unchanged RTL | unchanged RTL |
 | one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 | 6,704 |
-| size | about 37,000 placed cells | 22,858 synthesized, 34,986 placed | 23,077 synthesized, 35,208 placed | 23,115 synthesized, 35,348 placed |
-| late changes | at most 250 cells added or moved each | | change 1: 245 added, 2 moved (247) | change 2: 142 added, none moved |
+| size | about 37,000 placed cells | 22,858 synthesized, 32,596 placed | 23,077 synthesized, 32,810 placed | 23,115 synthesized, 32,951 placed |
+| late changes | at most 250 cells added or moved each | | change 1: 238 added, 2 moved (240) | change 2: 143 added, none moved |
 | equivalence | proved | sign-off equiv and rtl | eqcheck, sign-off equiv and rtl | eqcheck, sign-off equiv and rtl |
 | frozen start | placement, clock tree, pins and outline kept | | passed | passed |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 router markers, 0 antenna | same | same |
-| power | reported | 92.50 mW on the workload, 63.92 mW of it the SRAMs' 5 mW each | 92.50 mW | 92.57 mW |
+| power | reported | 88.94 mW on the workload, 63.97 mW of it the SRAMs' 5 mW each | 88.89 mW | 88.95 mW |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 | 99.8%, 99.3%; 30 of 30, 17 of 20 |
-| clock tree | reported | clk 4.09 ns at ss, register skew 0.49 ns (sign-off); own report 0.60 ns over registers, 0.66 ns with the SRAM pins | clk 4.10 ns, skew 0.59 ns; own report 0.63 ns over registers, 0.79 ns with the SRAM pins | clk 4.11 ns, skew 0.59 ns; own report 0.63 ns, 0.78 ns |
+| clock tree | reported | clk 3.74 ns at ss, register skew 0.49 ns (sign-off); own report 0.52 ns over registers, 0.76 ns with the SRAM pins | clk 3.76 ns, skew 0.53 ns; own report 0.54 ns, 0.75 ns | clk 3.77 ns, skew 0.55 ns; own report 0.55 ns, 0.75 ns |
 
 ## Status
 
-Release 1.0 is marked by the tag `v1.0`. No level is signed off: the release run gives
-**SIGNOFF OPEN** on `demod`, `demod_eco1` and `demod_eco2`, and the only open items are the misses
-in [tb/pending](tb/pending), the only pending list, with their figures and causes.
+All three levels, `demod`, `demod_eco1` and `demod_eco2`, give SIGNOFF PASS. The one open target
+is the starting utilization, which sign-off does not judge; the project's floorplan check reports
+it as open, and it stands in [tb/pending](tb/pending), the only pending list, with its figure and
+cause. Release 1.0 (tag `v1.0`) was the strip outline of 4,134,767 um2, which missed the die-area
+goal.
 
-- Die area: 4,134,767 um2 against 3,850,000 um2. The die shrank 25.7% from 5,564,990 um2, but four
-  attempts at the 3.85 mm2 strip missed (records [net count](runs/2026-12-22-strip-net-count.rst),
-  [attempt 1](runs/2026-12-22-strip-attempt-1.rst), [attempt 2](runs/2026-12-22-strip-attempt-2.rst),
-  [attempt 3](runs/2026-12-22-strip-attempt-3.rst), [attempt 4](runs/2026-12-23-strip-attempt-4.rst)).
-  The logic of the working banks must stand beside two macro columns, and at the height that
-  3.85 mm2 allows the central channel there has too few horizontal tracks for its wires: at a
-  167 um channel about 1,260 nets must leave the region over column 2 across about 1,170 tracks.
-  205 um is the narrowest channel that routed.
-- Utilization: 27.0% of the free core area against the 45% starting target, for the same cause and
-  because the netlist is half the planned size.
+- Utilization: 34.2% of the free core area against the 45% starting target. The netlist is half
+  the planned size, and the central channel is sized by its wires, so a denser core does not
+  route.
 
-Both late changes meet their 250-cell budgets. Change 1 now writes a skipped or held half through
-the estimate banks' byte mask and takes its limit in the slicer's units, and its router script
-places new cells at the median of their pins and beside their own clock gate's registers; it fell
-from 768 to 247 cells. Both changed netlists are proved equal to their patched RTL by eqcheck,
-and their four-state, scan and clock checks pass. Hold at ff is thinner on the revisions (+0.022
-ns) than on the base (+0.129 ns), since the changes' routed repair keeps no hold margin.
+The die meets its goal with 11 um2 to spare after four attempts (records
+[net count](runs/2026-12-22-strip-net-count.rst), [attempt 1](runs/2026-12-22-strip-attempt-1.rst),
+[attempt 2](runs/2026-12-22-strip-attempt-2.rst), [attempt 3](runs/2026-12-22-strip-attempt-3.rst),
+[attempt 4](runs/2026-12-23-strip-attempt-4.rst)). At the 167.28 um central channel that the
+outline allows, column 3 is mirrored so that one copy of each estimate row's write bus serves two
+banks, placement targets a density of 0.65, the repair after the tree keeps 0.6 ns of setup and
+repairs slew with a 25% margin, and global routing may end with about 170 gcell edges short of
+free tracks, which detailed routing clears with no violation.
 
-Closed: the strip floorplan and its clock tree, the routed repair, both late changes as patches
-and as scripts on the routed layout within their budgets, their benches, the hand-off views (`make
-handoff`), the second floorplan review (S1 to S10 in [the review table](doc/design_review.rst)),
-and release 1.0. Open: the two misses above and the model's limits R8 to R12 in the review table.
+Both late changes meet their 250-cell budgets: change 1 takes 240 and change 2 143. Change 1
+writes a skipped or held half through the estimate banks' byte mask and takes its limit in the
+slicer's units, and its router script places new cells at the median of their pins and beside
+their own clock gate's registers and sizes a weak driver up before it splits a slow net. Both
+changed netlists are proved equal to their patched RTL by eqcheck, and their four-state, scan and
+clock checks pass.
+
+Closed: the 3.85 mm2 floorplan and its clock tree, the routed repair, both late changes as
+patches and as scripts on the routed layout within their budgets, their benches, the hand-off
+views (`make handoff`), the second floorplan review (S1 to S10 in
+[the review table](doc/design_review.rst)) and release 1.0. Open: the starting utilization and the
+model's limits R8 to R12 in the review table.
 
 The RTL is frozen at commit 83bec0f. The one-bus-a-bank-port RTL of attempt 2 gave no gain at
 global route and joins the history at commit eb6c07d without its changes.
