@@ -11,7 +11,7 @@ macros and about 32,600 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
 The outline, the pin positions and the clock insertion delays below are
-read from the layouts of the release run (record Release run), from their
+read from the layouts of the release run (record Release run 1.1), from their
 final databases and from the Liberty views that ``make handoff`` wrote from
 them. The late changes keep the base's outline and pins. The power and port
 timing figures come from the whole sign-off run of the base layout in the

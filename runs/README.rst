@@ -61,6 +61,7 @@ Records:
 - ``2026-12-22-strip-outline.rst``: the strip that routes, its clock tree and routed repair.
 - ``2026-12-22-eco1.rst``, ``2026-12-22-eco2.rst``: the two late changes on the routed layout.
 - ``2026-12-22-release.rst``: the release run of ``make signoff`` from a clean checkout.
+- ``2026-12-23-release.rst``: the release run 1.1 on the 3.85 mm2 strip.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
@@ -101,6 +102,9 @@ b5d2b70     strip attempt 4    SIGNOFF FAIL    +0.077 ns     +0.124 ns   goals (
 b5d2b70     strip attempt 4    SIGNOFF PASS    +0.077 ns     +0.124 ns   none (``--record``)
 5df2e3b     change 1           SIGNOFF PASS    +0.074 ns     +0.075 ns   none (``--record``)
 5df2e3b     change 2           SIGNOFF PASS    +0.065 ns     +0.077 ns   none (``--record``)
+c688732     release run 1.1    SIGNOFF PASS    +0.077 ns     +0.124 ns   none; base (``make signoff``)
+c688732     release run 1.1    SIGNOFF PASS    +0.074 ns     +0.075 ns   none; change 1
+c688732     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; change 2
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

@@ -16,17 +16,19 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-All three levels give **SIGNOFF PASS**. Every figure below comes from the whole sign-off run of
-each level on the layouts of commit b5d2b70, with both changes built by the script of commit
-5df2e3b (figures in [runs/signoff.csv](runs/signoff.csv)), and from the project's own checks on
-the same layouts. Timing and power that involve the SRAMs rest on their typical-only view with a
+Release 1.1 is tagged `v1.1`. All three levels give **SIGNOFF PASS**. Every figure below comes
+from one `make signoff` run from a clean checkout of commit c688732, the release run (record
+[release run 1.1](runs/2026-12-23-release.rst)): it built the base, both late changes and their
+proofs, ran the whole sign-off of each level and the project's own checks. Its figures equal those
+recorded in [runs/signoff.csv](runs/signoff.csv). The commit that carries the tag adds only
+documents to that commit: this README, the run records and the integration notes. Timing and power that involve the SRAMs rest on their typical-only view with a
 10% derate, so they are estimates. The 3.85 mm2 floorplan is described in the record
 [strip attempt 4](runs/2026-12-23-strip-attempt-4.rst), and the changes in the records
 [change 1](runs/2026-12-22-eco1.rst) and [change 2](runs/2026-12-22-eco2.rst).
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed |
 | core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.077 ns (func), +3.360 ns (shift) | +0.074 ns (func), +3.356 ns (shift) | +0.065 ns (func), +2.724 ns (shift) |
 | hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.124 ns at ff, +0.201 ns at tt, +0.446 ns at ss | +0.075 ns at ff, +0.201 ns at tt, +0.445 ns at ss | +0.077 ns at ff, +0.201 ns at tt, +0.445 ns at ss |
 | fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings listed and checked | met; 765 crossings | met; 837 crossings |
@@ -50,7 +52,8 @@ the same layouts. Timing and power that involve the SRAMs rest on their typical-
 
 ## Status
 
-All three levels, `demod`, `demod_eco1` and `demod_eco2`, give SIGNOFF PASS. The one open target
+Release 1.1 is marked by the tag `v1.1`. All three levels, `demod`, `demod_eco1` and `demod_eco2`,
+give SIGNOFF PASS in the release run. The one open target
 is the starting utilization, which sign-off does not judge; the project's floorplan check reports
 it as open, and it stands in [tb/pending](tb/pending), the only pending list, with its figure and
 cause. Release 1.0 (tag `v1.0`) was the strip outline of 4,134,767 um2, which missed the die-area
@@ -79,7 +82,7 @@ clock checks pass.
 Closed: the 3.85 mm2 floorplan and its clock tree, the routed repair, both late changes as
 patches and as scripts on the routed layout within their budgets, their benches, the hand-off
 views (`make handoff`), the second floorplan review (S1 to S10 in
-[the review table](doc/design_review.rst)) and release 1.0. Open: the starting utilization and the
+[the review table](doc/design_review.rst)), release 1.0 and release 1.1. Open: the starting utilization and the
 model's limits R8 to R12 in the review table.
 
 The RTL is frozen at commit 83bec0f. The one-bus-a-bank-port RTL of attempt 2 gave no gain at
