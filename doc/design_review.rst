@@ -11,7 +11,8 @@ R8 to R12 are weaknesses that the reference model showed in the arithmetic,
 and F1 and F2 came from the layout runs, which changed the floorplan. S1 to
 S10 come from a review of the specification's floorplan, clocking and power
 grid sections as revised for the strip outline, by a reviewer who had only
-the statement of work and the specification. *Brambling-DEMOD specification* and
+the statement of work and the specification. T1 to T10 come from the same
+kind of review of the sections as revised for the 3.85 mm² strip. *Brambling-DEMOD specification* and
 *Brambling-DEMOD ports and registers* contain every fix below.
 
 A finding is closed when the test or run that covers it has passed, and the
@@ -375,4 +376,91 @@ typical-only view.
      - The die area is corrected. The floorplan check holds the core to
        3.5:1 (the die is 3.48:1 with its margins).
      - floorplan check
+     - closed
+   * - T1
+     - The specification's results say that all three levels are signed
+       off, while the 45% starting utilization is missed (34.2%), and the
+       statement of work signs a design off only when its own checks pass
+       as well.
+     - high
+     - The specification, the README and the integration notes say that
+       sign-off passes but the design is not signed off while the
+       utilization stays open in ``tb/pending``.
+     - release run 1.1
+     - closed
+   * - T2
+     - A 0.6 ns setup margin after the tree cannot cover the 2.5 ns by which
+       global routes slow the port 0 paths, so the stated reason does not
+       hold.
+     - medium
+     - The reason is stated by its effect: with the margin, 8 endpoints
+       failed on global routes against 116, and sizing alone repaired them,
+       against 1,296 buffers. The rest is closed on global and extracted
+       routes, and sign-off finds +0.077 ns at ss.
+     - record Strip attempt 4, runs M2 and P
+     - closed
+   * - T3
+     - Global routing may finish with any overflow, so a regression to
+       thousands of edges short would show only in detailed routing.
+     - medium
+     - None yet. The flow stops on no bound of its own; detailed routing,
+       sign-off's routing and DRC checks and the run table's overflow column
+       catch a regression, later than a bound would.
+     - sign-off routing and drc
+     - open
+   * - T4
+     - Mirroring column 3 moves the port 1 controls of ``u_est0`` and
+       ``u_est3`` (``clk1``, ``addr1``, ``csb1``) 508 to 683 um west, to the
+       mouths of V2, where the overflow is.
+     - medium
+     - Accepted on measurement: at a density of 0.65 the first global route
+       left 416 edges short without the mirror and 95 with it, and every
+       setup and hold path, these read paths among them, passes sign-off.
+     - record Strip attempt 4, runs C and M2; sign-off slack
+     - closed
+   * - T5
+     - 160,000 um² of working-bank logic beside two macro columns would be
+       71% full, over the region check's limit.
+     - medium
+     - The specification places that logic over columns 1 to 3, as built.
+     - region check
+     - closed
+   * - T6
+     - The IR drop is held to the whole 3%, while the limit is shared with
+       the chip's grid.
+     - medium
+     - The block takes 1% of the 3% and leaves 2% to the chip; its drop is
+       0.46%. Sign-off still judges the locked 3%.
+     - sign-off ir
+     - closed
+   * - T7
+     - The channel widths in the text are the nominal ones, not those as
+       placed (central 166.90 um, south 20.55 um, north 21.23 um, V1 to V4
+       44.62 to 45.94 um, west 29.87 um).
+     - low
+     - The specification gives the placed widths beside the nominal ones.
+     - macro channel check
+     - closed
+   * - T8
+     - The met4 pitch of 56 um is called whole tracks, which it is not.
+     - low
+     - Corrected; every placed vertical channel's centre lies within 0.6 um
+       of a pair.
+     - sign-off grid
+     - closed
+   * - T9
+     - The IR paragraph feeds the grid at 40 met5 pins a net, while 19
+       straps a rail give 38.
+     - low
+     - Corrected to 38.
+     - floorplan check (supply pins)
+     - closed
+   * - T10
+     - The IR estimate spreads the logic's current over all 19 straps,
+       while the macros block met4 and about three straps a rail feed the
+       central channel, which gives about 16.6 mV.
+     - low
+     - The specification gives that estimate as a coarse upper one beside
+       the analysed 8.3 mV.
+     - sign-off ir
      - closed

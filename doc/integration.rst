@@ -16,9 +16,10 @@ final databases and from the Liberty views that ``make handoff`` wrote from
 them. The late changes keep the base's outline and pins. The power and port
 timing figures come from the whole sign-off run of the base layout in the
 release run. Timing and power that touch the SRAMs rest on their
-typical-only view and are estimates. All three levels are signed off, and
-the one open target, the starting utilization, does not concern you. Coordinates are in um from the die's south-west
-corner.
+typical-only view and are estimates. Sign-off passes on all three levels.
+The design is not signed off while its starting utilization target stays
+missed, which changes nothing at its boundary. Coordinates are in um from
+the die's south-west corner.
 
 
 Hand-off views
@@ -360,9 +361,10 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Static IR drop inside the block, estimate
      - 0.46% from the feed points (8.3 mV), limit 3%
 
-The 3% limit is the block's own, measured from its feed points. The drop of
-the chip's grid up to those points adds to it, so your grid must keep its
-own share small enough that the sum meets the chip's limit.
+The 3% limit is shared between the block and the chip. The block takes 1%,
+measured from its feed points, and its drop of 0.46% meets that share. The
+drop of the chip's grid up to those points adds to it, so your grid must
+keep to the remaining 2%.
 
 
 Timing at the ports

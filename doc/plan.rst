@@ -691,9 +691,10 @@ hold the die to 3,850,000 um², a strip whose core is about 3,646 um by
 1,042 um. The macros block met1 to met4, so an east-west wire passes a
 column only in the central or an outer channel, on met1 and met3, and the
 logic of the working banks (butterflies, bank ports, transform control,
-sample input, about 160,000 um²) must stand beside two macro columns. The
-outer channels and the 3.5:1 ratio leave the central channel 167.2 um, and
-the outline follows:
+sample input, about 160,000 um²) must stand in the central channel over
+columns 1 to 3, since two columns' span holds about 226,000 um² of rows and
+would be 71% full. The outer channels and the 3.5:1 ratio leave the central
+channel 167.2 um, and the outline follows:
 
 .. code-block:: text
 
@@ -704,7 +705,8 @@ the outline follows:
        = 3,657.46 um by 1,052.64 um, 3,849,989 um²
 
 The rounding of the height to whole rows goes to the central channel, which
-is 167.28 um. The macros fill 74.9% of the core and leave 953,310 um² free.
+is 167.28 um before the macros snap to the tracks. The macros fill 74.9% of
+the core and leave 953,310 um² free.
 
 At this height the central channel over column 2 is the limit: about 1,250
 nets must leave the region over that column, where the butterflies sit,
@@ -718,9 +720,13 @@ no violation (record Strip attempt 4):
   the working banks' logic over columns 1 to 3 and shortens the nets that
   leave column 2.
 * The repair after the clock tree keeps 0.6 ns of setup in hand and repairs
-  slew and capacitance with a 25% margin, because global routes time the
-  long port 0 paths up to 2.5 ns slower than placement does. Buffers added
-  then are placed before any wire is routed.
+  slew and capacitance with a 25% margin. Global routes time the long
+  port 0 paths up to 2.5 ns slower than placement does, and without the
+  margin the repair on global routes met 116 failing endpoints and inserted
+  1,296 buffers in the crowded channel. With it, 8 endpoints failed there
+  and sizing alone repaired them, so most buffers are placed before any
+  wire is routed. The remaining setup is closed on global and then on
+  extracted routes.
 
 Global routing still ends with about 170 gcell edges over their free tracks
 near the mouths of V2, and the flow lets it finish with them
@@ -789,8 +795,10 @@ a halo of 5 um around every macro.
 
 The channel widths come from these needs:
 
-* **Central channel, 167.28 um.** It takes what the outer channels leave at
-  the die area's limit, and its wires set the settings above. About 250 to
+* **Central channel, 167.28 um, 166.90 um as placed.** It takes what the
+  outer channels leave at the die area's limit, and its wires set the
+  settings above. The macros snap down to the tracks, which takes 0.38 um
+  from it. About 250 to
   450 nets cross each column boundary on the wide strip, and 450 to 700 once
   the channel narrows and the placer spreads the units (record Strip net
   count).
@@ -802,13 +810,15 @@ The channel widths come from these needs:
   write registers are not fenced: the placer puts them in the central
   channel, and the bus goes down V3 for columns 3 and 4 and down V4 for
   column 5. The macros snap down to the tracks, so 20.7 um leaves at least
-  20 um (20.70 um south and north as placed).
+  20 um (20.55 um south and 21.23 um north as placed).
 * **Vertical channels V1 to V4, 45.23 um.** They take what the 3.5:1 outline
-  leaves, and they hold logic as well as the port buses. The outline script
-  stops with an error if they would be narrower than 40 um.
-* **East channel, 20 um.** It gives the last column's east-edge pins room to
+  leaves, and they hold logic as well as the port buses. As placed they are
+  44.62, 45.14, 45.94 and 44.62 um. The outline script stops with an error if
+  they would be narrower than 40 um, and the macro channel check fails below
+  20 um as placed.
+* **East channel, 20 um (20.73 um as placed).** It gives the last column's east-edge pins room to
   turn and reach the central channel.
-* **West channel, 30 um.** It holds the reset synchronizer and part of the
+* **West channel, 30 um (29.87 um as placed).** It holds the reset synchronizer and part of the
   AHB interface and takes the 108 west-edge pins.
 
 The macro placer fills every gap narrower than its notch limit with a soft
@@ -906,8 +916,8 @@ The grid uses met1 rails along the cell rows, met4 straps 1.6 um wide at a
 pitch of 56 um, and met5 straps 3.2 um wide running east to west across the
 whole die, 54.4 um apart on each rail (19 straps a rail). The met4 pattern
 is phased on the centre of the first vertical channel, with 13 pairs a
-column pitch rounded to whole tracks, so it drifts by 0.33 um a column
-from the other channels' centres. Every 45.23 um vertical channel still
+column pitch at 56 um, so it stands within 0.6 um of the other placed
+channels' centres. Every 45.23 um vertical channel still
 holds at least one pair, and sign-off's grid check finds every rail joined
 to the met5 straps. The met5 straps reach each macro's met4 supply pins through
 via4. Supply enters only at the west and east ends of the met5 straps, where
@@ -924,13 +934,17 @@ I · R / 8 at its middle::
    R  = 0.0285 ohm/sq * 3,657 um / 3.2 um = 32.6 ohm
    dV = 2.3 mA * 32.6 ohm / 8            = 9.4 mV, about 0.5% of 1.8 V
 
-The met1 rails add microvolts between met4 straps. The estimate is 0.5% per
-rail (0.6% at 1.60 V) against the limit of 3%. It scales with the strap
-pitch and inversely with the strap width. The static IR analysis of the
-sign-off run of the strip outline (record Strip outline), fed only at the 40
-met5 pin shapes of each net, found a worst drop of 9.5 mV (0.53%) at
-92.50 mW in all. The macro power in it is the assumed 5 mW each, so
-that figure is an estimate as well.
+The met1 rails add microvolts between met4 straps. Spread evenly, the
+estimate is 0.5% per rail. The logic draws its current mostly through the
+three straps of a rail over the central channel, since the macros block
+met4 elsewhere: 88% of the 25 mW of logic on three straps is 4.1 mA a strap
+and about 16.6 mV (0.92%) at their middle, a coarse upper estimate. The
+3% limit is shared with the chip's grid, whose drop up to the strap ends
+adds to the block's. The block takes 1% of it and leaves 2% to the chip.
+The static IR analysis of the sign-off run of the 3.85 mm² strip, fed only
+at the 38 met5 pin shapes of each net, found a worst drop of 8.3 mV (0.46%)
+at 88.94 mW in all. The macro power in it is the assumed 5 mW each, so that
+figure is an estimate as well.
 
 
 Scan and test
@@ -1164,9 +1178,9 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives the results of the whole sign-off run of the 3.85 mm² strip
-(commit b5d2b70, record Strip attempt 4) and of the project's own checks on
-the same build. Timing and power figures that touch the SRAMs rest on their
+The table gives the results of the release run 1.1 of the 3.85 mm² strip
+(commit c688732, record Release run 1.1), which ran the whole sign-off and
+the project's own checks from a clean checkout. Timing and power figures that touch the SRAMs rest on their
 typical-only view, derated by 10%, and are estimates. The revisions' figures
 are in the records of the two changes.
 
@@ -1177,8 +1191,8 @@ are in the records of the two changes.
      - Result
      - Run
    * - sign-off, both modes, three corners
-     - SIGNOFF PASS, 29 checks passed
-     - commit b5d2b70
+     - SIGNOFF PASS, 30 checks passed
+     - commit c688732
    * - testbench on the RTL and on both netlists
      - all 11 runs pass, from zero, from ones and from three random starts
      - sign-off bench and gate simulation
@@ -1239,8 +1253,9 @@ cannot reach, and two registers without reset
 (``u_work_ports.write_select`` and ``u_seq.he_start``), whose lost reset shows
 only from a start that is not all zeros.
 
-All three levels are signed off. The starting utilization, which sign-off
-does not judge, stays in ``tb/pending``.
+Sign-off passes on all three levels, but the design is not signed off while
+the starting utilization, which the floorplan check judges, stays open in
+``tb/pending``.
 
 RTL freeze
 ----------

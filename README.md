@@ -16,12 +16,15 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.1 is tagged `v1.1`. All three levels give **SIGNOFF PASS**. Every figure below comes
+Release 1.1 is tagged `v1.1`. Sign-off gives **SIGNOFF PASS** on all three levels, but the design
+is **not signed off**: the 45% starting utilization, which the project's floorplan check judges, is
+missed and stays open. Every figure below comes
 from one `make signoff` run from a clean checkout of commit c688732, the release run (record
 [release run 1.1](runs/2026-12-23-release.rst)): it built the base, both late changes and their
 proofs, ran the whole sign-off of each level and the project's own checks. Its figures equal those
 recorded in [runs/signoff.csv](runs/signoff.csv). The commit that carries the tag adds only
-documents to that commit: this README, the run records and the integration notes. Timing and power that involve the SRAMs rest on their typical-only view with a
+documents to that commit: this README, the run records, the specification, the review table, the
+integration notes and the documentation patches of the two changes. Timing and power that involve the SRAMs rest on their typical-only view with a
 10% derate, so they are estimates. The 3.85 mm2 floorplan is described in the record
 [strip attempt 4](runs/2026-12-23-strip-attempt-4.rst), and the changes in the records
 [change 1](runs/2026-12-22-eco1.rst) and [change 2](runs/2026-12-22-eco2.rst).
@@ -53,15 +56,16 @@ documents to that commit: this README, the run records and the integration notes
 ## Status
 
 Release 1.1 is marked by the tag `v1.1`. All three levels, `demod`, `demod_eco1` and `demod_eco2`,
-give SIGNOFF PASS in the release run. The one open target
-is the starting utilization, which sign-off does not judge; the project's floorplan check reports
-it as open, and it stands in [tb/pending](tb/pending), the only pending list, with its figure and
-cause. Release 1.0 (tag `v1.0`) was the strip outline of 4,134,767 um2, which missed the die-area
+give SIGNOFF PASS in the release run, and every own check passes except one. The design is not
+signed off, because the starting utilization, which sign-off does not judge, is missed: the
+project's floorplan check reports it as open, and it stands in [tb/pending](tb/pending), the only
+pending list, with its figure and cause. Release 1.0 (tag `v1.0`) was the strip outline of 4,134,767 um2, which missed the die-area
 goal.
 
 - Utilization: 34.2% of the free core area against the 45% starting target. The netlist is half
   the planned size, and the central channel is sized by its wires, so a denser core does not
-  route.
+  route. Four floorplan attempts stand behind the figure; the hand-off and the release go on from
+  this routed database.
 
 The die meets its goal with 11 um2 to spare after four attempts (records
 [net count](runs/2026-12-22-strip-net-count.rst), [attempt 1](runs/2026-12-22-strip-attempt-1.rst),
