@@ -92,7 +92,12 @@ $(FLOW_DIR)/$(DESIGN)_placed.v: $(RESULTS)/3_3_place_gp.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(WRITE_NETLIST)
 
 # Later stages
-route: $(RESULTS)/5_route.odb
+route: check-route
+
+# Hold the global route's overflow to twice the 151 gcell edges short of free tracks as built
+ROUTE_SHORT_LIMIT = 300
+check-route: $(RESULTS)/5_route.odb
+	$(PYTHON_EXE) scripts/check_route_overflow.py $(FLOW_DIR)/logs/sky130hd/$(DESIGN)/base/5_1_grt.log $(ROUTE_SHORT_LIMIT)
 
 # The flow streams pin shapes on datatype 16 alone, so they are copied to the drawing datatype
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/gds_pins.py
@@ -102,7 +107,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb scripts/gds_pins.py
 gds: $(RESULTS)/6_final.gds
 
 # Views that the sign-off configuration names
-final: $(RESULTS)/6_final.gds
+final: check-route $(RESULTS)/6_final.gds
 	@for view in 6_final.def 6_final.odb 6_final.v 6_final.gds; do \
 	  test -s $(RESULTS)/$$view || { echo "make: $(RESULTS)/$$view is missing"; exit 1; }; \
 	  echo "make: $(RESULTS)/$$view"; \

@@ -403,11 +403,12 @@ typical-only view.
      - Global routing may finish with any overflow, so a regression to
        thousands of edges short would show only in detailed routing.
      - medium
-     - None yet. The flow stops on no bound of its own; detailed routing,
-       sign-off's routing and DRC checks and the run table's overflow column
-       catch a regression, later than a bound would.
-     - sign-off routing and drc
-     - open
+     - ``make check-route`` reads the count after the last global route
+       and fails above 300, twice the 151 edges as built. It runs after
+       detailed routing, which takes about 90 s here, and was seen to fail
+       with a limit of 100 and on a log without that route.
+     - ``make check-route`` in the release run
+     - closed
    * - T4
      - Mirroring column 3 moves the port 1 controls of ``u_est0`` and
        ``u_est3`` (``clk1``, ``addr1``, ``csb1``) 508 to 683 um west, to the

@@ -728,10 +728,13 @@ no violation (record Strip attempt 4):
   wire is routed. The remaining setup is closed on global and then on
   extracted routes.
 
-Global routing still ends with about 170 gcell edges over their free tracks
-near the mouths of V2, and the flow lets it finish with them
+Global routing still ends with 151 gcell edges over their free tracks near
+the mouths of V2, and the flow lets it finish with them
 (``-allow_congestion``). Detailed routing clears them, and sign-off's
-routing and DRC checks judge the result.
+routing and DRC checks judge the result. ``make check-route``, which
+``make final`` runs, fails when the count passes 300, twice the built one,
+so a floorplan or netlist that drifts is stopped at its first routed
+build.
 
 Macro placement and channels
 ----------------------------

@@ -128,8 +128,9 @@ export CTS_SETUP_MARGIN = 0.6
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.2
-# The route over column 2 ends with about 170 gcell edges over their free tracks, which detailed
-# routing clears (0 violations), so global routing is allowed to finish with them.
+# The route over column 2 ends with 151 gcell edges over their free tracks, which detailed
+# routing clears (0 violations), so global routing is allowed to finish with them. make
+# check-route stops the build when that count passes twice the built one.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Repair after global routing

@@ -78,7 +78,7 @@ index 0d783ad..5e9cef7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 8daf9e2..ca0b203 100644
+index 080a494..82b2650 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -285,7 +285,9 @@ sums are those without it.
@@ -92,7 +92,7 @@ index 8daf9e2..ca0b203 100644
  
  
  Limits of operation
-@@ -1134,12 +1136,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1137,12 +1139,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     half, so a kept half is not written. Every new flop is on an existing
     gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
@@ -121,7 +121,7 @@ index 8daf9e2..ca0b203 100644
  
  
  Verification
-@@ -1298,8 +1311,9 @@ only from a start that is not all zeros.
+@@ -1301,8 +1314,9 @@ only from a start that is not all zeros.
  Sign-off passes on all three levels, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

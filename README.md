@@ -73,8 +73,8 @@ The die meets its goal with 11 um2 to spare after four attempts (records
 [attempt 4](runs/2026-12-23-strip-attempt-4.rst)). At the 167.28 um central channel that the
 outline allows, column 3 is mirrored so that one copy of each estimate row's write bus serves two
 banks, placement targets a density of 0.65, the repair after the tree keeps 0.6 ns of setup and
-repairs slew with a 25% margin, and global routing may end with about 170 gcell edges short of
-free tracks, which detailed routing clears with no violation.
+repairs slew with a 25% margin, and global routing may end with 151 gcell edges short of free
+tracks (`make check-route` fails above 300), which detailed routing clears with no violation.
 
 Both late changes meet their 250-cell budgets: change 1 takes 240 and change 2 143. Change 1
 writes a skipped or held half through the estimate banks' byte mask and takes its limit in the
@@ -110,7 +110,7 @@ RTL.
 | --- | --- |
 | `make synth` | synthesis at the slow corner into `build/synth/demod.v` |
 | `make place` | floorplan, scan swap, placement, chain stitching and `check-place` |
-| `make route`, `make gds`, `make final` | clock tree, routing, repair, fill, GDS and the views sign-off reads |
+| `make route`, `make gds`, `make final` | clock tree, routing, repair, fill, GDS and the views sign-off reads; `make check-route` holds the global route's overflow to its bound |
 | `make eco1`, `make eco2` | the late changes applied to copies of the sources (`eco/apply.sh`) and scripted on the routed layout, change 2 on change 1 |
 | `make eco1-early`, `make eco2-early` | synthesis of each revision's patched RTL and sign-off's early check on that netlist |
 | `make eco1-equivalence`, `make eco2-equivalence`, `make eco1-checks`, `make eco2-checks` | equivalence of each changed netlist with its patched RTL, and its own checks |
