@@ -1182,7 +1182,7 @@ Results
 -------
 
 The table gives the results of the release run 1.1 of the 3.85 mm² strip
-(commit c688732, record Release run 1.1), which ran the whole sign-off and
+(commit 69ef8c6, record Release run 1.1), which ran the whole sign-off and
 the project's own checks from a clean checkout. Timing and power figures that touch the SRAMs rest on their
 typical-only view, derated by 10%, and are estimates. The revisions' figures
 are in the records of the two changes.
@@ -1195,7 +1195,7 @@ are in the records of the two changes.
      - Run
    * - sign-off, both modes, three corners
      - SIGNOFF PASS, 30 checks passed
-     - commit c688732
+     - commit 69ef8c6
    * - testbench on the RTL and on both netlists
      - all 11 runs pass, from zero, from ones and from three random starts
      - sign-off bench and gate simulation

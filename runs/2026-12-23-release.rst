@@ -1,12 +1,14 @@
 Release run 1.1
 ===============
 
-Release 1.1 rests on one run of ``make signoff`` from a clean checkout of commit c688732, with an
+Release 1.1 rests on one run of ``make signoff`` from a clean checkout of commit 69ef8c6, with an
 empty ``build/`` folder, in a folder beside the shared lock so that the lock check compares. The
 run synthesized and laid out the base on the 3.85 mm2 strip, applied both late changes to copies
 of the sources and ran them on the routed layout, proved both changed netlists equal to their
 patched RTL, ran the whole sign-off of each level and the project's own checks of each. It took
-47 minutes on 15 cores, partly beside a CI run, and exited with status 0.
+45 minutes on 15 cores, partly beside a CI run, and exited with status 0. A first release run
+from commit c688732, before the route overflow check was added, took 47 minutes and gave the
+same verdicts, layouts and figures.
 
 ==============  =============  ===============  =============  ==============================
 level           verdict        setup, ss        hold, ff       cells of the change
@@ -26,6 +28,7 @@ does not judge it.
 
 Lines from the run::
 
+    Route overflow: PASS 151 gcell edges short of free tracks after the last global route, limit 300
     SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults

@@ -105,6 +105,9 @@ b5d2b70     strip attempt 4    SIGNOFF PASS    +0.077 ns     +0.124 ns   none (`
 c688732     release run 1.1    SIGNOFF PASS    +0.077 ns     +0.124 ns   none; base (``make signoff``)
 c688732     release run 1.1    SIGNOFF PASS    +0.074 ns     +0.075 ns   none; change 1
 c688732     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; change 2
+69ef8c6     release run 1.1    SIGNOFF PASS    +0.077 ns     +0.124 ns   none; base (``make signoff``)
+69ef8c6     release run 1.1    SIGNOFF PASS    +0.074 ns     +0.075 ns   none; change 1
+69ef8c6     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; change 2
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

@@ -19,12 +19,11 @@ vertical channels (picture from `make routed-picture`).
 Release 1.1 is tagged `v1.1`. Sign-off gives **SIGNOFF PASS** on all three levels, but the design
 is **not signed off**: the 45% starting utilization, which the project's floorplan check judges, is
 missed and stays open. Every figure below comes
-from one `make signoff` run from a clean checkout of commit c688732, the release run (record
+from one `make signoff` run from a clean checkout of commit 69ef8c6, the release run (record
 [release run 1.1](runs/2026-12-23-release.rst)): it built the base, both late changes and their
 proofs, ran the whole sign-off of each level and the project's own checks. Its figures equal those
 recorded in [runs/signoff.csv](runs/signoff.csv). The commit that carries the tag adds only
-documents to that commit: this README, the run records, the specification, the review table, the
-integration notes and the documentation patches of the two changes. Timing and power that involve the SRAMs rest on their typical-only view with a
+documents to that commit: this README, the run records and the specification's results. Timing and power that involve the SRAMs rest on their typical-only view with a
 10% derate, so they are estimates. The 3.85 mm2 floorplan is described in the record
 [strip attempt 4](runs/2026-12-23-strip-attempt-4.rst), and the changes in the records
 [change 1](runs/2026-12-22-eco1.rst) and [change 2](runs/2026-12-22-eco2.rst).
