@@ -278,12 +278,16 @@ typical-only view.
    * - F2
      - With 244,000 um² of synthesized cells, 45% starting utilization and
        3.5:1 cannot both hold. On the wide strip the cells filled 12.7% of
-       the free area; on the 3.85 mm² strip they fill 34.2%, and 45% would
-       need a central channel of about 137 um, which does not route.
+       the free area; on the 3.85 mm² strip they fill 34.2%. At 3.5:1 a
+       smaller free area narrows the central and the vertical channels
+       together: the outlines at 42.0% and 45.1% (central channels of 142.8
+       and 137.4 um, vertical ones of 23.8 and 19.0 um) left 15,278 and
+       20,934 gcell edges short of free tracks at their first global
+       route, against 1 as built.
      - medium
      - None in the floorplan, because the channels are set by their wires.
        The miss is listed with its figure and cause in ``tb/pending``.
-     - final run, floorplan check
+     - final run, floorplan check, run record Utilization attempt
      - open
    * - S1
      - The strip is justified by "overflow of 5,000 to 25,000 at 162 um"

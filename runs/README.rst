@@ -46,12 +46,16 @@ P                   strip attempt 4  global route  --        --        --       
 make final          strip attempt 4  GDS           +0.077    0.00      +0.124     9,366     0    34.2%
 make eco1           change 1         GDS           +0.074    0.00      +0.075     --        0    --
 make eco2           change 2         GDS           +0.065    0.00      +0.077     --        0    --
+u43                 utilization      global route  -7.56     --        --         46,338    --   42.0%
+u45                 utilization      global route  -11.38    --        --         58,217    --   45.1%
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
 as above; the records also give the edges over their physical tracks. WNS of the strip rows is
 the flow's figure after the clock tree, of the rows from ``make final`` on sign-off's at ss, and
-their hold is sign-off's at ff. The last three rows are the 3.85 mm2 strip and its changes.
+their hold is sign-off's at ff. The three rows before the last two are the 3.85 mm2 strip and its
+changes; the last two are the outlines that meet the starting utilization, with the flow's WNS
+after the repairs on global routes.
 
 Records:
 
@@ -62,6 +66,7 @@ Records:
 - ``2026-12-22-eco1.rst``, ``2026-12-22-eco2.rst``: the two late changes on the routed layout.
 - ``2026-12-22-release.rst``: the release run of ``make signoff`` from a clean checkout.
 - ``2026-12-23-release.rst``: the release run 1.1 on the 3.85 mm2 strip.
+- ``2026-12-23-utilization.rst``: the strip at 42% and 45% starting utilization does not route.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.

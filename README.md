@@ -62,9 +62,13 @@ pending list, with its figure and cause. Release 1.0 (tag `v1.0`) was the strip 
 goal.
 
 - Utilization: 34.2% of the free core area against the 45% starting target. The netlist is half
-  the planned size, and the central channel is sized by its wires, so a denser core does not
-  route. Four floorplan attempts stand behind the figure; the hand-off and the release go on from
-  this routed database.
+  the planned size, and the channels are sized by their wires, so a denser core does not route.
+  Four floorplan attempts stand behind the figure, and a fifth built the outlines that meet the
+  target (42.0% and 45.1% at placement, with central channels of 142.8 and 137.4 um and vertical
+  ones of 23.8 and 19.0 um): their first global routes left 15,278 and 20,934 gcell edges short of
+  free tracks, against 1 as built (record [utilization attempt](runs/2026-12-23-utilization.rst),
+  runs made with the flow of commit ba6f6db). The hand-off and the release go on from this routed
+  database.
 
 The die meets its goal with 11 um2 to spare after four attempts (records
 [net count](runs/2026-12-22-strip-net-count.rst), [attempt 1](runs/2026-12-22-strip-attempt-1.rst),
