@@ -1251,10 +1251,10 @@ are in the records of the two changes.
      - 22,858 synthesized and 32,596 placed cells
      - sign-off size and placement
 
-The mutants that survive are bit 21 of ``SYMBOLS``, which a short run
-cannot reach, and two registers without reset
-(``u_work_ports.write_select`` and ``u_seq.he_start``), whose lost reset shows
-only from a start that is not all zeros.
+The three that survive sign-off's bench (bit 21 of ``SYMBOLS``, and the lost
+reset of ``u_work_ports.write_select`` and ``u_seq.he_start``) are caught by
+the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+``reset_state_tb`` (every register at one before ``rst_n`` asserts).
 
 Sign-off passes on all three levels, but the design is not signed off while
 the starting utilization, which the floorplan check judges, stays open in

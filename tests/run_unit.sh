@@ -59,5 +59,16 @@ if built_or_failed demod_tb demod_tb "${design[@]}" tb/demod_tb.sv; then
   run amplitude_bin5 demod_tb/bench +test=amplitude +case=amplitude_bin5 +period_ns=11.198
 fi
 
+# SYMBOLS across bit 21, which a top-level run never reaches
+if built_or_failed symbol_count symbol_count_tb "${design[@]}" tests/unit/symbol_count_tb.sv; then
+  run symbol_count symbol_count/bench
+fi
+
+# Reset from registers that start at one and at random values, which the top-level bench never has
+if built_or_failed reset_state reset_state_tb --x-initial unique "${design[@]}" tests/unit/reset_state_tb.sv; then
+  run reset_state_ones reset_state/bench +verilator+rand+reset+1
+  run reset_state_random reset_state/bench +verilator+rand+reset+2 +verilator+seed+7
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

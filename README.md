@@ -79,6 +79,11 @@ banks, placement targets a density of 0.65, the repair after the tree keeps 0.6 
 repairs slew with a 25% margin, and global routing may end with 151 gcell edges short of free
 tracks (`make check-route` fails above 300), which detailed routing clears with no violation.
 
+The three control mutants that survive sign-off's bench (bit 21 of `SYMBOLS`, and the lost reset
+of `u_work_ports.write_select` and `u_seq.he_start`) are caught by the unit benches
+`tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`, each seen to fail on a copy of
+the RTL with the mutant in it; sign-off's mutant figure, taken on its own bench, stays 17 of 20.
+
 Both late changes meet their 250-cell budgets: change 1 takes 240 and change 2 143. Change 1
 writes a skipped or held half through the estimate banks' byte mask and takes its limit in the
 slicer's units, and its router script places new cells at the median of their pins and beside
@@ -104,7 +109,8 @@ The test command, which CI runs through `.ci/run`, is
 It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
 lock, design and bench checks on the delivered revision's patched sources, sign-off's early check
 on each revision's synthesized netlist (`make eco1-early eco2-early`), the unit benches
-(`tests/run_unit.sh`), the model's own checks (`model/check_model.py`), and then the flow through
+(`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21 and
+the reset state from registers at one and at random values), the model's own checks (`model/check_model.py`), and then the flow through
 placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
 RTL.
