@@ -124,6 +124,7 @@ signoff: final
 	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco2-unit || status=1; \
 	exit $$status
 
 # Floorplan checks in the flow's environment
@@ -170,6 +171,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco2-src
 	signoff run signoff/demod_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+	bash $(ECO2_SRC)/tests/unit/run_err_rise.sh
 	$(MAKE) eco1-early eco2-early
 	tests/run_unit.sh
 	python3 model/check_model.py

@@ -1,7 +1,7 @@
 # Functional changes on the routed layout
 
 .PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco1-early eco2-early eco1-equivalence eco2-equivalence \
-    eco1-checks eco2-checks
+    eco1-checks eco2-checks eco2-unit
 
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
@@ -71,6 +71,11 @@ eco1-equivalence:
 eco2-equivalence:
 	tools/eqcheck_eco.sh $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v $(ECO2_DIR)/synth/stages $(BUTTERFLIES) \
 	  $(ECO2_DIR)/equivalence $(ECO2_SRC)
+
+# Unit bench of change 2's error-rise flag on the revision's patched sources, which places a
+# clearing write and a rising symbol end in one cycle, as the ports cannot
+eco2-unit: eco2-src
+	bash $(ECO2_SRC)/tests/unit/run_err_rise.sh
 
 # Own checks of each revision: four-state after reset, scan flush, clock arrival and skew
 eco1-checks eco2-checks: eco%-checks:

@@ -47,5 +47,10 @@ four-state check, the scan flush and the clock report pass (``make eco2-checks``
 bench adds the run ``late_changes``: the last sum above the first sets the bit and the slot, an
 equal sum does not, the bit stays set over later symbols until a clearing write, and ``rst_n`` and
 ``hresetn`` each alone in mid-traffic, with an access in the first cycle after each. A clearing
-write and a setting symbol end in the same cycle cannot be arranged from the ports and is not
-tested. The reference documents were not used.
+write and a setting symbol end in the same cycle cannot be arranged from the ports, so the unit
+bench ``tests/unit/err_rise_tb.sv``, which the change's tests patch adds, drives the register file
+alone and strobes the symbol end in the cycle in which the write is served (``make eco2-unit``,
+run by CI and by ``make signoff``): the set wins and loads the new slot with the flag clear and
+with it set, a clearing write with an equal sum clears, and a read served in the cycle of a set
+returns the old value. It failed on copies of the changed RTL in which the clear won, the meet
+kept the old slot, or an equal sum set the flag. The reference documents were not used.

@@ -89,7 +89,9 @@ writes a skipped or held half through the estimate banks' byte mask and takes it
 slicer's units, and its router script places new cells at the median of their pins and beside
 their own clock gate's registers and sizes a weak driver up before it splits a slow net. Both
 changed netlists are proved equal to their patched RTL by eqcheck, and their four-state, scan and
-clock checks pass.
+clock checks pass. The one case of change 2 that the ports cannot reach, a clearing write and a
+rising symbol end in one cycle, has a unit bench on the revision's sources (`make eco2-unit`,
+run by CI and by `make signoff`).
 
 Closed: the 3.85 mm2 floorplan and its clock tree, the routed repair, both late changes as
 patches and as scripts on the routed layout within their budgets, their benches, the hand-off
@@ -107,7 +109,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
-lock, design and bench checks on the delivered revision's patched sources, sign-off's early check
+lock, design and bench checks and change 2's unit bench on the delivered revision's patched sources, sign-off's early check
 on each revision's synthesized netlist (`make eco1-early eco2-early`), the unit benches
 (`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21 and
 the reset state from registers at one and at random values), the model's own checks (`model/check_model.py`), and then the flow through
@@ -122,7 +124,7 @@ RTL.
 | `make route`, `make gds`, `make final` | clock tree, routing, repair, fill, GDS and the views sign-off reads; `make check-route` holds the global route's overflow to its bound |
 | `make eco1`, `make eco2` | the late changes applied to copies of the sources (`eco/apply.sh`) and scripted on the routed layout, change 2 on change 1 |
 | `make eco1-early`, `make eco2-early` | synthesis of each revision's patched RTL and sign-off's early check on that netlist |
-| `make eco1-equivalence`, `make eco2-equivalence`, `make eco1-checks`, `make eco2-checks` | equivalence of each changed netlist with its patched RTL, and its own checks |
+| `make eco1-equivalence`, `make eco2-equivalence`, `make eco1-checks`, `make eco2-checks`, `make eco2-unit` | equivalence of each changed netlist with its patched RTL, its own checks, and change 2's unit bench |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists and SDC of `demod` and `demod_eco2` in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, the whole sign-off of all three levels, and the own checks of each |
 | `make equivalence`, `make early` | equivalence of the placed netlist, sign-off's early check |
