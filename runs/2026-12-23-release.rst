@@ -49,3 +49,22 @@ build, and wrote each level's timing model at each corner in a session with that
 The layouts are those of the workspace builds that the README's figures first came from: the
 final DEFs of the base and of ``demod_eco2`` are byte for byte equal, and every sign-off figure of
 the three levels, run times aside, equals the one in the workspace's report.
+
+Repeat run at 6b30320
+---------------------
+
+Commit 6b30320 adds unit benches (the ``SYMBOLS`` count across bit 21, the reset state from
+registers at one, and change 2's same-cycle clear and set) and runs change 2's bench in
+``make signoff``, with no change to the RTL, the patches' RTL or the layout scripts. One more
+``make signoff`` from a clean checkout of that commit, then ``make handoff``, took 50 and 2
+minutes and exited with status 0. Every sign-off figure of the three levels, the RTL simulation
+time aside, equals the one of the run of 69ef8c6, the final DEFs of the three levels are byte for
+byte equal, and the GDS files differ only in their date records::
+
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    Floorplan check: OPEN utilization: 34.2% against the target of 45% +- 3, 30268 cells of 325767 um2 in the 953310 um2 that the macros leave free, listed in tb/pending
+    PASS err_rise
+    check_handoff: PASS, build/handoff/demod
+    check_handoff: PASS, build/handoff/demod_eco2

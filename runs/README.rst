@@ -113,6 +113,9 @@ c688732     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; c
 69ef8c6     release run 1.1    SIGNOFF PASS    +0.077 ns     +0.124 ns   none; base (``make signoff``)
 69ef8c6     release run 1.1    SIGNOFF PASS    +0.074 ns     +0.075 ns   none; change 1
 69ef8c6     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; change 2
+6b30320     release run 1.1    SIGNOFF PASS    +0.077 ns     +0.124 ns   none; base, repeat run (``make signoff``)
+6b30320     release run 1.1    SIGNOFF PASS    +0.074 ns     +0.075 ns   none; change 1, repeat run
+6b30320     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; change 2, repeat run
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

@@ -22,7 +22,9 @@ missed and stays open. Every figure below comes
 from one `make signoff` run from a clean checkout of commit 69ef8c6, the release run (record
 [release run 1.1](runs/2026-12-23-release.rst)): it built the base, both late changes and their
 proofs, ran the whole sign-off of each level and the project's own checks. Its figures equal those
-recorded in [runs/signoff.csv](runs/signoff.csv). The commit that carries the tag adds only
+recorded in [runs/signoff.csv](runs/signoff.csv). A repeat run of `make signoff` from a clean
+checkout of commit 6b30320, which adds unit benches and runs change 2's in `make signoff`, exited 0
+with the same verdicts, figures and final DEFs (same record). The commit that carries the tag adds only
 documents to that commit: this README, the run records and the specification's results. Timing and power that involve the SRAMs rest on their typical-only view with a
 10% derate, so they are estimates. The 3.85 mm2 floorplan is described in the record
 [strip attempt 4](runs/2026-12-23-strip-attempt-4.rst), and the changes in the records
