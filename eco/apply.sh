@@ -7,8 +7,9 @@ revision=${1:-}
 case "$revision" in
   eco1) changes=(change1) ;;
   eco2) changes=(change1 change2) ;;
+  eco3) changes=(change1 change2 change3) ;;
   *)
-    echo "apply: usage: eco/apply.sh eco1|eco2" >&2
+    echo "apply: usage: eco/apply.sh eco1|eco2|eco3" >&2
     exit 2
     ;;
 esac
