@@ -869,6 +869,101 @@ synthesis, not the 520,000 um² of the first estimate, and the central
 channel is sized by its wires, not by its cells. With this netlist the 45%
 target, the 3.5:1 ratio and a routable central channel cannot all hold.
 
+Spare cells
+-----------
+
+A change that comes after the masks are cut can alter only metal and via
+masks, so the base carries a pool of spare cells for it: 24 groups of 15
+cells, 360 cells and 3,483 um² in all. The pool serves later changes only.
+Changes made with the full flow, such as changes 1 and 2, leave it as it is,
+and their scripts stop when a spare is used, moved or rewired.
+
+Each group holds one tie cell and 14 spares. The mix follows what changes 1
+and 2 took (143 gates, 57 flops and about 170 buffers and inverters, most of
+those for timing repair) and what a small fix in metal needs: a few gates
+of general logic, a select, and drive for a new wire, since such a fix can
+add no repair buffer. Every spare gate has drive strength 2, because it
+cannot be resized once it is wired.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 1
+     - A register. Changes 1 and 2 added 51 and 6. A scan flop with reset
+       serves as a plain or a reset register.
+   * - ``inv_2``
+     - 2
+     - Polarity, for the inverting gates of the group.
+   * - ``buf_4``
+     - 1
+     - Drive for a new net of more than about 200 um.
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - General logic. The two changes used 24 ``nand2`` and 10 ``nor2``.
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - The complex gates that both changes used most (6 and 11).
+   * - ``a22oi_2``, ``o22ai_2``
+     - 1 each
+     - Select and compare terms (9 and 13 in change 2).
+   * - ``xor2_2``
+     - 1
+     - Compares and increments.
+   * - ``mux2_2``
+     - 1
+     - A choice between the old and a corrected value.
+   * - ``conb_1``
+     - 1
+     - The tie cell of the group.
+
+The groups are added by ``flow/spares.tcl`` after global placement, ahead
+of scan stitching. At that point every unit's cells stand near their final
+place, so a group can be put among them, and detailed placement then
+legalizes the spares with the rest of the logic before the clock tree is
+built. Free sites of the placed design would have kept the spares out of
+the densest logic, which is where changes land. The script cuts each unit's
+placed cells into as many slices, west to east, as the unit takes groups,
+and puts a group at the median point of each slice. Every group therefore
+stands in the central channel, among the logic it can serve.
+
+.. list-table:: Spare groups by unit
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+   * - Equalizer
+     - 6
+   * - Tracker, LLR output, register file
+     - 3 each
+   * - Butterflies
+     - 2 each
+   * - Working-bank ports, estimate-bank ports, host estimator, sample
+       input, sequencer
+     - 1 each
+
+The equalizer, the tracker, the LLR output and the register file take most
+of the pool, because changes 1 and 2 and the open review findings reach
+them.
+
+The tie cell's low output ties every spare input, and its high output ties
+the flop's ``RESET_B``. Spare outputs are left open. Spare gates, tie cells
+and tie nets are ``dont_touch``, so that timing repair neither uses nor
+removes them. The flops stay free of it, because the tree builder stops at
+a ``dont_touch`` sink. A spare flop is clocked from ``clk`` without a clock
+gate and gets a leaf of the tree like any register, so a change can use it
+without touching the tree. It is stitched into the nearest scan chain with
+the other flops, with ``D`` tied low. A change that uses it rewires only
+``D`` and ``Q``, the chains stay as they are, and the new state can be
+shifted in and out.
+
+The pool adds 0.4 points to the utilization, which is reported with and
+without it by the floorplan check. The starting utilization is judged
+without the pool.
+
 Pins
 ----
 

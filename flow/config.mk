@@ -97,9 +97,13 @@ export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
-# Global placement and scan stitching
-# Chains are stitched after the final global placement, so that their links follow it.
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+# Global placement, spare cells and scan stitching
+# Chains are stitched after the final global placement, so that their links follow it. The spare
+# groups are laid among the placed logic of each unit, with more beside the units that changes
+# reach (doc/plan.rst, Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_post.tcl
+export SPARE_GROUPS = u_eq 6 u_tracker 3 u_llr 3 u_regs 3 u_butterfly0 2 g_second.u_butterfly1 2 \
+  u_work_ports 1 u_est_ports 1 u_host 1 u_input 1 u_seq 1
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
 # A density above the stock one keeps the working banks' logic together over columns 1 to 3,

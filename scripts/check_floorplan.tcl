@@ -77,9 +77,17 @@ foreach inst [dict values $banks] {
 }
 set cell_area 0.0
 set cell_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] eq "CORE" && [$master getName] ne $::env(TAP_CELL_NAME) } {
+  if { [$master getType] ne "CORE" || [$master getName] eq $::env(TAP_CELL_NAME) } {
+    continue
+  }
+  if { [string match "spare_*" [$inst getName]] } {
+    set spare_area [expr { $spare_area + [$master getArea] / $um / $um }]
+    incr spare_count
+  } else {
     set cell_area [expr { $cell_area + [$master getArea] / $um / $um }]
     incr cell_count
   }
@@ -93,6 +101,17 @@ check "utilization" [expr { abs($utilization - $::env(OUTLINE_UTILIZATION)) <= $
     [expr { 100 * $utilization }] [expr { 100 * $::env(OUTLINE_UTILIZATION) }] \
     [expr { 100 * $::env(OUTLINE_UTILIZATION_TOLERANCE) }] $cell_count $cell_area \
     [expr { $core_width * $core_height - $macro_area }]]
+
+# Report the spare pool apart, since it is held for later changes and is not sized by the target
+set free_area [expr { $core_width * $core_height - $macro_area }]
+puts [format "Floorplan check: utilization with the spare pool %.2f%%, without it %.2f%%, the pool %d cells of %.0f um2" \
+  [expr { 100 * ($cell_area + $spare_area) / $free_area }] [expr { 100 * $utilization }] $spare_count $spare_area]
+set spare_groups 0
+foreach {unit count} $::env(SPARE_GROUPS) {
+  incr spare_groups $count
+}
+check "spare pool" [expr { $spare_count == 15 * $spare_groups }] \
+  [format "%d spare cells placed, %d planned in %d groups of 15" $spare_count [expr { 15 * $spare_groups }] $spare_groups]
 
 # Macro sites and orientation
 dict for {bank site} [dict get $geometry sites] {

@@ -1,8 +1,6 @@
-diff --git a/doc/plan.rst b/doc/plan.rst
-index 3b26425..080a494 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -252,9 +252,35 @@ In pass 3 the tracker updates each estimate from the final error::
+@@ -252,9 +252,35 @@
     G'r = sat8(gr + ((dr + 2048) >>> 12))
     G'i = sat8(gi + ((di + 2048) >>> 12))
  
@@ -40,7 +38,7 @@ index 3b26425..080a494 100644
  
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
-@@ -1083,17 +1109,33 @@ Later changes
+@@ -1178,17 +1204,33 @@
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -82,7 +80,7 @@ index 3b26425..080a494 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1259,6 +1301,8 @@ only from a start that is not all zeros.
+@@ -1354,6 +1396,8 @@
  Sign-off passes on all three levels, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 0d783ad..5e9cef7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -318,11 +318,13 @@ the core clock domain and takes its reset value when ``rst_n`` is asserted.
+@@ -318,11 +318,13 @@
       - bit 0 ``HOLD``: while 1, error-sum snapshots are not taken
     * - 0x008
       - ``STATUS``
@@ -19,7 +17,7 @@ index 0d783ad..5e9cef7 100644
     * - 0x00C
       - ``RESTART``
       - RW
-@@ -368,6 +370,32 @@ To read a consistent set of error sums, either set ``HOLD``, read, and clear
+@@ -368,6 +370,32 @@
  it, or read ``ERR_SLOT`` before and after the sums and repeat when the
  sequence numbers differ.
  
@@ -52,7 +50,7 @@ index 0d783ad..5e9cef7 100644
  
  Resets
  ======
-@@ -447,6 +475,10 @@ change ``rst_n`` only while both clocks are stopped.
+@@ -447,6 +475,10 @@
       - 0
       - 1 when initialization ends, so every read that completes shows 1
       - unaffected
@@ -63,7 +61,7 @@ index 0d783ad..5e9cef7 100644
  
  A symbol whose LLR beats were partly sent when ``rst_n`` asserted ends
  without ``llr_last``. The next symbol starts with ``llr_first``, so the
-@@ -473,6 +505,13 @@ Where requests meet
+@@ -473,6 +505,13 @@
     * - Write to ``CONTROL.HOLD`` and a snapshot copy in the same cycle
       - The copy uses the old ``HOLD``. After the write completes no copy is
         taken while ``HOLD`` is 1.
@@ -77,11 +75,9 @@ index 0d783ad..5e9cef7 100644
     * - Snapshot copy and a read of ``ERR_SLOT`` or ``ERR_SUMn``
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
-diff --git a/doc/plan.rst b/doc/plan.rst
-index 080a494..82b2650 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -285,7 +285,9 @@ sums are those without it.
+@@ -285,7 +285,9 @@
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
  into the readable snapshot registers, unless ``CONTROL.HOLD`` is 1, in which
@@ -92,7 +88,7 @@ index 080a494..82b2650 100644
  
  
  Limits of operation
-@@ -1137,12 +1139,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1232,12 +1234,23 @@
     half, so a kept half is not written. Every new flop is on an existing
     gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
@@ -103,10 +99,7 @@ index 080a494..82b2650 100644
 +   ports and registers*, sections Registers and Error rise. The change
 +   belongs to the next stepping, and the revision ``demod_eco2`` carries
 +   both changes.
- 
--The exact comparisons and the status bit positions are fixed when each
--change is specified. Each is an RTL patch and a script on the routed
--database, proved equivalent to the patched RTL and signed off again.
++
 +   The register file compares ``err_sum3`` with ``err_sum0`` while
 +   ``err_valid`` is high, when both hold the finished symbol's sums. The
 +   bit and the slot field are six flops on ``clk`` itself with an enable,
@@ -115,13 +108,16 @@ index 080a494..82b2650 100644
 +   Synthesis of the patched sources gives 23,164 cells, 57 more than with
 +   the first change alone. The register file grows by 91 cells, and the
 +   other units move by a net 34 cells of restructuring.
-+
+ 
+-The exact comparisons and the status bit positions are fixed when each
+-change is specified. Each is an RTL patch and a script on the routed
+-database, proved equivalent to the patched RTL and signed off again.
 +Each change is an RTL patch and a script on the routed database, proved
 +equivalent to the patched RTL and signed off again.
  
  
  Verification
-@@ -1301,8 +1314,9 @@ only from a start that is not all zeros.
+@@ -1396,8 +1409,9 @@
  Sign-off passes on all three levels, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
