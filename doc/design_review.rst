@@ -247,11 +247,20 @@ typical-only view.
      - open
    * - R11
      - QPSK LLRs take the same shift (``>>> 3``) as 64-QAM, and 92% to 100%
-       of them are at full scale.
+       of them are at full scale (7 or −8), a symbol of the workload case
+       (91.5% at least). With changes 1 and 2 it is 95.1% to 100%, 1,757 of
+       1,792 in all.
      - medium
-     - Proposed: shift QPSK LLRs by 5 instead.
-     - reference model
-     - open
+     - Change 3 (``demod_eco3``) shifts QPSK LLRs by 5 with rounding,
+       ``sat4((x + 16) >>> 5)``, and leaves 64-QAM LLRs as they are. On
+       the workload case 58 of 1,792 QPSK LLRs (3.2%, 0% to 10.3% a
+       symbol) are then at full scale, all in slot 17, whose channel gain
+       reaches 1.5. The figures are from ``model/llr_scale.py`` in the
+       sources that ``eco/apply.sh eco3`` gives at 1a45d27.
+     - model check LLR scale, ``model/llr_scale.py``, bench runs of
+       ``demod_eco3``
+     - open, the model check passes, and the bench and layout of
+       ``demod_eco3`` have not run
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.
