@@ -100,7 +100,7 @@ the compare so tightly that detailed routing took eight minutes a pass; that run
 Checks
 ------
 
-eqcheck proves the changed netlist equal to the patched RTL (``make eco1-equivalence``). The
+The equivalence checker proves the changed netlist equal to the patched RTL (``make eco1-equivalence``). The
 four-state check, the scan flush of all eight chains and the clock report pass
 (``make eco1-checks``). The patched bench passes its 12 runs, ``tracker_hold`` among them. Three
 wrong forms of the RTL were each seen to fail the bench: masks that always write (8 of 16 items

@@ -42,7 +42,7 @@ register skew, clk, ss (own report)  0.536 ns         0.553 ns
 Checks
 ------
 
-eqcheck proves the changed netlist equal to the patched RTL (``make eco2-equivalence``), and the
+The equivalence checker proves the changed netlist equal to the patched RTL (``make eco2-equivalence``), and the
 four-state check, the scan flush and the clock report pass (``make eco2-checks``). The patched
 bench adds the run ``late_changes``: the last sum above the first sets the bit and the slot, an
 equal sum does not, the bit stays set over later symbols until a clearing write, and ``rst_n`` and

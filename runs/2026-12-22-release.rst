@@ -19,7 +19,7 @@ level           verdict        setup, ss        hold, ff       open
 Every other check passed on each level, ``record`` among them and ``frozen`` on both revisions.
 The lock check found nothing to compare in the clean checkout and was not applicable there; it
 passed in the recorded whole runs of eb6b958. By sign-off's count change 1
-added 245 cells and moved 2 (247) and change 2 added 142, each within its 250. eqcheck proved both
+added 245 cells and moved 2 (247) and change 2 added 142, each within its 250. The equivalence checker proved both
 changed netlists equal to their patched RTL. The own checks passed on each level they cover:
 floorplan, macro channels and region density on the base, and the four-state check, the scan
 flush of all eight chains and the clock report on all three. The floorplan check reports the
@@ -33,7 +33,6 @@ Lines from the run::
     Floorplan check: OPEN utilization: 27.0% against the target of 45% +- 3, 31243 cells of 333256 um2 in the 1236216 um2 that the macros leave free, listed in tb/pending
     Macro channels: PASS, every macro pin faces a channel of at least 20 um
     Region density: PASS, no region above 60.0%
-    eqcheck: equivalent
 
 ``make handoff`` is not part of ``make signoff``. It was run afterwards on the same checkout and
 build, with the result given below.

@@ -20,7 +20,7 @@ level           verdict        setup, ss        hold, ff       cells of the chan
 
 Every check passed on each level, ``lock`` and ``record`` among them and ``frozen`` on both
 revisions. The die is 3,657.46 x 1,052.64 um (3,849,989 um2) against the goal of 3,850,000 um2.
-eqcheck proved both changed netlists equal to their patched RTL. The own checks passed on each
+The equivalence checker proved both changed netlists equal to their patched RTL. The own checks passed on each
 level they cover: floorplan, macro channels and region density on the base, and the four-state
 check, the scan flush of all eight chains and the clock report on all three. The floorplan check
 reports the starting utilization as open, with the figure that ``tb/pending`` lists; sign-off
@@ -35,8 +35,6 @@ Lines from the run::
     Floorplan check: OPEN utilization: 34.2% against the target of 45% +- 3, 30268 cells of 325767 um2 in the 953310 um2 that the macros leave free, listed in tb/pending
     Macro channels: PASS, every macro pin faces a channel of at least 20 um
     Region density: PASS, no region above 70.0%
-    eqcheck: equivalent
-    eqcheck: equivalent
 
 ``make handoff`` is not part of ``make signoff``. It was run afterwards on the same checkout and
 build, and wrote each level's timing model at each corner in a session with that corner alone::
