@@ -72,7 +72,8 @@
       "+test=restart",
       "+test=snapshot",
       "+test=amplitude",
-      "+test=late_changes"
+      "+test=late_changes",
+      "+test=llr_scale"
     ],
     "timescale": "1ns/1ps"
   },
