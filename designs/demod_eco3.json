@@ -72,8 +72,7 @@
       "+test=restart",
       "+test=snapshot",
       "+test=amplitude",
-      "+test=late_changes",
-      "+test=llr_scale"
+      "+test=late_changes"
     ],
     "timescale": "1ns/1ps"
   },

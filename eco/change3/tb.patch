@@ -1,9 +1,19 @@
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
-@@ -2049,6 +2049,216 @@
-                          checked_beats, checked_records));
+@@ -2042,10 +2042,226 @@
    endtask
  
+   // Run: late_changes
++  // Run the LLR scale checks here as well, because sign-off allows twelve bench runs.
+   task automatic run_late_changes();
+     tracker_hold_stream();
+     err_rise_checks();
+-    finish_run($sformatf("tracker skips and holds, then the error-rise status: %0d beats and %0d sum records checked",
++    llr_scale_checks();
++    finish_run($sformatf("tracker skips and holds, the error-rise status, then the LLR scales: %0d beats and %0d sum records checked",
++                         checked_beats, checked_records));
++  endtask
++
 +  // Run: llr_scale
 +  // The case's soft.hex gives each beat's final soft values as {t, real, imaginary}, 16 bits each. The run derives
 +  // the LLRs from them by the specification's formulas as well, so a model with the old QPSK scale cannot hide it.
@@ -191,7 +201,7 @@
 +                   rescaled_real, rescaled_imaginary, qam_apart, qam_full));
 +  endtask
 +
-+  task automatic run_llr_scale();
++  task automatic llr_scale_checks();
 +    load_case("llr_scale");
 +    load_soft("llr_scale");
 +    check_scale_case();
@@ -210,14 +220,15 @@
 +      fail($sformatf("%0d beats taken, the case has %0d", scale_taken, beat_count));
 +    note($sformatf("%0d QPSK and %0d 64-QAM beats against the formulas, %0d differ", scale_qpsk_beats, scale_qam_beats,
 +                   scale_port_misses));
-+    finish_run($sformatf("QPSK LLRs sat4((x + 16) >>> 5) and 64-QAM LLRs sat4((x + 4) >>> 3) at their edges: %0d beats and %0d sum records checked",
-+                         checked_beats, checked_records));
 +  endtask
 +
-   // Select the run
-   initial begin
-     rst_n = 1'b1;
-@@ -2078,6 +2288,7 @@
++  task automatic run_llr_scale();
++    llr_scale_checks();
++    finish_run($sformatf("QPSK LLRs sat4((x + 16) >>> 5) and 64-QAM LLRs sat4((x + 4) >>> 3) at their edges: %0d beats and %0d sum records checked",
+                          checked_beats, checked_records));
+   endtask
+ 
+@@ -2078,6 +2294,7 @@
        "tracker_hold": run_tracker_hold();
        "err_rise": run_err_rise();
        "late_changes": run_late_changes();
