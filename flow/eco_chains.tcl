@@ -15,3 +15,24 @@ foreach links [scan_chains] {
 }
 close $out
 puts "ECO chains: $flops flip-flops written to $::env(ECO_CHAINS)"
+
+# Write each spare cell as a line: its name, its master and its pins with their nets
+# The patched netlist takes them on, so that the change keeps them where they are.
+set out [open $::env(ECO_SPARES) w]
+set block [ord::get_db_block]
+set spares 0
+foreach inst [$block getInsts] {
+  if { ![string match "spare_*" [$inst getName]] } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" } {
+      lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  puts $out [list [$inst getName] [[$inst getMaster] getName] $pins]
+  incr spares
+}
+close $out
+puts "ECO chains: $spares spare cells written to $::env(ECO_SPARES)"

@@ -105,3 +105,55 @@ proc scan_chains {{outside {}}} {
   }
   return $chains
 }
+
+# Return each spare cell with its master, place, orientation, dont_touch and the nets of its pins
+# Scan pins are left out, since a change may splice a new flip-flop into a chain next to a spare.
+proc spare_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match "spare_*" [$inst getName]] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [$iterm getSigType] in {POWER GROUND} || $pin in {SCD SCE Q} } {
+        continue
+      }
+      set net [$iterm getNet]
+      lappend pins $pin [expr { $net eq "NULL" ? "" : [$net getName] }]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst isDoNotTouch] $pins]
+  }
+  return $state
+}
+
+# Return the spare cells that a change removed, moved, resized or rewired, or left with an input
+# on a net that nothing drives
+proc spare_faults {start_state} {
+  set now [spare_state]
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match "spare_*" [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ([llength [$net getBTerms]] == 0 && [$net getFirstOutput] eq "NULL") } {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] undriven"
+      }
+    }
+  }
+  dict for {name state} $start_state {
+    if { ![dict exists $now $name] } {
+      lappend faults "$name removed"
+    } elseif { [dict get $now $name] ne $state } {
+      lappend faults "$name from {$state} to {[dict get $now $name]}"
+    }
+  }
+  return $faults
+}

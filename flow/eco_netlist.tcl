@@ -32,6 +32,38 @@ proc remove_if_unused {inst} {
   odb::dbInst_destroy $inst
 }
 
+# Add the start's spare cells with their ties
+# Their flip-flops are clocked from the clock port, whose tree the start already gives them, their
+# scan enables come from the scan_en port, whose buffers the start already has, and their scan
+# data inputs are joined below with the chains.
+set core_clock [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set spare_count 0
+foreach line [split [string trim [read [open $::env(ECO_SPARES)]]] \n] {
+  lassign $line name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach {pin net_name} $pins {
+    if { $pin eq "SCD" } {
+      continue
+    }
+    if { $pin eq "CLK" } {
+      [$inst findITerm CLK] connect $core_clock
+      continue
+    }
+    if { $pin eq "SCE" } {
+      [$inst findITerm SCE] connect $scan_enable
+      continue
+    }
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  incr spare_count
+}
+puts "ECO netlist: $spare_count spare cells of the start added"
+
 # Relink the flip-flops in the order of the routed chains
 # A flip-flop that the patch removed drops out of its chain. New flip-flops keep their own output
 # on SCD here and join a chain by location once they are placed.

@@ -141,6 +141,10 @@ foreach inst [$block getInsts] {
 }
 set ::known_cells $start
 
+# Record the spare pool, which a change made with the full flow leaves as it is
+set start_spares [spare_state]
+puts "ECO start: [dict size $start_spares] spare cells"
+
 # Keep tie cells one site from their neighbours, as the flow does
 # A tie cell that the start already placed closer, beside a diode of the last antenna repair say,
 # is exempt, because it would fail every legalization check of the change.
@@ -189,7 +193,8 @@ name_new_cells
 # Routed repair otherwise put the work banks' mask pins of change 1 on 16 new tie cells.
 set start_ties {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [dict exists $start [$inst getName]] } {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [dict exists $start [$inst getName]]
+       && ![string match "spare_*" [$inst getName]] } {
     lappend start_ties [$inst getName]
   }
 }
@@ -303,7 +308,9 @@ puts "ECO placement: [llength $new_cells] new cells at the median of their pins"
 
 # Give a new flip-flop the strongest drive of its kind where its output net is long
 # A stage register of change 1 drives its successor 300 to 800 um away, and with the weakest drive
-# each such net took one to three buffers.
+# each such net took one to three buffers. On the base with the spare pool, a bound of 200 um left
+# the stage 8 and 9 registers weak, and their nets took 23 of change 1's buffers. Sizing the new
+# gates up as well added 6 cells to change 1, since their larger inputs took buffers in turn.
 set strong 0
 foreach name $new_flops {
   set inst [$block findInst $name]
@@ -321,7 +328,7 @@ foreach name $new_flops {
   set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set master [[$inst getMaster] getName]
   set stronger [regsub {_[0-9]+$} $master _4]
-  if { $span > 200 * $dbu && $stronger ne $master && [[ord::get_db] findMaster $stronger] ne "NULL" } {
+  if { $span > 100 * $dbu && $stronger ne $master && [[ord::get_db] findMaster $stronger] ne "NULL" } {
     $inst swapMaster [[ord::get_db] findMaster $stronger]
     incr strong
   }
@@ -681,6 +688,13 @@ foreach {kind cells} [list added $added moved $moved removed $removed resized $r
 }
 close $report
 puts "ECO cells: [llength $added] added, [llength $moved] moved, [llength $removed] removed, [llength $resized] resized, listed in $::env(ECO_REPORT)"
+
+# Stop when the change used, moved or rewired a spare cell
+set faults [spare_faults $start_spares]
+puts "ECO spares: [dict size $start_spares] spare cells, [llength $faults] removed, moved, resized or rewired"
+if { [llength $faults] > 0 } {
+  utl::error FLW 9116 "The change touched [llength $faults] spare cells, such as [lrange $faults 0 2]."
+}
 
 unset_dont_touch [get_cells $start_ties]
 foreach name $start_ties {

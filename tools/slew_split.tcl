@@ -11,7 +11,7 @@ proc stronger_master {inst} {
     return ""
   }
   set best ""
-  foreach size {1 2 4} {
+  foreach size {1 2 4 8} {
     if { $size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL" } {
       set best $family$size
     }
@@ -22,13 +22,15 @@ proc stronger_master {inst} {
 # Split each net that still breaks the slew limit with a buffer halfway along it
 # Repair leaves a few of these where the router detours a long net through the crowded outer
 # channel. A buffer at the middle of the driver and the load halves the wire that each drives;
-# up to three rounds, since a half can still be too long. The caller gives the extraction rules.
+# up to four rounds, since a half can still be too long. The caller gives the extraction rules.
 # A weak driver that can be made stronger is sized up instead: a split buffer's input would load
-# it more, and a change's own gates, placed close together, broke the limit that way.
+# it more, and a change's own gates, placed close together, broke the limit that way. Drive 8 is
+# allowed, since on the base with the spare pool an inv_4 before a split buffer_8 of an llr_data
+# path still gave 0.82 ns after three rounds.
 proc split_slow_nets {rules prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     extract_parasitics -ext_model_file $rules
     with_output_to_variable slew_report { report_check_types -max_slew -violators }
     set split_pins {}
