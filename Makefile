@@ -113,17 +113,21 @@ final: check-route $(RESULTS)/6_final.gds
 	  echo "make: $(RESULTS)/$$view"; \
 	done
 
-# Whole sign-off of the base and of both revisions, then the own checks of each
-# Every level is signed off and checked even when an earlier one fails; make fails at the end.
+# Whole sign-off of the base and of the three revisions, then the own checks of each
+# Every level is signed off and checked even when an earlier one fails, change 3 included, whose
+# routing in metal alone does not close yet; make fails at the end.
 signoff: final
 	$(MAKE) eco1 eco2 eco1-equivalence eco2-equivalence
 	status=0; \
+	$(MAKE) eco3 eco3-equivalence || status=1; \
 	$(SIGNOFF) --out build/signoff/demod || status=1; \
 	signoff run signoff/demod_eco1.toml --out build/signoff/demod_eco1 || status=1; \
 	signoff run signoff/demod_eco2.toml --out build/signoff/demod_eco2 || status=1; \
+	signoff run signoff/demod_eco3.toml --out build/signoff/demod_eco3 || status=1; \
 	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco3-checks || status=1; \
 	$(MAKE) eco2-unit || status=1; \
 	exit $$status
 
@@ -169,10 +173,11 @@ scan-check: $(RESULTS)/6_final.odb
 # Continuous integration: bench, mutants, unit benches, model checks, then the flow through placement
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) eco2-src
+	$(MAKE) eco2-src eco3-src
 	signoff run signoff/demod_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+	signoff run signoff/demod_eco3.toml --only lock,design,bench --out build/signoff/ci_eco3
 	bash $(ECO2_SRC)/tests/unit/run_err_rise.sh
-	$(MAKE) eco1-early eco2-early
+	$(MAKE) eco1-early eco2-early eco3-early
 	tests/run_unit.sh
 	python3 model/check_model.py
 	$(MAKE) ci-flow

@@ -11,6 +11,7 @@ HANDOFF_SRAM_LIB ?= $(SRAM_LIB)
 # Final layout of each level
 demod_FINAL_DIR ?= $(RESULTS)
 demod_eco2_FINAL_DIR ?= build/eco2/layout/results/sky130hd/$(DESIGN)/eco
+demod_eco3_FINAL_DIR ?= build/eco3/layout/results/sky130hd/$(DESIGN)/eco
 
 # Cell views and extraction rules of each corner
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

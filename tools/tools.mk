@@ -23,5 +23,17 @@ ROUTER_BATCH = $(ROUTER) -exit -no_init -threads 4
 WRITE_DEF = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_def.tcl
 WRITE_NETLIST = $(ROUTER_BATCH) $(FLOW_HOME)/scripts/write_verilog.tcl
 
-# Equivalence
+# Functional changes: synthesis of a patched copy and the router's change script
+ECO_SYNTHESIS = tools/eco_synth.sh
+ECO_SCRIPT = $(CURDIR)/tools/eco.tcl
+
+# Change in metal: changed cone, mapping onto spare cells, wiring and routing of the changed nets
+ECO_CONE = python3 tools/eco_cone.py
+ECO_SPARE_MAP = python3 tools/eco_spares.py
+ECO_SPARE_SCRIPT = $(CURDIR)/tools/eco_spares.tcl
+ECO_HELD = python3 tools/eco_held.py
+ECO_METAL_ROUTE = $(CURDIR)/tools/eco_metal_route.tcl
+
+# Equivalence, of the placed netlist and of a changed netlist with its patched RTL
 EQUIVALENCE = tools/eqcheck.sh
+EQUIVALENCE_ECO = tools/eqcheck_eco.sh
