@@ -259,8 +259,10 @@ typical-only view.
        sources that ``eco/apply.sh eco3`` gives at 1a45d27.
      - model check LLR scale, ``model/llr_scale.py``, bench runs of
        ``demod_eco3``
-     - open, the model check passes, and the bench and layout of
-       ``demod_eco3`` have not run
+     - open: the model check and the bench of ``demod_eco3`` pass (its
+       new case fails on revision 2), but the change has no layout in
+       metal alone, since its 72 spare gates do not route with every
+       other wire held (record Change 3)
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.

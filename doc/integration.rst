@@ -11,12 +11,14 @@ macros and about 32,600 placed cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
 The outline, the pin positions and the clock insertion delays below are
-read from the layouts of the release run (record Release run 1.1), from their
+read from the layouts of the release run (record Release run 1.2), from their
 final databases and from the Liberty views that ``make handoff`` wrote from
 them. The late changes keep the base's outline and pins. The power and port
 timing figures come from the whole sign-off run of the base layout in the
 release run. Timing and power that touch the SRAMs rest on their
-typical-only view and are estimates. Sign-off passes on all three levels.
+typical-only view and are estimates. Sign-off passes on the base and on the
+first two revisions. The third revision, which would make change 3 in metal
+alone, has no layout yet, because its route does not close.
 The design is not signed off while its starting utilization target stays
 missed, which changes nothing at its boundary. Coordinates are in um from
 the die's south-west corner.
@@ -27,10 +29,10 @@ Hand-off views
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``: ``demod`` is the base layout and ``demod_eco2``
-the delivered revision, which carries both late changes. Each level's
-views are made from its own final database, DEF, GDS and netlist, and are
-remade when the content of any of these changes. You should take the
-views of ``demod_eco2``.
+the delivered revision, which carries the first two late changes. Each
+level's views are made from its own final database, DEF, GDS and netlist,
+and are remade when the content of any of these changes. You should take
+the views of ``demod_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +222,80 @@ The block routes signals on met1 to met4 and uses met4 and met5 for its
 grid. You can route over it on layers above met5 only. The AHB-Lite port
 has no ``hburst`` or ``hprot`` pin, and it decodes ``haddr[11:0]`` only, so
 the interconnect must select it for a 4 KB window.
+
+
+Spare cells
+===========
+
+The base carries 24 groups of spare cells for changes made after the masks
+are cut, in metal and vias alone. Each group holds 15 cells, placed
+together within about 40 um:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 1
+   * - ``sky130_fd_sc_hd__inv_2``, ``sky130_fd_sc_hd__nand2_2``,
+       ``sky130_fd_sc_hd__nor2_2``
+     - 2 each
+   * - ``sky130_fd_sc_hd__buf_4``, ``sky130_fd_sc_hd__a21oi_2``,
+       ``sky130_fd_sc_hd__o21ai_2``, ``sky130_fd_sc_hd__a22oi_2``,
+       ``sky130_fd_sc_hd__o22ai_2``, ``sky130_fd_sc_hd__xor2_2``,
+       ``sky130_fd_sc_hd__mux2_2``
+     - 1 each
+   * - ``sky130_fd_sc_hd__conb_1``, the group's tie cell
+     - 1
+
+Every group stands in the central channel. A group's cells are named
+``spare_UNIT_N_KIND_M``, its tie cell ``spare_UNIT_N_tie`` and its tie nets
+``spare_UNIT_N_low`` and ``spare_UNIT_N_high``.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Groups
+     - Beside
+     - x (um)
+   * - ``spare_eq_0`` to ``spare_eq_5``
+     - equalizer
+     - 1,815 to 3,061
+   * - ``spare_tracker_0`` to ``spare_tracker_2``
+     - tracker
+     - 2,183 to 2,362
+   * - ``spare_llr_0`` to ``spare_llr_2``
+     - LLR output
+     - 2,592 to 2,830
+   * - ``spare_regs_0`` to ``spare_regs_2``
+     - register file
+     - 1,781 to 1,964
+   * - ``spare_butterfly0_0``, ``_1`` and ``spare_butterfly1_0``, ``_1``
+     - butterflies
+     - 250 to 1,109
+   * - ``spare_work_ports_0``, ``spare_input_0``, ``spare_seq_0``,
+       ``spare_host_0``, ``spare_est_ports_0``
+     - bank ports, sample input, sequencer, host estimator
+     - 1,453 to 2,527
+
+A free spare has every input on its group's tie net and its output open.
+Its gates are ``dont_touch`` in the base's database. The spare flops are
+clocked from ``clk`` by leaves of the tree and stitched into the scan chains
+with ``D`` tied low and ``RESET_B`` tied high.
+
+A later change in metal uses the pool as the script of change 3 does
+(``make eco3``): it takes the changed cone from the netlists before and
+after the change, maps it onto the spare kinds, wires each gate onto the
+nearest free spare of its kind, and routes only the changed nets, on met1 to
+met3, with every other wire held. A net that only gains pins keeps its
+wires and gets branches to the new pins. A group whose tie net already runs
+on met4 is left out, because freeing a spare from it would change that
+mask. A used spare flop keeps its clock and its place in its chain, and only
+``D`` and ``Q`` are rewired. Change 3 needs 72 spares spread over about
+1 mm of the central channel, and that route does not close (record
+Change 3): the pool serves a fix of a few gates beside its groups, not one
+of that size.
 
 
 Modes

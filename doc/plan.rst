@@ -862,7 +862,7 @@ spans, one a column.
 Utilization
 -----------
 
-The placed cells (30,268 cells, 325,767 um² without fill and taps) fill
+The placed cells (30,270 cells, 325,774 um² without fill, taps and spares) fill
 34.2% of the free area, against the starting target of 45%. This target is
 missed and stands in ``tb/pending``. The netlist is 244,000 um² after
 synthesis, not the 520,000 um² of the first estimate, and the central

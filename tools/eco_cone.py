@@ -319,9 +319,8 @@ def main():
     # Take the nets of the old netlist that the new logic can reuse
     # A net of the new cone whose value under the new cofactor equals that of a gate output of the
     # old netlist becomes an input of the patch, tapped from that net, and the logic behind it is
-    # left out. This is diagnosis by simulation in the sense of Multiple Design Error Diagnosis and
-    # Correction in Digital VLSI Circuits (section 3): candidate correction points are found by
-    # their simulated values and then proved, here by the equivalence check of the finished layout.
+    # left out. Simulation only proposes such nets; the equivalence check of the finished layout
+    # proves them.
     reuse = {}
     if select:
         forced = {select[0]: MASK if new_level else 0}
