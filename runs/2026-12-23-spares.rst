@@ -23,8 +23,8 @@ figure                               without the pool    with the pool
 spare cells (area)                   none                360 (3,483 um2)
 utilization, floorplan check         34.2%               34.17% judged, 34.54% with the pool
 edges short after global routing     151                 132
-setup, func, ss (sign-off)           +0.077 ns           @SETUP@
-hold, ff (sign-off)                  +0.124 ns           @HOLD@
+setup, func, ss (sign-off)           +0.077 ns           +0.715 ns
+hold, ff (sign-off)                  +0.124 ns           +0.119 ns
 change 1, cells added and moved      240                 247
 change 2, cells added and moved      143                 182
 ===================================  ==================  ==================

@@ -629,7 +629,7 @@ report_eco_slack slew
 source [file join [file dirname [info script]] slew_split.tcl]
 set_start_status LOCKED
 set_max_transition 0.68 [current_design]
-split_slow_nets $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre ""
+split_slow_nets $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre "" side
 name_new_cells
 set_start_status PLACED
 

@@ -22,15 +22,15 @@ proc stronger_master {inst} {
 # Split each net that still breaks the slew limit with a buffer halfway along it
 # Repair leaves a few of these where the router detours a long net through the crowded outer
 # channel. A buffer at the middle of the driver and the load halves the wire that each drives;
-# up to four rounds, since a half can still be too long. The caller gives the extraction rules.
+# up to six rounds, since a half can still be too long. The caller gives the extraction rules.
 # A weak driver that can be made stronger is sized up instead: a split buffer's input would load
 # it more, and a change's own gates, placed close together, broke the limit that way. Drive 8 is
 # allowed, since on the base with the spare pool an inv_4 before a split buffer_8 of an llr_data
 # path still gave 0.82 ns after three rounds.
-proc split_slow_nets {rules prefix} {
+proc split_slow_nets {rules prefix {beside_macro row}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     extract_parasitics -ext_model_file $rules
     with_output_to_variable slew_report { report_check_types -max_slew -violators }
     set split_pins {}
@@ -78,6 +78,9 @@ proc split_slow_nets {rules prefix} {
       set y [expr { ($load_y + $driver_y) / 2 }]
 
       # Move a point over a macro to the channel beyond its nearer edge
+      # A change's split takes the nearer side edge, into the vertical channel that a net between the
+      # central and an outer channel must pass: moved to the nearer row edge, the buffers of change 1
+      # on an llr_data path stood beside their drivers, and six rounds left it at 0.77 ns.
       foreach macro [$block getInsts] {
         if { [[$macro getMaster] getType] ne "BLOCK" } {
           continue
@@ -85,7 +88,13 @@ proc split_slow_nets {rules prefix} {
         set box [$macro getBBox]
         set halo [expr { 6 * $dbu }]
         if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
-          if { $y - [$box yMin] > [$box yMax] - $y } {
+          if { $beside_macro eq "side" } {
+            if { $x - [$box xMin] > [$box xMax] - $x } {
+              set x [expr { [$box xMax] + $halo }]
+            } else {
+              set x [expr { [$box xMin] - $halo - 3 * $dbu }]
+            }
+          } elseif { $y - [$box yMin] > [$box yMax] - $y } {
             set y [expr { [$box yMax] + $halo }]
           } else {
             set y [expr { [$box yMin] - $halo - 3 * $dbu }]
