@@ -13,8 +13,8 @@ placement then legalized them with the rest, before the tree, so each spare flop
 ``clk`` and a place in the nearest chain. Every group landed in the central channel, within
 about 40 um.
 
-The figures below come from ``make final`` on the scripts of commit dfb6f6a and the whole
-sign-off of that layout (``signoff run signoff/demod.toml --record``), against the release run
+The figures below come from ``make final`` on the scripts of commit dfb6f6a (d4e819f for the
+changes) and the whole sign-off of those layouts (``signoff run signoff/demod.toml --record``), against the release run
 1.1 of the base without the pool.
 
 ===================================  ==================  ==================
@@ -25,8 +25,8 @@ utilization, floorplan check         34.2%               34.17% judged, 34.54% w
 edges short after global routing     151                 132
 setup, func, ss (sign-off)           +0.077 ns           +0.715 ns
 hold, ff (sign-off)                  +0.124 ns           +0.119 ns
-change 1, cells added and moved      240                 247
-change 2, cells added and moved      143                 182
+change 1, cells added and moved      240                 244
+change 2, cells added and moved      143                 243
 ===================================  ==================  ==================
 
 The floorplan check now counts the pool (it fails unless all 360 cells are placed) and reports
@@ -49,8 +49,12 @@ Changes 1 and 2 ran again on the new base and kept their budgets, using and movi
 Change 1 first took 267 cells: the stage 8 and 9 unit registers, whose outputs run 100 to 200 um,
 kept the weakest drive and their nets took 23 buffers. New flops with outputs over 100 um now take
 the strongest drive, which gave 247. Sizing the new gates up as well gave 253 and was dropped.
-Change 2's setup repair before routing took a path of buffers on the 32-bit compare where it had
-sized gates on the old base (0.36 ns of slack at the end), and the change took 182 cells.
+An ``llr_data`` net of change 1 then stayed at 0.77 ns after six rounds of the slew split, whose
+buffers stood at the macro row's edge beside their drivers. A change's split now goes to the
+vertical channel nearer the net's midpoint, which cleared it in one round, and change 1 took 244.
+Change 2's setup repair before routing builds buffer paths on the 32-bit compare where it had
+sized gates on the old base, and the change took 182 cells on the first layout of change 1 and
+243 on the last, within its 250 with little to spare.
 
 The worst setup path of release 1.1, ``u_eq.s1_yh_i[4]`` to ``u_eq.s2_ir[22]`` at +0.077 ns, did
 not lose margin. Its counterpart on the new layout, ``u_eq.s1_yh_i[5]`` to ``u_eq.s2_ii[23]``, has
