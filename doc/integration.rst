@@ -7,15 +7,17 @@ between the wideband channelizer to its south and the FEC decoder to its
 north. The fabric's AHB-Lite interconnect, the clocks, the resets and the
 scan ports reach it from the west. Its die is 3,657.46 um by 1,052.64 um
 around a core of 3,646.42 um by 1,041.76 um, and it contains ten SRAM
-macros and about 32,600 placed cells. The function of every port is
+macros, about 33,400 placed cells and 360 spare cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
-The outline, the pin positions and the clock insertion delays below are
-read from the layouts of the release run (record Release run 1.2), from their
-final databases and from the Liberty views that ``make handoff`` wrote from
-them. The late changes keep the base's outline and pins. The power and port
-timing figures come from the whole sign-off run of the base layout in the
-release run. Timing and power that touch the SRAMs rest on their
+The outline and the pin positions below are those of the release runs 1.1
+and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
+Liberty views that ``make handoff`` wrote from the layouts of release 1.1
+(record Release run 1.1) and were not measured again on the layouts of
+release 1.2, whose tree differs by the spare flops and the new placement;
+take them again with ``make handoff``. The late changes keep the base's
+outline and pins. The power and port timing figures come from the whole
+sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on the
 first two revisions. The third revision, which would make change 3 in metal
 alone, has no layout yet, because its route does not close.
@@ -431,14 +433,14 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Item
      - Value
    * - Power, estimate
-     - 88.9 mW on the workload, with the ten macros counted at 5 mW each
+     - 89.0 mW on the workload, with the ten macros counted at 5 mW each
    * - Current, estimate
      - about 49 mA at 1.8 V
    * - Static IR drop inside the block, estimate
-     - 0.46% from the feed points (8.3 mV), limit 3%
+     - 0.47% from the feed points (8.4 mV), limit 3%
 
 The 3% limit is shared between the block and the chip. The block takes 1%,
-measured from its feed points, and its drop of 0.46% meets that share. The
+measured from its feed points, and its drop of 0.47% meets that share. The
 drop of the chip's grid up to those points adds to it, so your grid must
 keep to the remaining 2%.
 

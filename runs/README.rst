@@ -48,14 +48,20 @@ make eco1           change 1         GDS           +0.074    0.00      +0.075   
 make eco2           change 2         GDS           +0.065    0.00      +0.077     --        0    --
 u43                 utilization      global route  -7.56     --        --         46,338    --   42.0%
 u45                 utilization      global route  -11.38    --        --         58,217    --   45.1%
+make final          spare cells      GDS           +0.715    0.00      +0.119     --        0    34.2%
+make eco1           spare cells      GDS           +0.678    0.00      +0.060     --        0    --
+make eco2           spare cells      GDS           +0.393    0.00      +0.059     --        0    --
+make eco3           change 3         route         --        --        --         --        --   --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
 as above; the records also give the edges over their physical tracks. WNS of the strip rows is
 the flow's figure after the clock tree, of the rows from ``make final`` on sign-off's at ss, and
 their hold is sign-off's at ff. The three rows before the last two are the 3.85 mm2 strip and its
-changes; the last two are the outlines that meet the starting utilization, with the flow's WNS
-after the repairs on global routes.
+changes; the next two are the outlines that meet the starting utilization, with the flow's WNS
+after the repairs on global routes. The last four are the base with the spare pool, changes 1 and
+2 on it, and change 3, whose route of the changed nets alone stopped with 6,837 router
+violations.
 
 Records:
 
@@ -67,6 +73,9 @@ Records:
 - ``2026-12-22-release.rst``: the release run of ``make signoff`` from a clean checkout.
 - ``2026-12-23-release.rst``: the release run 1.1 on the 3.85 mm2 strip.
 - ``2026-12-23-utilization.rst``: the strip at 42% and 45% starting utilization does not route.
+- ``2026-12-23-spares.rst``: the spare pool in the base, and changes 1 and 2 on it.
+- ``2026-12-23-eco3.rst``: change 3 in metal, whose route does not close.
+- ``2026-12-23-release-1.2.rst``: the release run 1.2.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
