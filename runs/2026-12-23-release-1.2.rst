@@ -1,0 +1,42 @@
+Release run 1.2
+===============
+
+Release 1.2 rests on one run of ``make signoff`` from a clean checkout of commit c635d15, with an
+empty ``build/`` folder, in a folder beside the shared lock so that the lock check compares. The
+run synthesized and laid out the base with the spare pool, ran changes 1 and 2 on it, ran change 3
+up to its route, proved the two changed netlists equal to their patched RTL, and ran the whole
+sign-off of each of the four levels and the project's own checks. It took 43 minutes on 15 cores, beside a CI run of the same commit for its
+first ten, and exited with status 2, make's status for a failed recipe, for change 3 alone.
+
+==============  ==============  ===============  =============  ==============================
+level           verdict         setup, ss        hold, ff       cells of the change
+==============  ==============  ===============  =============  ==============================
+``demod``       SIGNOFF PASS    +0.715 ns        +0.119 ns      --
+``demod_eco1``  SIGNOFF PASS    +0.678 ns        +0.060 ns      240 added, 2 moved (242)
+``demod_eco2``  SIGNOFF PASS    +0.393 ns        +0.059 ns      243 added, none moved
+``demod_eco3``  SIGNOFF FAIL    --               --             no layout
+==============  ==============  ===============  =============  ==============================
+
+The base and the first two revisions passed every check, ``lock`` and ``record`` among them and
+``frozen`` on both revisions, with the figures of ``runs/signoff.csv``. The layouts of changes 1
+and 2 used and moved no spare. Change 3 stopped at its route, as in its record: four attempts, the
+last with 6,837 router violations, so ``demod_eco3`` has no layout and sign-off fails it, and
+``make signoff`` exits with status 1 for it. The own checks passed on each level they cover: floorplan
+(the spare pool count among them), macro channels and region density on the base, the four-state
+check, the scan flush of all eight chains and the clock report on the base and both revisions,
+and change 2's unit bench. On revision 3 the four-state check passed on its synthesized netlist and
+the scan flush failed all nine of its runs, since no layout exists. The lines of the run::
+
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL demod_eco3 (not signed off): 6 passed; failed: gatesim, equiv, rtl, ...
+    Floorplan check: OPEN utilization: 34.2% against the target of 45% +- 3, 30270 cells of
+      325774 um2 in the 953310 um2 that the macros leave free, listed in tb/pending
+    Floorplan check: PASS spare pool: 360 spare cells placed, 360 planned in 24 groups of 15
+    ECO cells: 242 added, 2 moved, 24 removed, 2 resized (change 1, the script's count)
+    ECO cells: 243 added, 0 moved, 2 removed, 0 resized (change 2)
+
+The floorplan check reports the starting utilization as open (34.2%, 34.54% with the spare pool),
+with the figure that ``tb/pending`` lists; sign-off does not judge it. ``make handoff`` was not run
+after this release run.

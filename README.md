@@ -24,11 +24,35 @@ the central channel, and its route on met1 to met3 with every other wire held do
 `demod_eco3` has no layout and sign-off fails it. The design is also **not signed off** because
 the 45% starting utilization, which the project's floorplan check judges, is missed.
 
-@RUN@
+Every figure below comes from one `make signoff` run from a clean checkout of commit c635d15, the
+release run (record [release run 1.2](runs/2026-12-23-release-1.2.rst)), which built the base,
+the three changes as far as each goes and the two proofs, ran the whole sign-off of all four levels
+and the own checks, and exited with status 2 for change 3 alone. The figures of the first three
+levels equal those in [runs/signoff.csv](runs/signoff.csv). The tag `v1.2` adds only documents to
+that commit. Timing and power that involve the SRAMs rest on their typical-only view with a 10%
+derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-@TABLE@
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **fails**: no layout (route does not close) |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | none |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.192 ns at tt, +0.334 ns at ss | +0.060, +0.147, +0.354 ns | +0.059, +0.147, +0.359 ns | none |
+| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings | met; 765 | met; 837 | none |
+| scan shift | full scan, 20 MHz | 8 chains, every chain flushed, spare flops in them | same | same | not run |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.161 ns | met; 0.140 ns | met; 0.138 ns | none |
+| die area | at most 3,850,000 um2 | 3,849,989 um2 (die 3,657.46 x 1,052.64 um) | same outline | same outline | same outline |
+| starting utilization | 45% | **34.2% at placement, missed** (34.54% with the spare pool) | | | |
+| spare cells | a plan and a pool for changes in metal | 24 groups, 360 cells, 3,483 um2 | none used or moved | none used or moved | 72 to be used |
+| static IR drop | 3% a rail, 5 mW a SRAM | 0.47% (8.4 mV) | 0.47% | 0.47% | none |
+| one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 | 6,704 | 6,704 (bench only) |
+| size | about 37,000 placed cells | 22,858 synthesized, 32,917 placed | 23,077, 33,135 | 23,115, 33,376 | 23,157 synthesized |
+| late changes | at most 250 cells added or moved each | | change 1: 240 added, 2 moved (242) | change 2: 243 added | change 3: no cell added or moved, 72 spares |
+| equivalence | proved | sign-off equiv and rtl | equivalence checker, sign-off equiv and rtl | same | not run |
+| frozen start | placement, clock tree, pins and outline kept | | passed | passed | not run (masks met4, via3, met5, via4 held) |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean | same | same | none |
+| power | reported | 89.02 mW on the workload, 63.96 mW of it the SRAMs | 89.02 mW | 89.09 mW | none |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | bench only |
+| clock tree | reported | clk 4.09 ns at ss, register skew 0.47 ns (sign-off) | 4.12 ns, 0.51 ns | 4.12 ns, 0.51 ns | none |
 
 ## Status
 
