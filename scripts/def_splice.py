@@ -348,6 +348,7 @@ def compare(arguments):
     masks = set(arguments.masks.split(","))
     route_layers = set(arguments.route_layers.split(",")) if arguments.route_layers else set()
     names = set(read_list(arguments.nets))
+    rerouted = set(read_list(arguments.rerouted)) if arguments.rerouted else set()
     before = Design(arguments.before)
     after = Design(arguments.after)
     faults = []
@@ -370,7 +371,7 @@ def compare(arguments):
         extra = [name for name in after.order if name not in before.nets]
         for name in missing[:5] + extra[:5]:
             faults.append(f"net {name} is in only one file")
-        held = [name for name in before.order if name in after.nets and name not in names]
+        held = [name for name in before.order if name in after.nets and name not in names | rerouted]
         changed = [name for name in held if before.nets[name] != after.nets[name]]
         for name in changed[:10]:
             faults.append(f"held net {name} changed its statement")
@@ -385,6 +386,7 @@ def compare(arguments):
         lengths = collections.Counter()
         cuts = collections.Counter()
         routed = 0
+        moved = 0
         for name in sorted(names & set(after.nets)):
             if statement_head(before.nets.get(name, [])) != statement_head(after.nets[name]):
                 faults.append(f"listed net {name} changed ahead of its wiring")
@@ -394,9 +396,16 @@ def compare(arguments):
             # A net that had wiring must keep all of it, and only what it gained is measured
             old_shapes = collections.Counter(wiring.shapes(before.nets.get(name, []), False))
             new_shapes = collections.Counter(wiring.shapes(after.nets[name], False))
+            # A listed net may lose wiring on the routing layers, where the router moved it; a
+            # shape elsewhere must stay
             lost = old_shapes - new_shapes
+            kept_layers = [shape for shape in lost.elements() if route_layers and
+                           (wiring.via_metals(shape[1])[-1] if shape[0] == "via" else shape[1]) not in route_layers]
+            if kept_layers or (lost and not route_layers):
+                shape = kept_layers[0] if kept_layers else next(iter(lost))
+                faults.append(f"listed net {name} lost {sum(lost.values())} shapes of its wiring, such as {shape}")
             if lost:
-                faults.append(f"listed net {name} lost {sum(lost.values())} shapes of its wiring, such as {next(iter(lost))}")
+                moved += 1
             for shape in (new_shapes - old_shapes).elements():
                 if shape[0] == "via":
                     cut = [layer for layer in wiring.vias[shape[1]] if layer in wiring.cuts]
@@ -410,7 +419,38 @@ def compare(arguments):
                     lengths[shape[1]] += abs(x2 - x1) + abs(y2 - y1)
                 if route_layers and shape[1] not in route_layers:
                     faults.append(f"listed net {name} has wire on {shape[1]}")
-        print(f"ECO route: listed nets: {len(names)}, with wiring {routed}")
+        # A neighbour routed again may lose its old wiring, and every shape it has must lie on the
+        # routing layers
+        neighbour_before = collections.Counter()
+        neighbour_after = collections.Counter()
+        for name in sorted(rerouted):
+            if name in names:
+                faults.append(f"net {name} is both listed and a neighbour")
+                continue
+            if name not in before.nets or name not in after.nets:
+                faults.append(f"neighbour {name} is not in both files")
+                continue
+            if statement_head(before.nets[name]) != statement_head(after.nets[name]):
+                faults.append(f"neighbour {name} changed ahead of its wiring")
+            if routing_start(after.nets[name]) is None:
+                faults.append(f"neighbour {name} has no wiring")
+            for side, counter in ((before, neighbour_before), (after, neighbour_after)):
+                for shape in wiring.shapes(side.nets[name], False):
+                    if shape[0] == "via":
+                        top = wiring.via_metals(shape[1])[-1]
+                        if route_layers and top not in route_layers:
+                            faults.append(f"neighbour {name} has the via {shape[1]} at {shape[2]}")
+                        continue
+                    if shape[0] == "wire":
+                        (x1, y1), (x2, y2) = shape[2], shape[3]
+                        counter[shape[1]] += abs(x2 - x1) + abs(y2 - y1)
+                    if route_layers and shape[1] not in route_layers:
+                        faults.append(f"neighbour {name} has wire on {shape[1]}")
+        if rerouted:
+            print(f"ECO route: neighbours routed again: {len(rerouted)}, wire "
+                  f"{sum(neighbour_before.values()) / 1000:.2f} um before, "
+                  f"{sum(neighbour_after.values()) / 1000:.2f} um after")
+        print(f"ECO route: listed nets: {len(names)}, with wiring {routed}, {moved} of them with wiring moved")
         for layer in wiring.metals:
             if lengths[layer]:
                 print(f"ECO route: added wire on {layer}: {lengths[layer] / 1000:.2f} um")
@@ -419,6 +459,9 @@ def compare(arguments):
         if arguments.summary:
             with open(arguments.summary, "w") as summary:
                 summary.write(f"nets {len(names)}\nrouted {routed}\n")
+                summary.write(f"neighbours {len(rerouted)}\n")
+                summary.write(f"neighbour_wire {sum(neighbour_before.values()) / 1000:.3f} "
+                              f"{sum(neighbour_after.values()) / 1000:.3f}\n")
                 for layer in wiring.metals:
                     summary.write(f"wire {layer} {lengths[layer] / 1000:.3f}\n")
                 for cut in sorted(cuts):
@@ -462,6 +505,7 @@ def main():
     comparing.add_argument("--lef", action="append", required=True)
     comparing.add_argument("--masks", required=True)
     comparing.add_argument("--route-layers", default="")
+    comparing.add_argument("--rerouted", help="neighbours whose wiring may be replaced on the routing layers")
     comparing.add_argument("--summary")
     comparing.add_argument("--masks-only", action="store_true")
     arguments = parser.parse_args()

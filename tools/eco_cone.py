@@ -260,6 +260,9 @@ def main():
     parser.add_argument("--points", required=True, help="changed points and their patch outputs, written here")
     parser.add_argument("--layout", help="cells of the routed layout, of which the patch may tap outputs")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--no-reuse", action="store_true",
+                        help="tap no net of the old netlist: simulation only proposes such nets, and one "
+                             "that agrees on every pattern may still differ")
     arguments = parser.parse_args()
     random.seed(arguments.seed)
 
@@ -334,6 +337,8 @@ def main():
         # Only a cell that the layout keeps by name and master is tapped, since repair may have
         # rebuilt or remapped the others
         for net, (name, _) in before.driver.items():
+            if arguments.no_reuse:
+                break
             if placed is not None and placed.get(name) != before.instances[name][0]:
                 continue
             value = before.value(net, forced, memo_before)

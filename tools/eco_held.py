@@ -4,8 +4,8 @@
 import re
 import sys
 
-HELD_LAYERS = {"met4", "met5"}
-HELD_VIAS = ("M3M4", "M4M5")
+HELD_LAYERS = {"met5"}
+HELD_VIAS = ("M4M5",)
 
 
 def held_nets(def_path):
@@ -32,7 +32,7 @@ def main():
     held = held_nets(sys.argv[1])
     anew = [line.split()[0] for line in open(sys.argv[2]) if line.split()[1:] == ["anew"]]
     bad = [name for name in anew if name.replace("\\", "") in held]
-    print(f"eco_held: {len(held)} nets of the start have wires on met4 or met5, "
+    print(f"eco_held: {len(held)} nets of the start have wires on met5, "
           f"{len(anew)} nets are routed anew, {len(bad)} of them among those")
     if bad:
         print(f"eco_held: FAIL nets routed anew would change held layers: {bad[:5]}")

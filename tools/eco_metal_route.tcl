@@ -2,10 +2,24 @@
 
 set script [file normalize [info script]]
 set splice [file join [file dirname $script] .. scripts def_splice.py]
-set route_layers {met1 met2 met3}
-set frozen_masks {met4 via3 met5 via4}
+# Routing layers of the change, and the masks held as they are: met5 and via4 carry the grid's top
+# straps and their vias. met4 and via3 are routed too: with them held as well, nine routes of
+# change 3 on met1 to met3 (seeds 1, 2, 3, 5, 7 and 11, some going on from an earlier call) each
+# left 1 to 13 violations in the central channel at x of 2,174 and 2,383 to 2,413 um, where the
+# nets between the western spares and the stage 5 registers cross the vertical channel's wiring;
+# with met4 the same patch routed clean in one call. The grid's met4 straps are supply wiring and
+# stay held with it.
+set route_layers {met1 met2 met3 met4}
+set upper_layer met5
+set frozen_masks {met5 via4}
 set scratch_def $::env(OBJECTS_DIR)/metal_route_scratch.def
 set scratch_drc $::env(REPORTS_DIR)/metal_route_scratch_drc.rpt
+set neighbour_list $::env(OBJECTS_DIR)/metal_route_neighbours.txt
+set upper_list $::env(OBJECTS_DIR)/metal_route_upper.txt
+# Seeds of the router's calls in a scratch session; a call that does not close leaves its wires,
+# and the next goes on from them with the next seed. On change 3 the first call with seed 1 left
+# one violation and a second call with that seed left it too; seed 5 closed in one call.
+set route_seeds {5 1}
 
 # Read the technology, cell and macro views
 proc read_views {} {
@@ -42,10 +56,48 @@ proc violation_count {report} {
   return $count
 }
 
-# Route the changed nets when the main session below starts this script again
-# Every other net becomes a special net with its wires as special wires, which the router neither
-# routes nor moves. Regular wires, even FIXED or dont_touch, may be moved to make way.
+# Return the name of the highest layer of a wire shape
+proc shape_layer {shape} {
+  if { [$shape isVia] } {
+    set via [$shape getTechVia]
+    if { $via eq "NULL" } {
+      set via [$shape getVia]
+    }
+    return [[$via getTopLayer] getName]
+  }
+  return [[$shape getTechLayer] getName]
+}
+
+# Return 1 where a net has a wire shape above the routing layers
+proc above_route_layers {net} {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [shape_layer $shape] ni $::route_layers } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Route the changed nets when the main session below starts this script again, in two phases
+# Phase "changed": clock nets and every net with a shape above the routing layers become special
+# nets with their wires as special wires, which the router neither routes nor moves, so that the
+# held masks and the clock wiring stay as they are. The other signal nets, the neighbours, keep
+# their wires as regular wires: the router loads them and may move them to make way for the
+# changed nets. Its top layer is the top routing layer, so that no neighbour can climb above it. A
+# changed net that only gains branches but has shapes above the routing layers is held in this
+# phase, since below a lower top layer the router would route it anew (DRT-9675).
+# Phase "upper": those nets alone gain their branches, with every other net held and the next
+# layer up as the top layer, so that their own upper wires are loaded; the comparison in the main
+# session fails on any change of a held mask.
 if { [info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "scratch" } {
+  set phase $::env(ECO_ROUTE_PHASE)
   read_views
   read_def $::env(ECO_EDITED_DEF)
   set block [ord::get_db_block]
@@ -66,6 +118,59 @@ if { [info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "scratch" 
     dict set changed [$net getName] 1
   }
 
+  # Hold the nets that only gain branches but have shapes above the routing layers until the second
+  # phase
+  if { $phase eq "changed" } {
+    set list [open $::upper_list w]
+    set upper 0
+    dict for {name kind} [changed_nets] {
+      set net [$block findNet $name]
+      if { $kind ne "anew" && [above_route_layers $net] } {
+        puts $list "$name branch"
+        dict unset changed [$net getName]
+        incr upper
+      }
+    }
+    close $list
+    puts "ECO route: $upper nets that gain branches have shapes above [lindex $::route_layers end] and wait\
+      for the second phase"
+  }
+
+  # Find the neighbours: signal nets other than clocks whose shapes all lie on the routing layers
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set neighbours {}
+  set clock_nets 0
+  set upper_nets 0
+  foreach net [expr { $phase eq "changed" ? [$block getNets] : {} }] {
+    if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" } {
+      incr clock_nets
+      continue
+    }
+    if { [above_route_layers $net] } {
+      incr upper_nets
+    } else {
+      lappend neighbours $net
+    }
+  }
+  if { $phase eq "changed" } {
+    set list [open $::neighbour_list w]
+    foreach net $neighbours {
+      puts $list "[$net getName] neighbour"
+      dict set changed [$net getName] 1
+    }
+    close $list
+    puts "ECO route: [llength $neighbours] neighbours keep their wires and may be moved; held: $clock_nets\
+      clock nets, $upper_nets nets with shapes above [lindex $::route_layers end]"
+  }
+
   # Hold every other net as special wiring
   set specials [dict create]
   foreach net [$block getNets] {
@@ -73,8 +178,6 @@ if { [info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "scratch" 
       dict set specials [$net getName] 1
     }
   }
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
   set held 0
   set held_shapes 0
   set open {}
@@ -114,20 +217,27 @@ if { [info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "scratch" 
     utl::error FLW 9204 "[llength $open] nets outside the list have no wires, such as [join [lrange $open 0 4] {, }]."
   }
 
-  # Route the listed nets below met4
-  # The router keeps met4 as its top layer, so that a net that only gains branches keeps its met4
-  # wires: below a lower top layer it routes such a net anew (DRT-9675). The changed nets are held
-  # to met1 to met3, and the comparison below fails on any new shape above met3.
+  # Route the listed nets on the routing layers
+  # In the second phase the router's top layer is the next one up, and the listed nets are asked
+  # to keep to the routing layers; the comparison in the main session fails on any change there.
   set cells [llength [$block getInsts]]
-  set_routing_layers -signal [lindex $route_layers 0]-met4 -clock [lindex $route_layers 0]-met4
+  set top [expr { $phase eq "changed" ? [lindex $route_layers end] : $::upper_layer }]
+  set_routing_layers -signal [lindex $route_layers 0]-$top -clock [lindex $route_layers 0]-$top
   set_net_routing -layers [lindex $route_layers 0]-[lindex $route_layers end] \
     [get_nets [dict keys $changed]]
   global_route -allow_congestion
-  file delete -force $scratch_drc
-  detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer met4 \
-    -no_timing -bridge_antennas -or_seed 1 -output_drc $scratch_drc -verbose 1
-  set violations [violation_count $scratch_drc]
-  puts "ECO route: the router left $violations violations"
+  set call 0
+  foreach seed $::route_seeds {
+    incr call
+    file delete -force $scratch_drc
+    detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer $top \
+      -no_timing -bridge_antennas -or_seed $seed -output_drc $scratch_drc -verbose 1
+    set violations [violation_count $scratch_drc]
+    puts "ECO route: phase $phase, call $call (seed $seed) of the router left $violations violations"
+    if { $violations == 0 } {
+      break
+    }
+  }
   if { [llength [$block getInsts]] != $cells } {
     utl::error FLW 9205 "The router changed the cell count from $cells to [llength [$block getInsts]]."
   }
@@ -148,7 +258,7 @@ if { [info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "scratch" 
       $net clearSpecial
     }
   }
-  write_def $scratch_def
+  write_def $::env(ECO_SCRATCH_DEF)
   exit
 }
 
@@ -164,7 +274,8 @@ foreach variable {ECO_EDITED_DEF ECO_CHANGED_NETS} {
   }
 }
 set fill_odb $::env(RESULTS_DIR)/6_1_fill.odb
-file delete -force $fill_odb $::env(ECO_ROUTED_DEF) $scratch_def
+set phase_def $::env(OBJECTS_DIR)/metal_route_phase1.def
+file delete -force $fill_odb $::env(ECO_ROUTED_DEF) $scratch_def $neighbour_list $upper_list $phase_def
 set names [dict keys [changed_nets]]
 if { [llength $names] == 0 } {
   utl::error FLW 9212 "$::env(ECO_CHANGED_NETS) lists no nets."
@@ -172,26 +283,60 @@ if { [llength $names] == 0 } {
 puts "ECO route: [llength $names] changed nets in $::env(ECO_CHANGED_NETS)"
 set started [clock milliseconds]
 
-# Route the changed nets in a scratch session
-set ::env(ECO_ROUTE_STEP) scratch
-if { [catch { exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) -no_splash $script \
-  >@ stdout 2>@ stderr } message] } {
-  utl::error FLW 9213 "The scratch routing session failed: $message"
+# Route a phase in a scratch session and splice its nets, with the neighbours of the first phase,
+# into a DEF
+proc route_phase {phase edited changed_list output} {
+  set ::env(ECO_ROUTE_STEP) scratch
+  set ::env(ECO_ROUTE_PHASE) $phase
+  set ::env(ECO_SCRATCH_DEF) $::scratch_def
+  set saved_edited $::env(ECO_EDITED_DEF)
+  set saved_changed $::env(ECO_CHANGED_NETS)
+  set ::env(ECO_EDITED_DEF) $edited
+  set ::env(ECO_CHANGED_NETS) $changed_list
+  set failed [catch { exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) -no_splash \
+    $::script >@ stdout 2>@ stderr } message]
+  set ::env(ECO_EDITED_DEF) $saved_edited
+  set ::env(ECO_CHANGED_NETS) $saved_changed
+  unset ::env(ECO_ROUTE_STEP) ::env(ECO_ROUTE_PHASE) ::env(ECO_SCRATCH_DEF)
+  if { $failed } {
+    utl::error FLW 9213 "The scratch routing session of phase $phase failed: $message"
+  }
+  puts [format "ECO route: phase %s done after %.1f s" $phase \
+    [expr { ([clock milliseconds] - $::started) / 1000.0 }]]
+  set lists [list $changed_list]
+  if { $phase eq "changed" } {
+    lappend lists $::neighbour_list
+  }
+  set text ""
+  foreach path $lists {
+    set source [open $path]
+    append text [read $source]
+    close $source
+  }
+  set routed_list $::env(OBJECTS_DIR)/metal_route_nets_$phase.txt
+  set list [open $routed_list w]
+  puts -nonewline $list $text
+  close $list
+  if { [catch { exec python3 $::splice splice $edited $::scratch_def $routed_list $output \
+    >@ stdout 2>@ stderr } message] } {
+    utl::error FLW 9214 "The splice of phase $phase failed: $message"
+  }
 }
-unset ::env(ECO_ROUTE_STEP)
-puts [format "ECO route: scratch session done after %.1f s" [expr { ([clock milliseconds] - $started) / 1000.0 }]]
 
-# Splice the routed nets into the edited DEF
-if { [catch { exec python3 $splice splice $::env(ECO_EDITED_DEF) $scratch_def $::env(ECO_CHANGED_NETS) \
-  $::env(ECO_ROUTED_DEF) >@ stdout 2>@ stderr } message] } {
-  utl::error FLW 9214 "The splice failed: $message"
+# Route the changed nets and then the nets that gain branches above the routing layers
+route_phase changed $::env(ECO_EDITED_DEF) $::env(ECO_CHANGED_NETS) $phase_def
+if { [file size $upper_list] > 0 } {
+  route_phase upper $phase_def $upper_list $::env(ECO_ROUTED_DEF)
+} else {
+  file copy -force $phase_def $::env(ECO_ROUTED_DEF)
 }
 
 # Compare the routed DEF with the edited one
 set summary $::env(OBJECTS_DIR)/metal_route_summary.txt
 set compare_args [list --masks [join $frozen_masks ,] --lef $::env(TECH_LEF)]
 if { [catch { exec python3 $splice compare $::env(ECO_EDITED_DEF) $::env(ECO_ROUTED_DEF) $::env(ECO_CHANGED_NETS) \
-  {*}$compare_args --route-layers [join $route_layers ,] --summary $summary >@ stdout 2>@ stderr } message] } {
+  {*}$compare_args --route-layers [join $route_layers ,] --rerouted $neighbour_list --summary $summary \
+  >@ stdout 2>@ stderr } message] } {
   utl::error FLW 9215 "The routed DEF differs from the edited one outside the changed nets' wiring."
 }
 
@@ -302,6 +447,8 @@ foreach figure $figures {
   switch $kind {
     nets { puts "ECO route:   nets listed $name" }
     routed { puts "ECO route:   nets routed $name" }
+    neighbours { puts "ECO route:   neighbours routed again $name" }
+    neighbour_wire { puts [format "ECO route:   neighbour wire %.2f um before, %.2f um after" $name $value] }
     wire { puts [format "ECO route:   wire added on %s %.2f um" $name $value] }
     vias { puts "ECO route:   vias added on $name $value" }
   }

@@ -126,7 +126,16 @@ foreach line $plan {
       dict set lost [[$iterm getNet] getName] 1
       $iterm disconnect
     }
-    set layout_net [patch_net $net]
+    if { $net eq "@high" } {
+      # A stand-in's input held at 1 goes onto its group's high tie
+      set group [regsub {_[a-z0-9]+_[0-9]+$} $spare ""]
+      set layout_net [$block findNet ${group}_high]
+      if { $layout_net eq "NULL" } {
+        utl::error FLW 9174 "Spare $spare has no high tie ${group}_high."
+      }
+    } else {
+      set layout_net [patch_net $net]
+    }
     free_net $layout_net
     $iterm connect $layout_net
     dict set changed [$layout_net getName] 1
