@@ -4,7 +4,7 @@
 # SRAM_LIB and DESIGN as they are read.
 
 HANDOFF_DIR = build/handoff
-HANDOFF_LEVELS ?= demod demod_eco2
+HANDOFF_LEVELS ?= demod demod_eco2 demod_eco3
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SRAM_LIB ?= $(SRAM_LIB)
 

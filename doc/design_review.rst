@@ -260,9 +260,10 @@ typical-only view.
      - model check LLR scale, ``model/llr_scale.py``, bench runs of
        ``demod_eco3``
      - open: the model check and the bench of ``demod_eco3`` pass (its
-       new case fails on revision 2), but the change has no layout in
-       metal alone, since its 72 spare gates do not route with every
-       other wire held (record Change 3)
+       new case fails on revision 2), and its layout in metal alone is
+       routed and proved equal to its RTL, but sign-off fails it on setup
+       (-6.49 ns at ss) and slew, since its 77 spare gates reach about
+       650 um from the stage 5 registers (record Change 3)
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.

@@ -19,8 +19,9 @@ take them again with ``make handoff``. The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on the
-first two revisions. The third revision, which would make change 3 in metal
-alone, has no layout yet, because its route does not close.
+first two revisions. The third revision, ``demod_eco3``, makes change 3 in
+metal alone; its layout routes clean and is proved equal to its RTL, but
+sign-off fails it on setup (-6.49 ns at ss) and slew, so it is not signed off.
 The design is not signed off while its starting utilization target stays
 missed, which changes nothing at its boundary. Coordinates are in um from
 the die's south-west corner.
@@ -30,8 +31,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``: ``demod`` is the base layout and ``demod_eco2``
-the delivered revision, which carries the first two late changes. Each
+``build/handoff/LEVEL/``: ``demod`` is the base layout, ``demod_eco2``
+the delivered revision, which carries the first two late changes, and
+``demod_eco3`` the revision with change 3 in metal, which sign-off fails on
+timing and which is written for its evaluation only. Each
 level's views are made from its own final database, DEF, GDS and netlist,
 and are remade when the content of any of these changes. You should take
 the views of ``demod_eco2``.
@@ -288,17 +291,19 @@ with ``D`` tied low and ``RESET_B`` tied high.
 
 A later change in metal uses the pool as the script of change 3 does
 (``make eco3``): it takes the changed cone from the netlists before and
-after the change, maps it onto the spare kinds, wires each gate onto the
-nearest free spare of its kind, and routes only the changed nets, on met1 to
-met3, with every other wire held. A net that only gains pins keeps its
-wires and gets branches to the new pins. A group whose tie net already runs
-on met4 is left out, because freeing a spare from it would change that
-mask. A used spare flop keeps its clock and its place in its chain, and only
-``D`` and ``Q`` are rewired. Change 3 needs 72 spares spread over about
-1 mm of the central channel, and that route does not close (record
-Change 3): the pool serves a fix of a few gates beside its groups, not one
-of that size.
-
+after the change, maps it onto the spare kinds, lets a richer kind stand in
+for a simpler one with its spare inputs on the group's low or high tie
+(``a21oi_2``, ``o21ai_2``, ``a22oi_2`` or ``o22ai_2`` for ``nand2_2`` and
+``nor2_2``, for instance), proves the plan equal to the patch, wires each
+gate onto a free spare near the registers it serves, and routes the changed
+nets on met1 to met4. The router may move other signal wires on those layers
+to make way; clock wires, met5 and via4 stay as they are. A group whose tie
+net already runs on met5 is left out, because freeing a spare from it would
+change that mask. A used spare flop keeps its clock and its place in its
+chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 77 spares from 9
+groups and misses timing by 6.49 ns, because the five groups within 300 um of
+the stage 5 registers hold about 60 usable cells (record Change 3): the pool
+serves a fix of a few gates beside its groups, not one of that size.
 
 Modes
 =====

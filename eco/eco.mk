@@ -69,8 +69,8 @@ eco2: eco2-src
 
 # Change 3 in metal on change 2's routed layout
 # The patch is the changed cone of the patched netlist, mapped onto spare kinds and wired onto the
-# nearest free spares. Only the changed nets are routed, on met1 to met3, and every other wire, cell
-# and fill cell stays.
+# nearest free spares. The changed nets are routed on met1 to met4, where the router may move other
+# signal wires to make way; clock wires, every wire on met5 and its vias, cells and fill cells stay.
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO3_RESULTS = $(ECO3_DIR)/$(ECO_RESULTS)
 ECO3_FLOW = $(ECO_FLOW) WORK_HOME=$(abspath $(ECO3_DIR)/layout)
@@ -86,7 +86,7 @@ eco3: eco3-src
 	for view in odb sdc def; do cp $(ECO2_DIR)/$(ECO_RESULTS)/6_final.$$view $(ECO3_RESULTS)/start.$$view; done; \
 	$(ECO3_FLOW) run RUN_SCRIPT=$(ECO_SPARE_SCRIPT) RUN_LOG_NAME_STEM=eco_layout ECO_STEP=layout \
 	  ECO_LAYOUT=$(abspath $(ECO3_DIR)/patch/layout.txt); \
-	$(ECO_CONE) --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --before $(ECO2_DIR)/synth/$(DESIGN).v \
+	$(ECO_CONE) --no-reuse --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --before $(ECO2_DIR)/synth/$(DESIGN).v \
 	  --after $(ECO3_DIR)/synth/$(DESIGN).v --layout $(ECO3_DIR)/patch/layout.txt \
 	  --patch $(ECO3_DIR)/patch/patch.v --points $(ECO3_DIR)/patch/points.txt; \
 	excluded=$(ECO3_DIR)/patch/no_access.txt; \

@@ -7,9 +7,12 @@ two bits when ``qam_at[4]`` is low, which gives exactly the new rule for every 1
 no register, stage or port. The model, the specification, the interface guide and the bench's
 cases are patched with it (``eco/change3``), after changes 1 and 2.
 
-The change is to be made in metal alone on change 2's routed layout, with the base's spare cells.
-Its script (``make eco3``) runs to the route and stops there: the changed nets do not route with
-every other wire held. ``demod_eco3`` therefore has no layout, and sign-off fails it.
+The change is made in metal alone on change 2's routed layout, with the base's spare cells
+(``make eco3``). Its layout routes clean, changes no cell and no base layer, holds met5 and via4,
+and is proved equal to the patched RTL, but it misses setup by 6.49 ns and the slew limit on the
+patch's long nets, so sign-off fails ``demod_eco3``. The figures below are from the layout that
+``make eco3`` built from the sources of the commit that adds this record, and from the sign-off
+run of that layout.
 
 Scale
 -----
@@ -55,42 +58,150 @@ next state and the new cone's value under ``qam_at[4]`` low. Simulation only pro
 points; the equivalence check of a finished layout would prove the result. Neither reference
 document was read for this change.
 
-The new cone holds 83 cells over 29 inputs. Two of its nets equal gate outputs that the routed
-layout keeps by name and master, and are tapped there, which leaves 81. Synthesis onto the spare
-kinds alone (``tools/eco_map.tcl``) gives 71 to 102 gates, depending on which kinds are barred.
-The mapping that keeps every gate nearest its inputs and loads has 72 gates (9 ``a21oi_2``, 12
-``inv_2``, 11 ``mux2_2``, 24 ``nand2_2``, 15 ``nor2_2`` and 1 ``o22ai_2``).
+The new cone holds 83 cells over 28 inputs and the select. A first form of the script tapped two
+nets of the old netlist whose simulated values matched nets of the new cone on every pattern; on
+the first finished layout the workload failed on the final netlist (``BENCH FAIL workload: 409
+checks failed``, a QPSK field of slot 2 at -6 for -2), and without the taps sign-off's bench,
+equiv and rtl checks pass. ``make eco3`` therefore runs the cone with ``--no-reuse``: simulation
+proposes such nets, and one that agrees on every pattern may still differ.
 
-Spares and route
+Mapping onto spares
+-------------------
+
+Synthesis onto the spare kinds alone (``tools/eco_map.tcl``) gives 71 to 102 gates, depending on
+which kinds are barred. Each group has two of ``inv_2``, ``nand2_2`` and ``nor2_2`` and one of each
+other kind, while a mapping wants two dozen ``nand2_2``, so a one-to-one assignment spread the
+patch over 12 groups. ``tools/eco_spares.py`` now lets the richer kinds stand in: ``a21oi_2``,
+``o21ai_2``, ``a22oi_2`` and ``o22ai_2`` for ``nand2_2`` with the spare inputs left on the
+group's low tie, the same for ``nor2_2`` with inputs moved to the group's high tie, ``nor2_2``,
+``nand2_2`` and ``xor2_2`` for ``inv_2``, ``a22oi_2`` for ``a21oi_2`` and ``o22ai_2`` for
+``o21ai_2``. Each of the 18 stand-ins is proved against the Liberty functions before use, and the
+script's check failed on a stand-in given a wrong tie. A ``mux2_2`` that would land over 250 um
+from its target is built of three ``nand2_2`` and an inverter of its select. The select
+(``qam_at[4]``, whose register stands at x of 2,361 um) counts as lying beside the stage 5
+registers, since the old logic there reads it already. Gates that read nets of the old logic come
+first, then those on the deepest chains, and a local search of moves and swaps shortens the wire
+weighted by chain depth. The written plan, with every held pin, is proved equal to the patch by
+SAT in Yosys; that proof failed on a plan with one ``nand2_2`` given as a ``nor2_2``.
+
+The plan taken has 77 gates (4 ``a21oi_2``, 15 ``inv_2``, 5 ``mux2_2``, 27 ``nand2_2``, 11
+``nor2_2`` and 15 ``o21ai_2`` as mapped, with three ``mux2_2`` in the nand form; 26 on another
+kind), the farthest 278 um from its target and 6,357 um in all, from 9 groups: ``spare_eq_3`` to
+``_5`` (32), ``spare_llr_0`` to ``_2`` (31), ``spare_tracker_2`` (6), ``spare_eq_2`` (5) and
+``spare_est_ports_0`` (3). 235 of the 312 free spare gates stay free.
+
+Route
+-----
+
+The route of the changed nets with every other net held failed in each form tried (see below).
+``tools/eco_metal_route.tcl`` now holds only the clock nets and the nets with a shape above the
+routing layers as special wiring. Every other signal net keeps its wires as regular wires, which
+the router loads and may move to make way. With met1 to met3 as the routing layers and met4 held,
+nine routes (seeds 1, 2, 3, 5, 7 and 11, some going on from an earlier call) each left 1 to 13
+violations, all in the central channel at x of 2,174 and 2,383 to 2,413 um where the nets from
+the western spares cross the vertical channel's wiring, and one with met4 open to the router but
+not to the comparison moved neighbours onto met4 and was refused by it. With met1 to met4 as the
+routing layers the patch routed clean in one call of 32 s (seed 5).
+
+On the final layout of ``make eco3``:
+
+- changed nets: 127 (94 routed anew: new nets, the group tie nets that lose a spare and the
+  registers' old input nets; 33 that gain branches), with 5,307, 3,399, 12,707 and 5,912 um of new
+  wire on met1 to met4 and 372 mcon, 1,103 via, 723 via2 and 734 via3 cuts;
+- neighbours moved: 1,208 of 33,798 signal nets changed their wiring, which grew by 1,173 um in all
+  (2,242,313 to 2,243,486 um); no clock net moved;
+- masks: mcon, met1, via, met2, via2, met3, via3 and met4 change; met5 and via4, which carry the
+  grid's top straps and their vias, are held and equal to the start (1,189 and 1,148 shapes), and
+  sign-off's frozen check passes with placement, base layers, clock tree, pins, pin order, outline,
+  ports and those two masks kept; the supply wiring, including the met4 straps, equals the start;
+- router: 0 violations in the scratch session and in the whole layout, 0 wiring faults, 0 antenna
+  violations.
+
+Results
+-------
+
+Sign-off of ``demod_eco3`` on that layout (``signoff run signoff/demod_eco3.toml``) passes equiv,
+rtl, bench, frozen, routing, clocks, ir and power, and fails two checks:
+
+- slack: setup at ss is -6.49 ns, from ``u_eq.s4_u_i[5]`` to ``u_eq.s5_la_i[1]``, and 6 of 11,562
+  endpoints miss (24.12 ns in all), the worst five ``u_eq.s5_la_i[1]``, ``[2]``, ``[0]`` and
+  ``[3]`` (-6.49 to -4.27 ns) and ``u_eq.s5_la_r[0]`` (-1.41 ns). In the flow's report of the same
+  layout (-6.41 ns) the worst path leaves the stage 4 register at 6.58 ns, runs through spares in
+  ``spare_tracker_2`` and ``spare_eq_2`` about 650 um to the west, where ``spare_eq_2_a21oi_0``
+  drives 483 fF back east in 6.6 ns, and reaches the register at 21.05 ns against 13.9 ns
+  required;
+- electrical: 281 pins over the 0.75 ns slew limit at ss (worst 8.98 ns at
+  ``spare_llr_1_inv_1/A``) and 25 over their capacitance limit, on the patch's long nets.
+
+The equivalence checker proves the routed netlist equal to the patched RTL (``make
+eco3-equivalence``: equivalent). The own checks of revision 3 pass (``make eco3-checks``: four-state
+after reset, scan flush, clock report). Before the changes above, layouts of earlier plans missed
+setup by 13.6 to 20.4 ns (the flow's report), where ``mux2_2`` spares 500 um away left gates of
+the old logic such as ``o21ai_0`` driving the wire there and back.
+
+Sign-off excerpt
 ----------------
 
-The stage 4 and 5 registers stand at the east end of the equalizer (x of 3,010 to 3,056 um).
-Only three spare groups lie within 150 um of them, with 42 spares, so the 72 gates came from 12
-groups between x of 2,044 and 3,061 um, the farthest 649 um from its target and 14,463 um in all
-between the spares and their targets. The change touches 123 nets: 92 routed anew (new nets,
-tie nets that lose a spare, the registers' old input nets), which ``tools/eco_held.py`` checks
-have no wire on met4 or met5 at the start, and 31 that only gain pins and keep their wires.
+The check lines of the recorded sign-off run of ``demod_eco3``
+(``signoff run signoff/demod_eco3.toml --record``), its notes left out::
 
-The route (``tools/eco_metal_route.tcl``) holds every other net as special wiring and routes the
-changed nets on met1 to met3. It failed in each of four attempts. In the first three the router
-found spare pins walled in by held wires (``spare_tracker_1``, ``spare_host_0``), which the
-script then left out. In the fourth it found one pin of a net that only gains pins walled in
-(``rebuffer6895/A`` on ``qam_at[4]``), and stopped after its first pass with 6,837 violations,
-nearly all shorts against held wires on met1 and met2, many in columns 3 and 4 of the central
-channel, its densest spans. With the nets that only gain pins held as well, the first pass left 2,609 violations and the
-router stopped as unable to close ("35214 nets met in far more places than rounds can part").
-In an earlier attempt, letting the changed nets use met4 as well left 6,363.
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 59 s
+   PASS  crossings    6 of 6 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  macros       7 of 7 items passed, 86 s
+   PASS  parasitics   3 of 3 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   FAIL  electrical   7 of 19 items passed, 104 s
+           fail slew/func/ss_100C_1v60: 281 pins over; worst spare_llr_1_inv_1/A 8.979 ns (at most 0.75), spare_eq_2_a21oi_0/Y 8.955 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 25 pins over; worst spare_eq_2_a21oi_0/Y 482.8 fF (at most 77.83), u_eq.s4_u_r[6]$_DFF_P_/Q 258.5 fF (at most 102.5)
+   PASS  corners      12 of 12 items passed, 106 s
+   FAIL  slack        47 of 48 items passed, 107 s
+           fail setup/func/ss_100C_1v60: -6.49 ns (at least 0), u_eq.s4_u_i[5]$_DFF_P_/Q to u_eq.s5_la_i[1]$_DFF_P_/D; 6 of 11562 endpoints miss, by 24.12 ns in all
+   PASS  bench        16 of 16 items passed, 110 s
+   PASS  constrained  19 of 19 items passed, 153 s
+   PASS  clocks       16 of 16 items passed, 154 s
+   PASS  exceptions   3 of 3 items passed, 156 s
+   PASS  sdc          23 of 23 items passed, 160 s
+   PASS  frozen       9 of 9 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 175 s
+   PASS  routing      6 of 6 items passed, 236 s
+   PASS  power        4 of 4 items passed, 339 s
+   PASS  ir           2 of 2 items passed, 369 s
+   PASS  rtl          7 of 7 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 389 s
+   PASS  gatesim      24 of 24 items passed, 451 s
+   PASS  lvs          10 of 10 items passed, 455 s
+   PASS  drc          3 of 3 items passed, 717 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL demod_eco3 (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
 
-The route stage itself was seen to work on a test edit of 9 spares and 13 nets (about 500 um of
-wire) on the base: 0 violations, every other net and the met4, via3, met5 and via4 shapes equal
-to the start, and its comparison failed on a DEF with one held met2 or met4 wire lengthened and on
-a via3 added to a changed net.
+Earlier routes with every other net held
+-----------------------------------------
+
+The first form of the route held every net but the changed ones as special wiring and routed the
+changed nets on met1 to met3 (72 gates then, from 12 groups as far as x of 2,044 um). It failed in
+each of four attempts: spare pins walled in by held wires (``spare_tracker_1``, ``spare_host_0``,
+then ``rebuffer6895/A`` on ``qam_at[4]``), then 6,837 violations after the router's first pass,
+nearly all shorts against held wires on met1 and met2; with the nets that only gain pins held as
+well, 2,609; with met4 open, 6,363. That route stage was seen to work on a test edit of 9 spares
+and 13 nets on the base, and its comparison failed on a DEF with one held met2 or met4 wire
+lengthened and on a via3 added to a changed net.
 
 What stays open
 ---------------
 
-A metal-only form of this change needs about 70 gates where the pool holds 14 a group, and the
-groups beside the stage 5 registers cannot hold it. The masks that a finished change 3 would
-change are mcon, met1, via, met2, via2 and met3; met4, via3, met5 and via4 are held by
-``signoff/demod_eco3.toml``. No layout, timing, equivalence proof, scan flush or clock report
-exists for revision 3. The pool was not enlarged for this change.
+Change 3 has a routed, proved layout but is not signed off: its setup and slew misses come from
+gates placed up to about 650 um from the stage 5 registers, because the patch needs 77 gates where
+the five groups within 300 um of them hold about 60 usable cells of the right kinds. The pool was
+not enlarged for this change. The unused ``buf_4`` spares could repeat the longest nets, and a
+mapping that keeps every chain within those five groups would have to take fewer gates; neither
+was tried. Neither reference document was read for this change.

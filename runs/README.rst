@@ -51,7 +51,8 @@ u45                 utilization      global route  -11.38    --        --       
 make final          spare cells      GDS           +0.715    0.00      +0.119     --        0    34.2%
 make eco1           spare cells      GDS           +0.678    0.00      +0.060     --        0    --
 make eco2           spare cells      GDS           +0.393    0.00      +0.059     --        0    --
-make eco3           change 3         route         --        --        --         --        --   --
+make eco3, held     change 3         route         --        --        --         --        --   --
+make eco3           change 3         GDS           -6.49     -24.12    +0.067     --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
@@ -60,8 +61,9 @@ the flow's figure after the clock tree, of the rows from ``make final`` on sign-
 their hold is sign-off's at ff. The three rows before the last two are the 3.85 mm2 strip and its
 changes; the next two are the outlines that meet the starting utilization, with the flow's WNS
 after the repairs on global routes. The last four are the base with the spare pool, changes 1 and
-2 on it, and change 3, whose route of the changed nets alone stopped with 6,837 router
-violations.
+2 on it, and change 3: first the route of the changed nets with every other wire held, which
+stopped with 6,837 router violations, then the layout whose route may move other signal wires
+(WNS and TNS sign-off's at ss, hold sign-off's worst).
 
 Records:
 
@@ -74,7 +76,7 @@ Records:
 - ``2026-12-23-release.rst``: the release run 1.1 on the 3.85 mm2 strip.
 - ``2026-12-23-utilization.rst``: the strip at 42% and 45% starting utilization does not route.
 - ``2026-12-23-spares.rst``: the spare pool in the base, and changes 1 and 2 on it.
-- ``2026-12-23-eco3.rst``: change 3 in metal, whose route does not close.
+- ``2026-12-23-eco3.rst``: change 3 in metal: mapping, route and the timing it misses.
 - ``2026-12-23-release-1.2.rst``: the release run 1.2.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.

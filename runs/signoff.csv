@@ -46,3 +46,19 @@ demod_eco2,setup_slack_ns,0.393114
 demod_eco2,synth_cells,23115
 demod_eco2,timed_endpoints,24002
 demod_eco2,wire_length_um,2.38865e+06
+demod_eco3,bench_symbol_cycles,6704
+demod_eco3,bench_symbol_latency,6700
+demod_eco3,cell_area_um2,357288
+demod_eco3,core_area_um2,3.79869e+06
+demod_eco3,die_area_um2,3.84999e+06
+demod_eco3,eco3_cells,0
+demod_eco3,excepted_endpoints,438
+demod_eco3,exceptions,15
+demod_eco3,hold_slack_ns,0.066851
+demod_eco3,max_delays_ns,11.198
+demod_eco3,period_ns,11.198
+demod_eco3,power_mw,89.1582
+demod_eco3,setup_slack_ns,-6.49001
+demod_eco3,synth_cells,23147
+demod_eco3,timed_endpoints,24002
+demod_eco3,wire_length_um,2.41638e+06

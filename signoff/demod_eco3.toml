@@ -11,8 +11,8 @@ gds = "build/eco3/layout/results/sky130hd/demod/eco/6_final.gds"
 [frozen]
 start = "build/eco3/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["met4", "via3", "met5", "via4"]
-reason = "change 3 is made in metal alone: the changed logic is built from spare cells that the base already holds, so every cell, the fill and the clock tree stay as they are. The changed nets are routed on met1 to met3, and met4, met5 and the vias above met3 carry the power grid and the long wires that the change does not need, so their masks are held"
+layers = ["met5", "via4"]
+reason = "change 3 is made in metal alone: the changed logic is built from spare cells that the base already holds, so every cell, the fill and the clock tree stay as they are. The changed nets are routed on met1 to met4, and the router may move other signal wires there to make way; met5 and via4 carry the power grid's top straps and their vias, which the change does not need, so their masks are held. met4 and via3 change, since with them held the route left violations in the central channel"
 
 # change 3 adds, moves, resizes and removes no cell
 [[goal]]
