@@ -12,10 +12,8 @@ specified in *Brambling-DEMOD ports and registers*.
 
 The outline and the pin positions below are those of the release runs 1.1
 and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
-Liberty views that ``make handoff`` wrote from the layouts of release 1.1
-(record Release run 1.1) and were not measured again on the layouts of
-release 1.2, whose tree differs by the spare flops and the new placement;
-take them again with ``make handoff``. The late changes keep the base's
+Liberty views that ``make handoff`` wrote from the layouts of release 1.2 and of change 3 (run of
+``make handoff`` after commit 0a4be3e, record Change 3). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on the
@@ -372,19 +370,23 @@ the latest clocked pins inside the block are reached at:
    * - Corner
      - ``clk``, ``demod``
      - ``clk``, ``demod_eco2``
-     - ``hclk``, both
+     - ``clk``, ``demod_eco3``
+     - ``hclk``, all three
    * - ss
-     - 3.20 to 3.91 ns
-     - 3.21 to 3.91 ns
-     - 1.75 to 1.87 ns
+     - 3.45 to 4.11 ns
+     - 3.47 to 4.11 ns
+     - 3.60 to 4.11 ns
+     - 1.66 to 1.79 ns
    * - tt
-     - 1.75 to 2.08 ns
-     - 1.75 to 2.08 ns
-     - 0.96 to 1.02 ns
+     - 1.84 to 2.19 ns
+     - 1.85 to 2.20 ns
+     - 1.93 to 2.21 ns
+     - 0.91 to 0.97 ns
    * - ff
-     - 1.14 to 1.35 ns
-     - 1.14 to 1.35 ns
-     - 0.63 to 0.67 ns
+     - 1.20 to 1.41 ns
+     - 1.20 to 1.41 ns
+     - 1.25 to 1.42 ns
+     - 0.60 to 0.64 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,

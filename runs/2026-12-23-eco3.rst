@@ -133,6 +133,11 @@ rtl, bench, frozen, routing, clocks, ir and power, and fails two checks:
 - electrical: 281 pins over the 0.75 ns slew limit at ss (worst 8.98 ns at
   ``spare_llr_1_inv_1/A``) and 25 over their capacitance limit, on the patch's long nets.
 
+``make handoff`` writes the views of ``demod``, ``demod_eco2`` and ``demod_eco3`` and its view
+check passes on each (run after commit 0a4be3e, 365 s). In ``demod_eco3``'s models the earliest
+clocked pin of ``clk`` is reached 0.13 ns later at ss than in ``demod_eco2`` (3.60 against 3.47 ns;
+the latest 4.11 ns in both), although the clock wiring is held; the cause was not analysed.
+
 The equivalence checker proves the routed netlist equal to the patched RTL (``make
 eco3-equivalence``: equivalent). The own checks of revision 3 pass (``make eco3-checks``: four-state
 after reset, scan flush, clock report). Before the changes above, layouts of earlier plans missed
