@@ -40,3 +40,44 @@ the scan flush failed all nine of its runs, since no layout exists. The lines of
 The floorplan check reports the starting utilization as open (34.2%, 34.54% with the spare pool),
 with the figure that ``tb/pending`` lists; sign-off does not judge it. ``make handoff`` was not run
 after this release run.
+
+Second run, with change 3 laid out
+----------------------------------
+
+A second run of ``make signoff`` from a clean checkout of commit 0a4be3e, which lays out change 3
+in metal (record Change 3), with an empty ``build/`` folder beside the shared lock, took 57
+minutes on 15 cores, beside a CI run of the same commit for its first twelve, and exited with
+status 2 for change 3 alone. The base and the first two revisions gave the verdicts and figures of
+the first run, and ``demod_eco3`` those of its record, with ``record`` passing on all four levels
+against ``runs/signoff.csv``:
+
+==============  ==============  ===============  =============  ==============================
+level           verdict         setup, ss        hold, worst    cells of the change
+==============  ==============  ===============  =============  ==============================
+``demod``       SIGNOFF PASS    +0.715 ns        +0.119 ns      --
+``demod_eco1``  SIGNOFF PASS    +0.678 ns        +0.060 ns      240 added, 2 moved (242)
+``demod_eco2``  SIGNOFF PASS    +0.393 ns        +0.059 ns      243 added, none moved
+``demod_eco3``  SIGNOFF FAIL    -6.49 ns         +0.067 ns      none; 77 spares used
+==============  ==============  ===============  =============  ==============================
+
+The three equivalence proofs (changes 1, 2 and 3 against their patched RTL) gave "equivalent".
+The own checks passed on each level they cover: floorplan (utilization open as before, the spare
+pool count passing), macro channels and region density on the base, the four-state check, the
+scan flush of all eight chains and the clock report on the base and on each of the three
+revisions, and change 2's unit bench. The lines of the run::
+
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    FAIL  electrical   7 of 19 items passed, 90 s
+    FAIL  slack        47 of 48 items passed, 90 s
+      fail setup/func/ss_100C_1v60: -6.49 ns (at least 0), u_eq.s4_u_i[5]$_DFF_P_/Q to
+      u_eq.s5_la_i[1]$_DFF_P_/D; 6 of 11562 endpoints miss, by 24.12 ns in all
+    SIGNOFF FAIL demod_eco3 (not signed off): 29 passed; failed: slack, electrical; not
+      applicable: rebuilt, levels, faults
+    Floorplan check: OPEN utilization: 34.2% against the target of 45% +- 3, 30270 cells of
+      325774 um2 in the 953310 um2 that the macros leave free, listed in tb/pending
+    Floorplan check: PASS spare pool: 360 spare cells placed, 360 planned in 24 groups of 15
+
+``make handoff`` was run on the layouts of the working build after that commit (record Change 3),
+not on those of this run.

@@ -25,13 +25,14 @@ removed, routes clean with met5 and via4 held and is proved equal to its RTL, bu
 the stage 5 registers. The design is also **not signed off** because the 45% starting
 utilization, which the project's floorplan check judges, is missed.
 
-The figures of the first three levels come from one `make signoff` run from a clean checkout of
-commit c635d15, the release run (record [release run 1.2](runs/2026-12-23-release-1.2.rst)), and
-equal those in [runs/signoff.csv](runs/signoff.csv); the commits since then change only change 3's
-scripts and the documents, and the tag `v1.2` is on the first of them to record that run. The
-`demod_eco3` column comes from `make eco3`, `make eco3-equivalence`, `make eco3-checks` and the
-sign-off of that layout, run on the sources of the commit that adds them (record
-[change 3](runs/2026-12-23-eco3.rst)), not from a release run. Timing and power that involve the SRAMs rest on their typical-only view with a 10%
+Every figure below comes from one `make signoff` run from a clean checkout of commit 0a4be3e, the
+second release run of 1.2 (record [release run 1.2](runs/2026-12-23-release-1.2.rst)), which built
+the base, the three changes and their three proofs, ran the whole sign-off of all four levels and
+the own checks, and exited with status 2 for change 3 alone; its figures equal those in
+[runs/signoff.csv](runs/signoff.csv), and those of the first three levels equal the first release
+run's, of commit c635d15, which the tag `v1.2` marks. The later commits change only documents.
+Where the `demod_eco3` column names `make eco3-checks`, the figure is from that step of the same
+run (record [change 3](runs/2026-12-23-eco3.rst)). Timing and power that involve the SRAMs rest on their typical-only view with a 10%
 derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
