@@ -29,7 +29,7 @@ ECO_SCRIPT = $(CURDIR)/tools/eco.tcl
 
 # Change in metal: changed cone, mapping onto spare cells, wiring and routing of the changed nets
 ECO_CONE = python3 tools/eco_cone.py
-ECO_SPARE_MAP = python3 tools/eco_spares.py
+ECO_SPARE_MAP = PYTHONHASHSEED=0 python3 tools/eco_spares.py
 ECO_SPARE_SCRIPT = $(CURDIR)/tools/eco_spares.tcl
 ECO_HELD = python3 tools/eco_held.py
 ECO_METAL_ROUTE = $(CURDIR)/tools/eco_metal_route.tcl
