@@ -115,7 +115,7 @@ final: check-route $(RESULTS)/6_final.gds
 
 # Whole sign-off of the base and of the three revisions, then the own checks of each
 # Every level is signed off and checked even when an earlier one fails, change 3 included, whose
-# routing in metal alone does not close yet; make fails at the end.
+# layout in metal alone misses the slew limit; make fails at the end.
 signoff: final
 	$(MAKE) eco1 eco2 eco1-equivalence eco2-equivalence
 	status=0; \
@@ -170,7 +170,8 @@ xstate: $(SYNTH_DIR)/$(DESIGN).v
 scan-check: $(RESULTS)/6_final.odb
 	tests/scan/run.sh
 
-# Continuous integration: bench, mutants, unit benches, model checks, then the flow through placement
+# Continuous integration: bench, mutants, unit benches, model checks, the exhaustive check of change
+# 3's patch in spare kinds, then the flow through placement
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) eco2-src eco3-src
@@ -180,6 +181,8 @@ ci:
 	$(MAKE) eco1-early eco2-early eco3-early
 	tests/run_unit.sh
 	python3 model/check_model.py
+	mkdir -p build/ci/change3
+	python3 eco/change3/spares.py --netlist build/ci/change3/spares.v --taps build/ci/change3/taps.txt
 	$(MAKE) ci-flow
 
 ci-flow: place check-floorplan check-regions check-channels early equivalence

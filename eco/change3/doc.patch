@@ -85,7 +85,7 @@ index 0f15ed1..cac576e 100644
  
  #. The tracker skips its update on any subcarrier whose slicer error exceeds
     a quarter of the constellation spacing, and it holds the slot's remaining
-@@ -1249,8 +1253,25 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1249,8 +1253,27 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     the first change alone. The register file grows by 91 cells, and the
     other units move by a net 34 cells of restructuring.
  
@@ -108,11 +108,13 @@ index 0f15ed1..cac576e 100644
  Each change is an RTL patch and a script on the routed database, proved
 -equivalent to the patched RTL and signed off again.
 +equivalent to the patched RTL and signed off again. The script of change 3
-+may only rewire spare cells and route on met1 to met3.
++uses spare cells alone: it may rewire their inputs and those of the gates
++that end the old rounding, and routes on met1 to met4 with met5 and via4
++held.
  
  
  Verification
-@@ -1409,9 +1430,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1409,9 +1432,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on all three levels, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
