@@ -261,9 +261,11 @@ typical-only view.
        ``demod_eco3``
      - open: the model check and the bench of ``demod_eco3`` pass (its
        new case fails on revision 2), and its layout in metal alone is
-       routed and proved equal to its RTL, but sign-off fails it on setup
-       (-6.49 ns at ss) and slew, since its 77 spare gates reach about
-       650 um from the stage 5 registers (record Change 3)
+       routed, meets setup (+0.393 ns at ss) and hold and is proved equal
+       to its RTL, but sign-off fails it on slew (118 pins over the limit
+       at ss, worst 1.65 ns), since its 65 spares lie up to 420 um from
+       the weakly driven old nets they read (record Change 3, sign-off run
+       of 038e58c's layout)
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.

@@ -12,14 +12,16 @@ specified in *Brambling-DEMOD ports and registers*.
 
 The outline and the pin positions below are those of the release runs 1.1
 and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
-Liberty views that ``make handoff`` wrote from the layouts of release 1.2 and of change 3 (run of
-``make handoff`` after commit 0a4be3e, record Change 3). The late changes keep the base's
+Liberty views that ``make handoff`` wrote from the layouts of release 1.2 (run after commit
+0a4be3e) and, for ``demod_eco3``, from the layout of change 3 that commit 038e58c builds
+(``make handoff-demod_eco3``, record Change 3). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on the
 first two revisions. The third revision, ``demod_eco3``, makes change 3 in
-metal alone; its layout routes clean and is proved equal to its RTL, but
-sign-off fails it on setup (-6.49 ns at ss) and slew, so it is not signed off.
+metal alone; its layout routes clean, meets timing and is proved equal to
+its RTL, but sign-off fails it on slew (118 pins over the limit at ss), so it
+is not signed off.
 The design is not signed off while its starting utilization target stays
 missed, which changes nothing at its boundary. Coordinates are in um from
 the die's south-west corner.
@@ -32,7 +34,7 @@ Hand-off views
 ``build/handoff/LEVEL/``: ``demod`` is the base layout, ``demod_eco2``
 the delivered revision, which carries the first two late changes, and
 ``demod_eco3`` the revision with change 3 in metal, which sign-off fails on
-timing and which is written for its evaluation only. Each
+slew and which is written for its evaluation only. Each
 level's views are made from its own final database, DEF, GDS and netlist,
 and are remade when the content of any of these changes. You should take
 the views of ``demod_eco2``.
@@ -289,19 +291,25 @@ with ``D`` tied low and ``RESET_B`` tied high.
 
 A later change in metal uses the pool as the script of change 3 does
 (``make eco3``): it takes the changed cone from the netlists before and
-after the change, maps it onto the spare kinds, lets a richer kind stand in
-for a simpler one with its spare inputs on the group's low or high tie
-(``a21oi_2``, ``o21ai_2``, ``a22oi_2`` or ``o22ai_2`` for ``nand2_2`` and
-``nor2_2``, for instance), proves the plan equal to the patch, wires each
-gate onto a free spare near the registers it serves, and routes the changed
-nets on met1 to met4. The router may move other signal wires on those layers
+after the change and writes the change in the spare kinds, reading nets of
+the old logic where they hold a term it needs and rewiring input pins of the
+old gates that end the changed logic, so that those gates keep their place.
+It places the gates on free spares against an estimate of each net's load
+and its driver's limit, may put free ``buf_4`` and ``inv_2`` spares on long
+nets as repeaters, lets a richer kind stand in for a simpler one with its
+spare inputs on the group's low or high tie (``a21oi_2``, ``o21ai_2``,
+``a22oi_2`` or ``o22ai_2`` for ``nand2_2`` and ``nor2_2``, for instance),
+proves the edited layout's changed register inputs equal to the patch, and
+routes the changed nets on met1 to met4. The router may move other signal wires on those layers
 to make way; clock wires, met5 and via4 stay as they are. A group whose tie
 net already runs on met5 is left out, because freeing a spare from it would
 change that mask. A used spare flop keeps its clock and its place in its
-chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 77 spares from 9
-groups and misses timing by 6.49 ns, because the five groups within 300 um of
-the stage 5 registers hold about 60 usable cells (record Change 3): the pool
-serves a fix of a few gates beside its groups, not one of that size.
+chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 65 spares from 6
+groups and meets timing, but 118 pins miss the slew limit at ss, because its
+gates read 38 weakly driven nets of the old logic in a corner of the
+equalizer where only ``spare_eq_5`` stands within 30 um (record Change 3):
+the pool serves a fix of a few gates beside its groups, not one of that
+size.
 
 Modes
 =====
@@ -375,17 +383,17 @@ the latest clocked pins inside the block are reached at:
    * - ss
      - 3.45 to 4.11 ns
      - 3.47 to 4.11 ns
-     - 3.60 to 4.11 ns
+     - 3.56 to 4.11 ns
      - 1.66 to 1.79 ns
    * - tt
      - 1.84 to 2.19 ns
      - 1.85 to 2.20 ns
-     - 1.93 to 2.21 ns
+     - 1.91 to 2.20 ns
      - 0.91 to 0.97 ns
    * - ff
      - 1.20 to 1.41 ns
      - 1.20 to 1.41 ns
-     - 1.25 to 1.42 ns
+     - 1.23 to 1.41 ns
      - 0.60 to 0.64 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against

@@ -81,3 +81,43 @@ revisions, and change 2's unit bench. The lines of the run::
 
 ``make handoff`` was run on the layouts of the working build after that commit (record Change 3),
 not on those of this run.
+
+Third run, with change 3 written in spare kinds
+-----------------------------------------------
+
+A third run of ``make signoff`` from a clean checkout of commit 038e58c, which writes change 3 in
+spare kinds and rewires the old gates that end its rounding (record Change 3), with an empty
+``build/`` folder beside the shared lock, took 55 minutes on 15 cores, beside a CI run of the same
+commit for its first twelve, and exited with status 2 for change 3 alone. Change 3's plan equals,
+line for line, the one that the working build of the same sources wrote. The base and the first
+two revisions gave the verdicts and figures of the first run, and ``demod_eco3`` those of its
+record, with ``record`` passing on all four levels against ``runs/signoff.csv``:
+
+==============  ==============  ===============  =============  ==============================
+level           verdict         setup, ss        hold, worst    cells of the change
+==============  ==============  ===============  =============  ==============================
+``demod``       SIGNOFF PASS    +0.715 ns        +0.119 ns      --
+``demod_eco1``  SIGNOFF PASS    +0.678 ns        +0.060 ns      240 added, 2 moved (242)
+``demod_eco2``  SIGNOFF PASS    +0.393 ns        +0.059 ns      243 added, none moved
+``demod_eco3``  SIGNOFF FAIL    +0.393 ns        +0.077 ns      none; 65 spares used
+==============  ==============  ===============  =============  ==============================
+
+The three equivalence proofs gave "equivalent", and the own checks passed on each level they
+cover, as in the second run. The lines of the run that differ from the second run's::
+
+    FAIL  electrical   13 of 19 items passed, 134 s
+      fail slew/func/ss_100C_1v60: 118 pins over; worst spare_llr_2_xor2_0/A 1.65 ns (at most
+      0.75), spare_eq_3_inv_0/A 1.65 ns (at most 0.75)
+      fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_eq.s4_u_r[6]$_DFF_P_/Q 113.1 fF
+      (at most 102.5)
+      fail slew/func/tt_025C_1v80: 11 pins over; worst spare_llr_2_xor2_0/A 0.9829 ns (at most
+      0.75), spare_eq_3_inv_0/A 0.9828 ns (at most 0.75)
+    PASS  slack        48 of 48 items passed, 135 s
+    PASS  frozen       9 of 9 items passed, 146 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL demod_eco3 (not signed off): 30 passed; failed: electrical; not applicable:
+      rebuilt, levels, faults
+
+The shift mode repeats the two ss lines and the tt line. ``make handoff`` was not run in this
+run; the views of ``demod_eco3`` that the integration notes quote come from the working build of
+the same sources.
