@@ -182,7 +182,8 @@ ci:
 	tests/run_unit.sh
 	python3 model/check_model.py
 	mkdir -p build/ci/change3
-	python3 eco/change3/spares.py --netlist build/ci/change3/spares.v --taps build/ci/change3/taps.txt
+	python3 eco/change3/spares.py --liberty $(CELL_LIB) --cone eco/change3/old_cone.txt \
+	  --netlist build/ci/change3/spares.v --taps build/ci/change3/taps.txt
 	$(MAKE) ci-flow
 
 ci-flow: place check-floorplan check-regions check-channels early equivalence

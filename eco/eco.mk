@@ -69,10 +69,11 @@ eco2: eco2-src
 
 # Change 3 in metal on change 2's routed layout
 # The cone tool finds the changed register inputs from the two netlists. eco/change3/spares.py
-# writes the change in spare kinds, reading nets of the old logic (taps) and rewiring two input pins
-# of each old gate that ends bits 0 to 2, and checks it for every U. The placement puts it on free
-# spares against an estimate of each net's load, with spare buffers as repeaters, and proves the
-# edited layout's changed register inputs equal to the patch. The changed nets are routed on met1 to
+# writes the change in spare kinds: selects and saturation terms whose outputs take over the input
+# pins of the old rounding that read bits 8 to 2 of U, so that the old logic rounds the shifted
+# value; it checks its old logic against change 2's final netlist and the whole for every U. The
+# placement puts it on free spares against an estimate of each net's load, with spare buffers as
+# repeaters, and proves the edited layout's changed register inputs equal to the patch. The changed nets are routed on met1 to
 # met4, where the router may move other signal wires to make way; clock wires, every wire on met5
 # and its vias, cells and fill cells stay.
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -93,7 +94,9 @@ eco3: eco3-src
 	$(ECO_CONE) --no-reuse --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --before $(ECO2_DIR)/synth/$(DESIGN).v \
 	  --after $(ECO3_DIR)/synth/$(DESIGN).v --layout $(ECO3_DIR)/patch/layout.txt \
 	  --patch $(ECO3_DIR)/patch/patch.v --points $(ECO3_DIR)/patch/points.txt; \
-	python3 eco/change3/spares.py --netlist $(ECO3_DIR)/patch/spares.v --taps $(ECO3_DIR)/patch/taps.txt; \
+	python3 eco/change3/spares.py --liberty $(CELL_LIB) --cone eco/change3/old_cone.txt \
+	  --start-netlist $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v --netlist $(ECO3_DIR)/patch/spares.v \
+	  --taps $(ECO3_DIR)/patch/taps.txt; \
 	excluded=$(ECO3_DIR)/patch/no_access.txt; \
 	: > $$excluded; \
 	for attempt in 1 2 3 4; do \
@@ -101,7 +104,8 @@ eco3: eco3-src
 	  $(ECO_SPARE_MAP) --liberty $(CELL_LIB) --patch $(ECO3_DIR)/patch/patch.v --points $(ECO3_DIR)/patch/points.txt \
 	    --layout $(ECO3_DIR)/patch/layout.txt --start-def $(ECO3_RESULTS)/start.def --exclude $$excluded \
 	    --work $(ECO3_DIR)/patch --plan $(ECO3_DIR)/patch/plan.txt --mapped $(ECO3_DIR)/patch/spares.v \
-	    --taps $(ECO3_DIR)/patch/taps.txt --start-netlist $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v --select-copy; \
+	    --taps $(ECO3_DIR)/patch/taps.txt --start-netlist $(ECO2_DIR)/$(ECO_RESULTS)/6_final.v \
+	    --start-spef $(ECO2_DIR)/$(ECO_RESULTS)/6_final.spef --select-copy; \
 	  $(ECO3_FLOW) run RUN_SCRIPT=$(ECO_SPARE_SCRIPT) RUN_LOG_NAME_STEM=eco_spares ECO_STEP=apply \
 	    ECO_PLAN=$(abspath $(ECO3_DIR)/patch/plan.txt) ECO_CHANGED_NETS=$(abspath $(ECO3_DIR)/patch/changed_nets.txt) \
 	    ECO_EDITED_ODB=$(abspath $(ECO3_DIR)/patch/edited.odb) ECO_EDITED_DEF=$(abspath $(ECO3_DIR)/patch/edited.def); \

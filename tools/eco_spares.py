@@ -108,6 +108,9 @@ MUX_REACH_UM = 250.0
 # Places of patch ports that stand elsewhere than their driver: a tapped net joins the patch where
 # its nearest pin lies
 PORT_PLACES = {}
+# Places of the old logic's pins that move onto the patch, which count with the changed register
+# inputs where the patch ends
+REWIRED_PLACES = []
 
 
 def decompose_muxes(gates, names):
@@ -175,13 +178,22 @@ def check_stand_ins(liberty):
     print(f"eco_spares: {sum(len(entries) for entries in STAND_INS.values())} stand-ins proved against {liberty}")
 
 
-def stand_ins(master):
-    """Return the kinds that can serve a mapped master, with pin map, held pins and extra cost."""
+# A repeater stands only on a kind of strong drive: in layouts of change 3 in selects, nor2_2
+# spares standing in for inverters on 100 um nets read 0.886 and 0.900 ns at ss, where the
+# estimate had put them within their load
+REPEATER_KINDS = {"inv_2", "nand2_2", "buf_4"}
+
+
+def stand_ins(master, name=None):
+    """Return the kinds that can serve a mapped master, with pin map, held pins and extra cost;
+    for a repeater of the placement (a gate named p_rep_*), only the kinds of strong drive."""
     kind = master[len(PREFIX):]
     if kind not in STAND_INS:
         return [(master, None, {}, 0.0)]
     result = []
     for spare, pins, held in STAND_INS[kind]:
+        if name is not None and name.startswith("p_rep_") and spare not in REPEATER_KINDS:
+            continue
         cost = RICHER_UM * len(held) + HIGH_TIE_UM * sum(held.values())
         result.append((PREFIX + spare, pins, held, cost))
     return result
@@ -219,7 +231,7 @@ def assign(gates, ports, spares, places, polish=None):
 
     # The select's register lies far from the changed registers, but the old logic there reads the
     # select already, so its net passes them: it counts as lying at their mean place
-    sinks = [register_place(port) for port, (role, _, _) in ports.items() if role == "sink"]
+    sinks = [register_place(port) for port, (role, _, _) in ports.items() if role == "sink"] + REWIRED_PLACES
     sink_centre = (sum(p[0] for p in sinks) / len(sinks), sum(p[1] for p in sinks) / len(sinks))
 
     def place_of(port):
@@ -278,7 +290,7 @@ def assign(gates, ports, spares, places, polish=None):
             neighbours = [centre]
         target = (sum(p[0] for p in neighbours) / len(neighbours), sum(p[1] for p in neighbours) / len(neighbours))
         candidates = []
-        for kind, pin_map, held, extra in stand_ins(master):
+        for kind, pin_map, held, extra in stand_ins(master, name):
             for spare, (spare_kind, x, y) in free.items():
                 if spare_kind == kind:
                     distance = abs(x - target[0]) + abs(y - target[1])
@@ -340,8 +352,8 @@ def improve(gates, chosen, where, free, ports, place_of):
         ys = [p[1] for p in points]
         return weights[net] * (max(xs) - min(xs) + max(ys) - min(ys))
 
-    def serve(master, kind):
-        for spare_kind, pin_map, held, extra in stand_ins(master):
+    def serve(name, kind):
+        for spare_kind, pin_map, held, extra in stand_ins(masters[name], name):
             if spare_kind == kind:
                 return pin_map, held, extra
         return None
@@ -351,10 +363,10 @@ def improve(gates, chosen, where, free, ports, place_of):
         gained = 0.0
         for name in masters:
             spare, distance, kind, pin_map, held = chosen[name]
-            before = sum(length(net) for net in gate_nets[name]) + serve(masters[name], kind)[2]
+            before = sum(length(net) for net in gate_nets[name]) + serve(name, kind)[2]
             best = None
             for other, (other_kind, x, y) in free.items():
-                served = serve(masters[name], other_kind)
+                served = serve(name, other_kind)
                 if served is None:
                     continue
                 after = sum(length(net, name, (x, y)) for net in gate_nets[name]) + served[2]
@@ -371,8 +383,8 @@ def improve(gates, chosen, where, free, ports, place_of):
                 if first >= second:
                     continue
                 kind_a, kind_b = chosen[first][2], chosen[second][2]
-                served_a = serve(masters[first], kind_b)
-                served_b = serve(masters[second], kind_a)
+                served_a = serve(first, kind_b)
+                served_b = serve(second, kind_a)
                 if served_a is None or served_b is None:
                     continue
                 touched = gate_nets[first] | gate_nets[second]
@@ -380,7 +392,7 @@ def improve(gates, chosen, where, free, ports, place_of):
                 place_a, place_b = where[first], where[second]
                 where[first], where[second] = place_b, place_a
                 after = sum(length(net) for net in touched)
-                extra_before = serve(masters[first], kind_a)[2] + serve(masters[second], kind_b)[2]
+                extra_before = serve(first, kind_a)[2] + serve(second, kind_b)[2]
                 extra_after = served_a[2] + served_b[2]
                 if after + extra_after < before + extra_before - 1e-6:
                     spare_a, spare_b = chosen[first][0], chosen[second][0]
@@ -415,12 +427,18 @@ def set_distances(gates, chosen, where, ports, place_of):
         chosen[name] = (spare, distance, kind, pin_map, held)
 
 # Electrical estimate of the patch's nets at the slow corner: wire capacitance per um of half
-# perimeter (the median of 0.24 to 0.28 fF/um over the routed nets of change 2's layout, raised for
-# the detours of a route among held wires), and the load at which each driver's output transition
-# reaches the constraints' limit for an input transition of SLEW_IN.
-WIRE_FF_PER_UM = 0.26
+# perimeter, raised by the pin count's Steiner factor, and the load at which each driver's output
+# transition reaches the constraints' limit for an input transition of SLEW_IN. Over the routed
+# nets of change 2's layout the wire took 0.24 to 0.28 fF/um (median); over the 20 patch nets of
+# two or three pins and more than 20 um of half perimeter in a first layout of change 3 in selects,
+# it took 0.20 to 0.60 and 0.302 on average, taken as 0.30, since the router detours round the
+# held wires between the groups and the old logic.
+WIRE_FF_PER_UM = 0.30
 SLEW_LIMIT_NS = 0.75
 SLEW_IN_NS = 0.5
+# Each driver's load is taken at 90% of the load that gives the limit. With 85%, a layout of change
+# 3 in selects took a fifth group and left its worst patch pin at 0.722 ns at ss, against 0.694 ns
+# with 90%
 LOAD_MARGIN = 0.9
 # Annealing: moves within this reach of the patch's ports, temperatures in units of the cost (um of
 # weighted wire, and 1,000 for each fF over a load limit), and its steps, from one fixed seed
@@ -428,6 +446,25 @@ ANNEAL_REACH_UM = 800.0
 ANNEAL_HOT = 300000.0
 ANNEAL_COLD = 1.0
 ANNEAL_STEPS = 10000000
+
+
+def steiner_factor(pins):
+    """The ratio of a net's routed length to its half perimeter by its pin count, as tabled for
+    placement by Cheng (RISA, 1994): 1 up to three pins, then rising, since a net with many pins
+    runs branches inside its box; the table ends at 50 pins and grows on by 0.02616 a pin."""
+    table = {4: 1.0828, 5: 1.1536, 6: 1.2206, 7: 1.2823, 8: 1.3385, 9: 1.3991, 10: 1.4493}
+    steps = [(10, 1.4493), (15, 1.6899), (20, 1.8924), (25, 2.0743), (30, 2.2334), (35, 2.3895),
+             (40, 2.5356), (45, 2.6625), (50, 2.7933)]
+    if pins <= 3:
+        return 1.0
+    if pins in table:
+        return table[pins]
+    if pins > 50:
+        return 2.7933 + 0.02616 * (pins - 50)
+    for (low, low_value), (high, high_value) in zip(steps, steps[1:]):
+        if low < pins <= high:
+            return low_value + (pins - low) * (high_value - low_value) / (high - low)
+    return 1.0
 
 
 def read_electrical(liberty):
@@ -503,14 +540,14 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
     drivers = {net: name for name, _, pins in gates for pin, net in pins.items() if pin in OUTPUT_PINS}
     kinds = {name: chosen[name][2] for name in masters}
 
-    def serve(master, kind):
-        for spare_kind, pin_map, held, extra in stand_ins(master):
+    def serve(name, kind):
+        for spare_kind, pin_map, held, extra in stand_ins(masters[name], name):
             if spare_kind == kind:
                 return pin_map, held, extra
         return None
 
     def pin_cap(name, pin):
-        pin_map = serve(masters[name], kinds[name])[0]
+        pin_map = serve(name, kinds[name])[0]
         spare_pin = pin_map.get(pin, pin) if pin_map else pin
         return pin_caps.get(kinds[name], {}).get(spare_pin, 3.0)
 
@@ -528,14 +565,25 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
         load = sum(pin_cap(name, pin) for name, pin in members if pin not in OUTPUT_PINS)
         driver_master = None
         if net in existing:
-            kept, kept_load, driver_master = existing[net]
-            points = points + kept
+            kept, kept_load, driver_master, kept_wire = existing[net]
             load += kept_load
+            if kept_wire is not None:
+                # An old net keeps its extracted wire, and each new pin adds the way from the
+                # nearest pin already on it
+                tree = list(kept)
+                added = 0.0
+                for point in points:
+                    added += min((abs(point[0] - q[0]) + abs(point[1] - q[1]) for q in tree), default=0.0)
+                    tree.append(point)
+                if net in drivers:
+                    driver_master = kinds[drivers[net]]
+                return load + kept_wire + WIRE_FF_PER_UM * added, limits.get(driver_master, 1e9), added
+            points = points + kept
         if net in drivers:
             driver_master = kinds[drivers[net]]
         xs = [p[0] for p in points] or [0.0]
         ys = [p[1] for p in points] or [0.0]
-        length = max(xs) - min(xs) + max(ys) - min(ys)
+        length = (max(xs) - min(xs) + max(ys) - min(ys)) * steiner_factor(len(points))
         return load + WIRE_FF_PER_UM * length, limits.get(driver_master, 1e9), length
 
     def cost(net):
@@ -595,7 +643,7 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
             if other not in free:
                 continue
             other_kind = free[other][0]
-            served = serve(masters[first], other_kind)
+            served = serve(first, other_kind)
             if served is None:
                 continue
             old = (chosen[first], where[first], kinds[first])
@@ -604,7 +652,7 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
             where[first] = free[other][1:]
             kinds[first] = other_kind
             after_costs = {n: cost(n) for n in touched}
-            delta = sum(after_costs.values()) - before + served[2] - serve(masters[first], old[2])[2]
+            delta = sum(after_costs.values()) - before + served[2] - serve(first, old[2])[2]
             if delta < 0 or rng.random() < math.exp(-delta / temperature):
                 free[old[0][0]] = (old[2], *old[1])
                 del free[other]
@@ -618,8 +666,8 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
             if second == first:
                 continue
             kind_a, kind_b = kinds[first], kinds[second]
-            served_a = serve(masters[first], kind_b)
-            served_b = serve(masters[second], kind_a)
+            served_a = serve(first, kind_b)
+            served_b = serve(second, kind_a)
             if served_a is None or served_b is None:
                 continue
             touched = gate_nets[first] | gate_nets[second]
@@ -628,7 +676,7 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
             kinds[first], kinds[second] = kind_b, kind_a
             after_costs = {n: cost(n) for n in touched}
             delta = sum(after_costs.values()) - before + served_a[2] + served_b[2] - \
-                serve(masters[first], kind_a)[2] - serve(masters[second], kind_b)[2]
+                serve(first, kind_a)[2] - serve(second, kind_b)[2]
             if delta < 0 or rng.random() < math.exp(-delta / temperature):
                 spare_a, spare_b = chosen[first][0], chosen[second][0]
                 chosen[first] = (spare_b, 0.0, kind_b, served_a[0], served_a[1])
@@ -661,6 +709,7 @@ def main():
     parser.add_argument("--mapped", help="the patch written in spare kinds, in place of a mapping by synthesis")
     parser.add_argument("--taps", help="nets of the old logic that the mapped patch reads: lines 'tap PORT CELL/PIN'")
     parser.add_argument("--start-netlist", help="netlist of the start, for the taps' logic and the loads kept")
+    parser.add_argument("--start-spef", help="parasitics of the start, for the wire that each old net keeps")
     parser.add_argument("--select-copy", action="store_true",
                         help="read the select from its buffered copy that passes nearest the changed registers")
     arguments = parser.parse_args()
@@ -846,6 +895,7 @@ def place_mapped(arguments, ports, spares, places):
     sink_places = [places[instance] for role, instance, _ in ports.values() if role == "sink"] + \
                   [places[instance] for _, instance, _ in rewired]
     centre = (sum(p[0] for p in sink_places) / len(sink_places), sum(p[1] for p in sink_places) / len(sink_places))
+    REWIRED_PLACES.extend(places[instance] for _, instance, _ in rewired)
     if arguments.select_copy:
         # The copies of the select through buffers; the one with a pin nearest the changed
         # registers is tapped, and counts as lying at that pin
@@ -913,7 +963,8 @@ def place_mapped(arguments, ports, spares, places):
                       if net not in ports and not net.startswith("1'b"))
     offered = [net for net in internal] + [port for port in sorted(used) if port in alternatives and port in ports
                                            and ports[port][0] == "source" and port not in ("select", "in_tap_select")]
-    free_buffers = sum(1 for master, _, _ in spares.values() if master == PREFIX + "buf_4")
+    free_buffers = sum(1 for master, _, _ in spares.values() if master == PREFIX + "buf_4") - \
+        sum(1 for _, master, _ in gates if master == PREFIX + "buf_4")
     for port in offered[:free_buffers]:
         name = f"rep_buf_{len(repeaters)}"
         repeaters.append((f"p_{name}", PREFIX + "buf_4", {"A": port, "X": name}))
@@ -938,14 +989,16 @@ def place_mapped(arguments, ports, spares, places):
     def cap_of(instance, pin):
         return pin_caps.get(instances[instance][0], {}).get(pin, 0.0) or 2.0
 
+    start_wire = read_wire(arguments.start_spef) if arguments.start_spef else None
     # Loads that each port's net keeps: its pins in the start but the driver and the pins that
-    # move onto the patch; and the pins that each net of the patch reaches outside it
+    # move onto the patch, and its extracted wire in the start; and the pins that each net of the
+    # patch reaches outside it
     moving = {(instance, pin) for role, instance, pin in ports.values() if role == "sink"} | \
              {(instance, pin) for _, instance, pin in rewired}
     existing = {}
     for port, (role, instance, pin) in ports.items():
         if role == "sink":
-            existing[port] = ([places[instance]], cap_of(instance, pin), None)
+            existing[port] = ([places[instance]], cap_of(instance, pin), None, None)
             continue
         net = net_of(instances, instance, pin)
         kept = []
@@ -962,14 +1015,14 @@ def place_mapped(arguments, ports, spares, places):
                 continue
             kept.append(places[other])
             load += cap_of(other, other_pin)
-        existing[port] = (kept, load, driver_master)
+        existing[port] = (kept, load, driver_master, start_wire.get(net) if start_wire else None)
     for net, instance, pin in rewired:
-        kept, load, _ = existing.get(net, ([], 0.0, None))
-        existing[net] = (kept + [places[instance]], load + cap_of(instance, pin), None)
+        kept, load, _, _ = existing.get(net, ([], 0.0, None, None))
+        existing[net] = (kept + [places[instance]], load + cap_of(instance, pin), None, None)
     for port in list(ports):
         if port in PORT_PLACES and port in existing:
-            kept, load, master = existing[port]
-            existing[port] = ([PORT_PLACES[port]] + kept, load, master)
+            kept, load, master, wire = existing[port]
+            existing[port] = ([PORT_PLACES[port]] + kept, load, master, wire)
     report = []
 
     def polish(gates, chosen, where, free, ports, place_of):
@@ -992,6 +1045,29 @@ def place_mapped(arguments, ports, spares, places):
     for net, load, limit, length in sorted(report, key=lambda item: item[2] - item[1])[:12]:
         print(f"eco_spares:   {net}: {load:.1f} fF of {limit:.1f}, {length:.0f} um")
     return gates, chosen, rewired
+
+
+def read_wire(path):
+    """Return each net's wire capacitance in fF from a SPEF whose totals hold no pin capacitance."""
+    names = {}
+    wire = {}
+    scale = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*DESIGN_FLOW") and "PIN_CAP NONE" not in line:
+                fail(f"{path} counts pin capacitance in its net totals")
+            elif line.startswith("*") and line[1:2].isdigit() and not wire:
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif line.startswith("*D_NET"):
+                _, key, total = line.split()[:3]
+                wire[names.get(key, key.replace("\\", ""))] = float(total) * scale
+    if scale is None or not wire:
+        fail(f"{path} holds no unit or no net")
+    return wire
 
 
 def copies(instances, pins_on, cells, instance, pin):

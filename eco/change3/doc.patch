@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 5e9cef7..494ffe2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -255,9 +255,11 @@ enough fills the receive buffers, and ``smp_ready`` then falls.
+@@ -255,9 +255,11 @@
       - lc of the imaginary axis
       - 0
  
@@ -17,11 +15,9 @@ index 5e9cef7..494ffe2 100644
  
  
  AHB-Lite port
-diff --git a/doc/plan.rst b/doc/plan.rst
-index 0f15ed1..cac576e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -221,11 +221,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
+@@ -221,11 +221,17 @@
             P = (2*L - 7) * 32
     QPSK:   P = 128 if q >= 0, else -128
  
@@ -40,7 +36,7 @@ index 0f15ed1..cac576e 100644
  Their packing into ``llr_data`` is given in *Brambling-DEMOD ports and
  registers*, section LLR output.
  
-@@ -293,12 +299,13 @@ case that symbol's copy is skipped. At the same point, and whatever
+@@ -293,12 +299,13 @@
  Limits of operation
  ===================
  
@@ -56,7 +52,7 @@ index 0f15ed1..cac576e 100644
  
  .. list-table:: Limits of operation
     :header-rows: 1
-@@ -322,10 +329,6 @@ design review* (R8 to R12), where its proposed fix is given.
+@@ -322,10 +329,6 @@
       - The host is cancelled by more than 20 dB only below about 400 Hz. A
         1 kHz tone is cancelled by 5.6 dB.
       - R10
@@ -67,7 +63,7 @@ index 0f15ed1..cac576e 100644
     * - Tracker step. The update is rounded after ``>>> 12``.
       - Small errors fall in a dead zone, and QPSK estimates settle up to
         4 LSB away from the channel.
-@@ -1204,11 +1207,12 @@ about 11,000 cycles, against a bound of 12,000 for that case.
+@@ -1204,11 +1207,12 @@
  Later changes
  =============
  
@@ -85,7 +81,7 @@ index 0f15ed1..cac576e 100644
  
  #. The tracker skips its update on any subcarrier whose slicer error exceeds
     a quarter of the constellation spacing, and it holds the slot's remaining
-@@ -1249,8 +1253,27 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1249,8 +1253,32 @@
     the first change alone. The register file grows by 91 cells, and the
     other units move by a net 34 cells of restructuring.
  
@@ -99,22 +95,27 @@ index 0f15ed1..cac576e 100644
 +   shifted right by two bits enters the rounding and saturation that load
 +   ``s5_la_r`` and ``s5_la_i``. Because sat4((⌊q/4⌋ + 4) >>> 3) equals
 +   sat4((q + 16) >>> 5), the existing logic rounds and saturates both
-+   kinds. That logic reads bits 15:2 of its input, and the shifted value
-+   differs from U in bits 14:2, so the change needs 13 two-input selects an
-+   axis, 26 in all, built from spare cells (section Spare cells). Registers,
-+   pipeline depth, ports, the 64-QAM LLRs and every other unit stay as they
-+   are.
++   kinds. That logic reads bits 6:2 of its input in the rounding, and bits
++   14:7 only in saturation terms that ask whether they are all ones (with
++   the sign set) or all zeros (with it clear). For the shifted value those
++   terms over bits 14:9 of U give the same answer, since its bits 14:13 are
++   copies of the sign. So the change gives each axis a two-input select for
++   each of bits 6:2 and two nets that, with the select low, drop bits 7 and
++   8 from the saturation terms: 14 nets built from spare cells (section
++   Spare cells), which take over the 28 input pins of the old logic that
++   read bits 8:2. Registers, pipeline depth, ports, the 64-QAM LLRs and
++   every other unit stay as they are.
 +
  Each change is an RTL patch and a script on the routed database, proved
 -equivalent to the patched RTL and signed off again.
 +equivalent to the patched RTL and signed off again. The script of change 3
-+uses spare cells alone: it may rewire their inputs and those of the gates
-+that end the old rounding, and routes on met1 to met4 with met5 and via4
-+held.
++uses spare cells alone: it may rewire their inputs and those input pins of
++the old rounding that read bits 8:2 of U, and routes on met1 to met4 with
++met5 and via4 held.
  
  
  Verification
-@@ -1409,9 +1432,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1409,9 +1437,9 @@
  Sign-off passes on all three levels, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

@@ -1,194 +1,322 @@
 #!/usr/bin/env python3
-"""Change 3 written in spare kinds: QPSK LLRs sat4((U + 16) >>> 5) under the select, per axis.
+"""Change 3 written in spare kinds: the old rounding of each axis takes U shifted by two under the select.
 
-The old logic ends, for bits 0 to 2 of each axis, in an o21ai, old[k] = !((x[k] + S1) & S2), where
-S1 and S2 are the axis's shared saturation terms, and for bit 3 in an o31a. The change rewires two
-input pins of each o21ai, so that the gate itself gives the new value when the select is low:
+The old logic that loads s5_la_r and s5_la_i computes f(U) = sat4((U + 4) >>> 3). It reads U[6:2]
+in its rounding, and U[14:7] only in saturation terms that ask whether those bits are all ones
+(judged with the sign set) or all zeros (judged with it clear). The new QPSK value is
+sat4((U + 16) >>> 5) = f(U >>> 2), and U >>> 2 has bits 6:2 equal to U[8:4] and bits 14:7 equal to
+U[15:9], whose terms with the sign U[15] equal those over U[14:9]. So the change moves input pins
+of the old logic and adds no gate behind it:
 
-    A2 = select ? S1 : 1                  (shared, a mux2 with A0 on the group's high tie)
-    B1 = select ? S2 : !out[k]            (nand2(nand2(select, S2), out[k] | select))
+    each pin that reads U[j] for j = 2..6, or its inverse, reads select ? U[j] : U[j + 2]
+    (or its inverse) from a two-input select; and
+    the pins of the saturation terms that read U[7] and U[8] read a value that equals their old
+    one with the select high and leaves the term to U[14:9] with it low: both pins of a gate move
+    onto one net, sel & !(U7 & U8) for a NOR of the inverses, sel & (U7 | U8) for a NOR of the
+    bits, and !(sel & (U7 | U8)) for an AND of the inverses.
 
-With the select low the gate gives !((x + 1) & !out) = out; with it high, the old value. The o21ai
-stays where it is, so nothing reads its weak output from afar. Bit 3 takes a mux2 between the o31a
-and the new value, and the register input moves onto it. With s = U[15] and t = U[7:4] all ones,
-A8 = U[14:8] all ones and Z8 = U[14:8] all zeros, the new value is
-
-    out[k] = a[k] & M | P   for k = 0..2, a = U[7:5] + U[4], M = !s | A8, P = !s & (!Z8 | t)
-    out[3] = s & !(A8 & t)
-
-which equals sat4((U + 16) >>> 5) for every 16-bit U. The patch reads the stage 4 registers, the
-select, and nets of the old logic (taps), each named by a pin on it; the flow proves the changed
-register inputs, through the taps and the rewired gates, equal to the patched logic."""
+The old gates keep their place and their loads, and the spares read registers and old inverters
+beside them: the patch is 29 gates for both axes. Its pins are named from the old logic of demod_eco2's final
+netlist, which eco/change3/old_cone.txt holds; with --start-netlist the script checks that file
+against the netlist, and with --write-cone it writes the file. The check simulates the old logic
+with its pins moved, from the Liberty functions, for every 16-bit U of both axes with the select
+low and high, against the rule."""
 
 import argparse
+import re
 import sys
 
-TAPS = {
-    "r": {"nU4": "!u_eq.s4_u_r[4]$_DFF_P_/Q", "nU6": "!u_eq.s4_u_r[6]$_DFF_P_/Q",
-          "nU7": "!u_eq.s4_u_r[7]$_DFF_P_/Q", "nU8": "!u_eq.s4_u_r[8]$_DFF_P_/Q",
-          "nU15": "!u_eq.s4_u_r[15]$_DFF_P_/Q", "nand1112": "u_eq._05074_/Y", "and1314": "u_eq._05079_/X",
-          "nor1314": "u_eq._05082_/Y", "and910": "u_eq._05078_/Y",
-          "s1": "u_eq._05085_/A2", "s2": "u_eq._05085_/B1"},
-    "i": {"nU4": "!u_eq.s4_u_i[4]$_DFF_P_/Q", "nU6": "!u_eq.s4_u_i[6]$_DFF_P_/Q",
-          "nU7": "!u_eq.s4_u_i[7]$_DFF_P_/Q", "nU8": "!u_eq.s4_u_i[8]$_DFF_P_/Q",
-          "nU15": "!u_eq.s4_u_i[15]$_DFF_P_/Q", "nand1112": "u_eq._05177_/Y",
-          "nor1112": "u_eq._05184_/Y", "nor1314": "u_eq._05186_/Y", "and9101314": "u_eq._05182_/Y",
-          "s1": "u_eq._05189_/A2", "s2": "u_eq._05189_/B1"},
+sys.path.insert(0, "tools")
+from eco_cone import read_cells, read_netlist, python_expression  # noqa: E402
+
+PREFIX = "sky130_fd_sc_hd__"
+AXES = ("r", "i")
+TARGETS = {axis: [f"u_eq.s5_la_{axis}[{k}]$_DFF_P_" for k in range(4)] for axis in AXES}
+SOURCE = "u_eq.s4_u_{axis}[{bit}]"
+SELECT = "select"
+# A tap written !CELL/PIN is an inverted copy of that pin's net in the old logic, of which the flow
+# takes the one that serves best
+TAPS = {"r": {f"nU{bit}": f"!u_eq.s4_u_r[{bit}]$_DFF_P_/Q" for bit in (4, 6, 7, 8)},
+        "i": {f"nU{bit}": f"!u_eq.s4_u_i[{bit}]$_DFF_P_/Q" for bit in (4, 6, 8)}}
+# The pins of the old logic that each patch net takes, per axis: the selects of bits 2 to 6 (an n
+# marks the inverse, for pins behind the old inverters), and the saturation terms of bits 7 and 8
+SINKS = {
+    "r": {"m2": ("u_eq._05064_/B", "u_eq._05065_/A1"),
+          "m3": ("u_eq._05064_/A", "u_eq._05065_/A2"),
+          "m4n": ("u_eq._05068_/A", "u_eq._05086_/A2"),
+          "m5": ("u_eq._05069_/B", "u_eq._05088_/A1"),
+          "m6n": ("u_eq._05071_/B", "u_eq._05090_/A1"),
+          "ones78": ("u_eq._05075_/A", "u_eq._05075_/B"),
+          "zeros78": ("u_eq._05081_/A", "u_eq._05081_/C")},
+    "i": {"m2": ("u_eq._05167_/B", "u_eq._05168_/A1"),
+          "m3": ("u_eq._05167_/A", "u_eq._05168_/A2"),
+          "m4n": ("u_eq._05171_/A", "u_eq._05190_/A2"),
+          "m5": ("u_eq._05172_/B", "u_eq._05192_/A1"),
+          "m6n": ("u_eq._05174_/B", "u_eq._05194_/A1"),
+          "ones78": ("u_eq._05178_/A", "u_eq._05178_/B"),
+          "zeros78n": ("u_eq._05185_/B", "u_eq._05185_/C")},
 }
-# A tap written !CELL/PIN is an inverted copy of that pin's net in the old logic, of which the
-# flow takes the one that serves best.
-# The o21ai that ends bits 0 to 2 of each axis
-FINAL = {"r": ("u_eq._05085_", "u_eq._05087_", "u_eq._05089_"),
-         "i": ("u_eq._05189_", "u_eq._05191_", "u_eq._05193_")}
-# The patch's port of each axis's bit 3: the new next state of s5_la_i[3] and s5_la_r[3]
-BIT3 = {"i": 3, "r": 7}
-# Bit 0 of one axis takes an o21ai for its xnor, since the pool's nearest groups hold five xor2
-XNOR_BY_O21AI = {"i": (0,), "r": ()}
-
-
-def axis(name, gates, sinks):
-    U = lambda k: f"in_u_eq_s4_u_{name}_{k}___DFF_P__Q_0_"
-    tap = lambda t: f"in_tap_{name}_{t}"
-    n = lambda s: f"{s}_{name}"
-    taps = TAPS[name]
-
-    def g(kind, out, **pins):
-        gates.append((f"p_{out}", kind, dict(pins, **({"X": out} if kind in ("xor2", "mux2") else {"Y": out}))))
-
-    # t: U[7:4] all ones; c1n = !(U[5] & U[4]), c2 = U[6:4] all ones
-    g("nand2", n("c1n"), A=U(4), B=U(5))
-    g("nor2", n("c2"), A=n("c1n"), B=tap("nU6"))
-    g("nand2", n("tn"), A=U(7), B=n("c2"))
-    # e2: U[14:9] all ones
-    if "and910" in taps:
-        g("nand2", n("e1"), A=tap("and1314"), B=tap("and910"))
-    else:
-        g("inv", n("e1"), A=tap("and9101314"))
-    g("nor2", n("e2"), A=n("e1"), B=tap("nand1112"))
-    nU8 = tap("nU8")
-    # z8: U[14:8] all zeros
-    if "nor1112" in taps:
-        f1 = tap("nor1112")
-    else:
-        g("nor2", n("f1"), A=U(11), B=U(12))
-        f1 = n("f1")
-    g("nand2", n("f2"), A=tap("nor1314"), B=f1)
-    g("nor2", n("x2"), A=U(9), B=U(10))
-    g("nand2", n("m"), A=n("x2"), B=nU8)
-    g("nor2", n("z8"), A=n("f2"), B=n("m"))
-    # Bit 3: a mux2 between the old value and out[3] = !(A8 & t | !s)
-    g("nor2", n("u"), A=n("tn"), B=nU8)
-    g("a21oi", n("o3"), A1=n("e2"), A2=n("u"), B1=tap("nU15"))
-    g("mux2", f"new_{BIT3[name]}", A0=n("o3"), A1=f"old_{BIT3[name]}", S="select")
-    # !M = s & !A8, P = !s & (!Z8 | t), and !P & !select
-    g("a21oi", n("mn"), A1=n("e2"), A2=U(8), B1=tap("nU15"))
-    g("a21oi", n("pp"), A1=n("z8"), A2=n("tn"), B1=U(15))
-    g("nor2", n("pnq"), A=n("pp"), B="select")
-    # The rewired pins of the o21ai of bits 0 to 2
-    g("mux2", n("a2q"), A0="1'b1", A1=tap("s1"), S="select")
-    g("nand2", n("g"), A="select", B=tap("s2"))
-    for k in range(3):
-        # !a[k], the xnor of the increment
-        if k == 0 and 0 in XNOR_BY_O21AI[name]:
-            g("o21ai", n("an0"), A1=U(4), A2=U(5), B1=n("c1n"))
-        elif k == 0:
-            g("xor2", n("an0"), A=tap("nU4"), B=U(5))
-        elif k == 1:
-            g("xor2", n("an1"), A=U(6), B=n("c1n"))
-        else:
-            g("xor2", n("an2"), A=tap("nU7"), B=n("c2"))
-        # v = out[k] | select, and B1 = select ? S2 : !out[k]
-        g("o21ai", n(f"v{k}"), A1=n(f"an{k}"), A2=n("mn"), B1=n("pnq"))
-        g("nand2", n(f"b1q{k}"), A=n("g"), B=n(f"v{k}"))
-        sinks.append((n(f"b1q{k}"), f"{FINAL[name][k]}/B1"))
-        sinks.append((n("a2q"), f"{FINAL[name][k]}/A2"))
 
 
 def build():
+    """Return the patch gates [(name, master, {pin: net})] and the moved pins [(net, CELL/PIN)].
+
+    The kinds follow the pool's groups beside the old logic, which hold one mux2, a22oi, o22ai,
+    a21oi and o21ai each, and two nand2, nor2 and inv_2: a net that runs back to the old logic
+    from beyond the nearest group ends in a mux2, nand2 or inv_2, whose drive carries it there;
+    the four-input kinds and the nor2 end only nets that the nearest group can reach."""
     gates = []
     sinks = []
-    axis("i", gates, sinks)
-    axis("r", gates, sinks)
+
+    def g(kind, out, **pins):
+        master = PREFIX + kind + ("_4" if kind == "buf" else "_2")
+        gates.append((f"p_{out}", master, dict(pins, **({"X": out} if kind in ("mux2", "buf") else {"Y": out}))))
+
+    # The select's copy beside the old logic, and its inverse
+    g("buf", "sel", A=SELECT)
+    for axis in AXES:
+        # The select's inverse, one for each axis
+        g("inv", f"nsel_{axis}", A="sel")
+        U = lambda bit: f"in_u_eq_s4_u_{axis}_{bit}___DFF_P__Q_0_"
+        n = lambda name: f"{name}_{axis}"
+        tap = lambda name: f"in_tap_{axis}_{name}"
+        # Bits 2 and 3 for the nand2 and o21ai that begin the increment
+        g("mux2", n("m2"), A0=U(4), A1=U(2), S="sel")
+        if axis == "r":
+            # U5's register read once, through two inverters
+            g("inv", n("n5"), A=U(5))
+            g("inv", n("u5"), A=n("n5"))
+            g("mux2", n("m3"), A0=n("u5"), A1=U(3), S="sel")
+        else:
+            # sel ? U3 : U5 = nand(nand(U3, sel), nand(U5, !sel))
+            g("nand2", n("g3"), A=U(3), B="sel")
+            g("nand2", n("h3"), A=U(5), B=n("nsel"))
+            g("nand2", n("m3"), A=n("g3"), B=n("h3"))
+        # Bit 5 for the increment's third stage: the inverse of a select, inverted
+        if axis == "r":
+            g("a22oi", n("m5n"), A1=n("u5"), A2="sel", B1=U(7), B2=n("nsel"))
+        else:
+            g("o22ai", n("m5n"), A1=U(5), A2=n("nsel"), B1=U(7), B2="sel")
+        g("inv", n("m5"), A=n("m5n"))
+        # The pins behind the old inverters of bits 4 and 6 take sel ? !U4 : !U6 and
+        # sel ? !U6 : !U8
+        if axis == "r":
+            # Two inversions from the old inverters' nets
+            g("a22oi", n("m4"), A1=tap("nU4"), A2="sel", B1=tap("nU6"), B2=n("nsel"))
+            g("inv", n("m4n"), A=n("m4"))
+            g("o22ai", n("m6"), A1=tap("nU6"), A2=n("nsel"), B1=tap("nU8"), B2="sel")
+            g("inv", n("m6n"), A=n("m6"))
+        else:
+            g("o22ai", n("m4"), A1=tap("nU4"), A2=n("nsel"), B1=tap("nU6"), B2="sel")
+            g("inv", n("m4n"), A=n("m4"))
+            g("a22oi", n("m6"), A1=tap("nU6"), A2="sel", B1=tap("nU8"), B2=n("nsel"))
+            g("inv", n("m6n"), A=n("m6"))
+        if axis == "r":
+            # The ones term of a NOR of the inverses: sel & !(U7 & U8) = nor(!sel, nor(!U7, !U8))
+            g("nor2", n("a78"), A=tap("nU7"), B=tap("nU8"))
+            g("nor2", n("ones78"), A=n("nsel"), B=n("a78"))
+            # The zeros term of a NOR of the bits: sel & (U7 | U8), the inverse of an o21ai
+            g("o21ai", n("z78"), A1=U(7), A2=U(8), B1="sel")
+            g("inv", n("zeros78"), A=n("z78"))
+        else:
+            g("a21oi", n("ones78"), A1=U(7), A2=U(8), B1=n("nsel"))
+            # The zeros term of an AND of the inverses: !(sel & (U7 | U8))
+            g("o21ai", n("zeros78n"), A1=U(7), A2=U(8), B1="sel")
+        for net, pins in SINKS[axis].items():
+            for pin in pins:
+                sinks.append((n(net), pin))
     return gates, sinks
 
 
-FUNCTIONS = {"inv": lambda p: 1 - p["A"], "nand2": lambda p: 1 - (p["A"] & p["B"]),
-             "nor2": lambda p: 1 - (p["A"] | p["B"]),
-             "a21oi": lambda p: 1 - ((p["A1"] & p["A2"]) | p["B1"]),
-             "o21ai": lambda p: 1 - ((p["A1"] | p["A2"]) & p["B1"]),
-             "xor2": lambda p: p["A"] ^ p["B"], "mux2": lambda p: p["A1"] if p["S"] else p["A0"]}
-TAP_FUNCTIONS = {"nU4": lambda b: 1 - b[4], "nU6": lambda b: 1 - b[6], "nU7": lambda b: 1 - b[7],
-                 "nU8": lambda b: 1 - b[8], "nU15": lambda b: 1 - b[15],
-                 "nand1112": lambda b: 1 - (b[11] & b[12]), "nor1112": lambda b: 1 - (b[11] | b[12]),
-                 "and1314": lambda b: b[13] & b[14], "nor1314": lambda b: 1 - (b[13] | b[14]),
-                 "and910": lambda b: b[9] & b[10], "and9101314": lambda b: b[9] & b[10] & b[13] & b[14]}
+# The old logic
+
+def extract_cone(netlist):
+    """Return the cells of the old logic that load s5_la of both axes, back to the registers:
+    [(name, master, {pin: net})], and the register inputs {target: net}."""
+    _, instances = read_netlist(netlist)
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, nets in pins.items():
+            if pin in ("X", "Y", "Q", "Q_N") and nets:
+                drivers[nets[0]] = name
+    cone = {}
+    points = {}
+    for axis in AXES:
+        for target in TARGETS[axis]:
+            if target not in instances:
+                sys.exit(f"spares: FAIL {netlist} has no register {target}")
+            points[target] = instances[target][1]["D"][0]
+            stack = [points[target]]
+            while stack:
+                net = stack.pop()
+                name = drivers.get(net)
+                if name is None:
+                    sys.exit(f"spares: FAIL the old logic of {target} reaches {net}, which no cell drives")
+                master, pins = instances[name]
+                if "df" in master or name in cone:
+                    continue
+                cone[name] = (master, {pin: nets[0] for pin, nets in pins.items() if nets})
+                stack.extend(nets[0] for pin, nets in pins.items() if pin not in ("X", "Y") and nets)
+    return [(name, master, pins) for name, (master, pins) in sorted(cone.items())], points
 
 
-def check(gates, sinks):
-    """Simulate the gates for every 16-bit U of both axes, with the select low and high, and the
-    old logic's x, S1 and S2 and bit 3 taking each value in turn. The taps take the functions
-    that their names give (the flow proves them on the old logic); an o21ai ends bits 0 to 2."""
-    failures = 0
-    into = {}
+def write_cone(path, cone, points, netlist):
+    with open(path, "w") as handle:
+        handle.write(f"# The old logic that loads s5_la_r and s5_la_i in demod_eco2's final netlist ({len(cone)} cells),\n"
+                     "# written by eco/change3/spares.py --write-cone from that netlist\n")
+        for target, net in sorted(points.items()):
+            handle.write(f"point {target} D={net}\n")
+        for name, master, pins in cone:
+            handle.write(f"cell {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) + "\n")
+
+
+def read_cone(path):
+    cone = []
+    points = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "point" and len(words) == 3 and words[2].startswith("D="):
+            points[words[1]] = words[2][2:]
+        elif words[0] == "cell" and len(words) > 3:
+            cone.append((words[1], words[2], dict(word.split("=", 1) for word in words[3:])))
+        else:
+            sys.exit(f"spares: FAIL {path}: cannot read the line '{line.strip()}'")
+    return cone, points
+
+
+# The check
+
+def check(gates, sinks, cone, points, cells):
+    """Simulate the old logic with its pins moved onto the patch, for all 2^16 U of each axis at
+    once (one bit of each value a U), with the select low and high, and count the values of U
+    whose four register inputs differ from the rule."""
+    width = 1 << 16
+    mask = (1 << width) - 1
+    bits = []
+    for bit in range(16):
+        # Bit b of U over all values: runs of 2^b zeros then 2^b ones
+        value = ((1 << (1 << bit)) - 1) << (1 << bit)
+        span = 1 << (bit + 1)
+        while span < width:
+            value |= value << span
+            span *= 2
+        bits.append(value & mask)
+    moved = {}
     for net, pin in sinks:
-        into[pin] = net
-    for word in range(1 << 16):
-        value = word - (1 << 16) if word & 0x8000 else word
-        bits = [(word >> i) & 1 for i in range(16)]
-        want = max(-8, min(7, (value + 16) >> 5)) & 15
-        for case in range(4):
-            select = case & 1
-            old = (word >> 3 ^ case * 5) & 0xff
-            values = {"select": select, "1'b1": 1}
-            for name in "ri":
-                values.update({f"in_u_eq_s4_u_{name}_{i}___DFF_P__Q_0_": bits[i] for i in range(16)})
-                values.update({f"in_tap_{name}_{t}": TAP_FUNCTIONS[t](bits) for t in TAPS[name] if t in TAP_FUNCTIONS})
-                values[f"in_tap_{name}_s1"] = (old >> (0 if name == "r" else 4)) & 1
-                values[f"in_tap_{name}_s2"] = (old >> (1 if name == "r" else 5)) & 1
-                values[f"old_{BIT3[name]}"] = (old >> (2 if name == "r" else 6)) & 1
-            for _, kind, pins in gates:
-                out = "X" if "X" in pins else "Y"
-                values[pins[out]] = FUNCTIONS[kind]({p: values[net] for p, net in pins.items() if p != out})
-            for name in "ri":
-                x = (old >> 3) & 1
-                have = 0
-                for k in range(3):
-                    a2 = values[into[f"{FINAL[name][k]}/A2"]]
-                    b1 = values[into[f"{FINAL[name][k]}/B1"]]
-                    have |= (1 - ((x | a2) & b1)) << k
-                have |= values[f"new_{BIT3[name]}"] << 3
-                s1 = values[f"in_tap_{name}_s1"]
-                s2 = values[f"in_tap_{name}_s2"]
-                old_value = (1 - ((x | s1) & s2)) * 7 | values[f"old_{BIT3[name]}"] << 3
-                failures += have != (old_value if select else want)
+        cell, name = pin.rsplit("/", 1)
+        if (cell, name) in moved:
+            sys.exit(f"spares: FAIL the pin {pin} is moved twice")
+        moved[(cell, name)] = net
+    cone_cells = {name for name, _, _ in cone}
+    for cell, name in moved:
+        if cell not in cone_cells:
+            sys.exit(f"spares: FAIL the moved pin {cell}/{name} is not on the old logic")
+    failures = 0
+    for select in (0, 1):
+        want = [0, 0, 0, 0]
+        for u in range(width):
+            signed = u - width if u & 0x8000 else u
+            rule = max(-8, min(7, (signed + 4) >> 3 if select else (signed + 16) >> 5))
+            for k in range(4):
+                if (rule >> k) & 1:
+                    want[k] |= 1 << u
+        # Both axes take the same U; each is judged on its own registers
+        values = {"1'b0": 0, "1'b1": mask, SELECT: mask if select else 0}
+        for axis in AXES:
+            for bit in range(16):
+                values[SOURCE.format(axis=axis, bit=bit)] = bits[bit]
+                values[f"in_u_eq_s4_u_{axis}_{bit}___DFF_P__Q_0_"] = bits[bit]
+            for name, pin in TAPS[axis].items():
+                bit = int(pin.split("[")[1].split("]")[0])
+                values[f"in_tap_{axis}_{name}"] = ~bits[bit] & mask
+        evaluate(gates, values, cells, mask, lambda name, pin, net: net)
+        evaluate(cone, values, cells, mask, lambda name, pin, net: moved.get((name, pin), net))
+        for axis in AXES:
+            wrong = 0
+            for k, target in enumerate(TARGETS[axis]):
+                net = points[target]
+                if net not in values:
+                    sys.exit(f"spares: FAIL the register input of {target} is not reached")
+                wrong |= values[net] ^ want[k]
+            failures += bin(wrong).count("1")
     return failures
+
+
+def evaluate(gates, values, cells, mask, net_of):
+    """Evaluate gates in any order until every output is known."""
+    pending = list(gates)
+    while pending:
+        progress = False
+        for gate in list(pending):
+            name, master, pins = gate
+            sequential, outputs, inputs = cells[master]
+            scope = {}
+            ready = True
+            for pin in inputs:
+                net = net_of(name, pin, pins.get(pin, "1'b0"))
+                if net not in values:
+                    ready = False
+                    break
+                scope[pin] = values[net]
+            if not ready:
+                continue
+            scope["MASK"] = mask
+            for pin, function in outputs.items():
+                if pin in pins:
+                    values[pins[pin]] = eval(python_expression(function), {}, scope) & mask
+            pending.remove(gate)
+            progress = True
+        if not progress:
+            sys.exit(f"spares: FAIL the gates {', '.join(name for name, _, _ in pending[:4])} cannot be evaluated: "
+                     "an input is neither a register, a patch net nor driven")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--netlist", required=True, help="the patch in spare kinds, written here")
-    parser.add_argument("--taps", required=True, help="the taps of the old logic and the rewired pins, written here")
+    parser.add_argument("--liberty", required=True, help="Liberty of the cells, for their functions")
+    parser.add_argument("--cone", required=True, help="the old logic, eco/change3/old_cone.txt")
+    parser.add_argument("--start-netlist", help="demod_eco2's final netlist, against which the old logic is checked")
+    parser.add_argument("--write-cone", action="store_true", help="write --cone from --start-netlist")
+    parser.add_argument("--netlist", help="the patch in spare kinds, written here")
+    parser.add_argument("--taps", help="the taps of the old logic and the moved pins, written here")
     arguments = parser.parse_args()
+    cells = read_cells(arguments.liberty)
+    if arguments.start_netlist:
+        cone, points = extract_cone(arguments.start_netlist)
+        if arguments.write_cone:
+            write_cone(arguments.cone, cone, points, arguments.start_netlist)
+            print(f"spares: wrote {arguments.cone}, {len(cone)} cells")
+            return
+        if read_cone(arguments.cone) != (cone, points):
+            sys.exit(f"spares: FAIL the old logic in {arguments.start_netlist} differs from {arguments.cone}; "
+                     "the moved pins are named from that file")
+        print(f"spares: the old logic in {arguments.start_netlist} equals {arguments.cone} ({len(cone)} cells)")
+    cone, points = read_cone(arguments.cone)
     gates, sinks = build()
-    failures = check(gates, sinks)
+    failures = check(gates, sinks, cone, points, cells)
     if failures:
-        print(f"spares: FAIL the written patch differs from the rule or the old logic in {failures} cases")
+        print(f"spares: FAIL the old logic with its pins moved onto the patch differs from the rule for {failures} "
+              "values of U (both axes, select low and high)")
         sys.exit(1)
-    print(f"spares: the written patch of {len(gates)} gates gives the rule with the select low and the old "
-          "value with it high, for every U of both axes")
-    with open(arguments.netlist, "w") as handle:
-        handle.write("// Change 3 in spare kinds, written by eco/change3/spares.py\n")
-        for name, kind, pins in gates:
-            connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
-            handle.write(f"sky130_fd_sc_hd__{kind}_2 {name} ({connections});\n")
-    with open(arguments.taps, "w") as handle:
-        handle.write("# Nets of the old logic that change 3 reads, and the pins it rewires, written by "
-                     "eco/change3/spares.py\n")
-        for name in "ri":
-            for tap, pin in TAPS[name].items():
-                handle.write(f"tap in_tap_{name}_{tap} {pin}\n")
-        for net, pin in sinks:
-            handle.write(f"sink {net} {pin}\n")
+    print(f"spares: the old logic with {len(sinks)} pins moved onto the patch of {len(gates)} gates gives "
+          "sat4((U + 16) >>> 5) with the select low and sat4((U + 4) >>> 3) with it high, for every U of both axes")
+    if arguments.netlist:
+        with open(arguments.netlist, "w") as handle:
+            handle.write("// Change 3 in spare kinds, written by eco/change3/spares.py\n")
+            for name, master, pins in gates:
+                connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+                handle.write(f"{master} {name} ({connections});\n")
+    if arguments.taps:
+        with open(arguments.taps, "w") as handle:
+            handle.write("# Nets of the old logic that change 3 reads, and the pins it moves, written by "
+                         "eco/change3/spares.py\n")
+            for axis in AXES:
+                for tap, pin in TAPS[axis].items():
+                    handle.write(f"tap in_tap_{axis}_{tap} {pin}\n")
+            for net, pin in sinks:
+                handle.write(f"sink {net} {pin}\n")
 
 
 if __name__ == "__main__":
