@@ -259,13 +259,10 @@ typical-only view.
        sources that ``eco/apply.sh eco3`` gives at 1a45d27.
      - model check LLR scale, ``model/llr_scale.py``, bench runs of
        ``demod_eco3``
-     - open: the model check and the bench of ``demod_eco3`` pass (its
-       new case fails on revision 2), and its layout in metal alone is
-       routed, meets setup (+0.393 ns at ss) and hold and is proved equal
-       to its RTL, but sign-off fails it on slew (118 pins over the limit
-       at ss, worst 1.65 ns), since its 65 spares lie up to 420 um from
-       the weakly driven old nets they read (record Change 3, sign-off run
-       of 038e58c's layout)
+     - closed in ``demod_eco3`` by the sign-off run of change 3's layout
+       of e6d6646 (record Change 3): the model check and the bench pass,
+       its new case having failed on revision 2, and its layout in metal
+       alone, on 36 spares, is proved equal to its RTL and signs off
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.

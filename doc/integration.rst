@@ -13,15 +13,13 @@ specified in *Brambling-DEMOD ports and registers*.
 The outline and the pin positions below are those of the release runs 1.1
 and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
 Liberty views that ``make handoff`` wrote from the layouts of release 1.2 (run after commit
-0a4be3e) and, for ``demod_eco3``, from the layout of change 3 that commit 038e58c builds
+0a4be3e) and, for ``demod_eco3``, from the layout of change 3 that commit e6d6646 builds
 (``make handoff-demod_eco3``, record Change 3). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
-typical-only view and are estimates. Sign-off passes on the base and on the
-first two revisions. The third revision, ``demod_eco3``, makes change 3 in
-metal alone; its layout routes clean, meets timing and is proved equal to
-its RTL, but sign-off fails it on slew (118 pins over the limit at ss), so it
-is not signed off.
+typical-only view and are estimates. Sign-off passes on the base and on all
+three revisions. The third revision, ``demod_eco3``, makes change 3 in
+metal alone on ``demod_eco2``.
 The design is not signed off while its starting utilization target stays
 missed, which changes nothing at its boundary. Coordinates are in um from
 the die's south-west corner.
@@ -33,11 +31,12 @@ Hand-off views
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/``: ``demod`` is the base layout, ``demod_eco2``
 the delivered revision, which carries the first two late changes, and
-``demod_eco3`` the revision with change 3 in metal, which sign-off fails on
-slew and which is written for its evaluation only. Each
+``demod_eco3`` the revision with change 3 in metal alone, as it would be
+made after the masks are cut. Each
 level's views are made from its own final database, DEF, GDS and netlist,
-and are remade when the content of any of these changes. You should take
-the views of ``demod_eco2``.
+and are remade when the content of any of these changes. Take the views of
+``demod_eco2``, or of ``demod_eco3`` where QPSK LLRs should take the scale
+of change 3; both have the same outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -291,25 +290,28 @@ with ``D`` tied low and ``RESET_B`` tied high.
 
 A later change in metal uses the pool as the script of change 3 does
 (``make eco3``): it takes the changed cone from the netlists before and
-after the change and writes the change in the spare kinds, reading nets of
-the old logic where they hold a term it needs and rewiring input pins of the
-old gates that end the changed logic, so that those gates keep their place.
-It places the gates on free spares against an estimate of each net's load
-and its driver's limit, may put free ``buf_4`` and ``inv_2`` spares on long
-nets as repeaters, lets a richer kind stand in for a simpler one with its
-spare inputs on the group's low or high tie (``a21oi_2``, ``o21ai_2``,
-``a22oi_2`` or ``o22ai_2`` for ``nand2_2`` and ``nor2_2``, for instance),
-proves the edited layout's changed register inputs equal to the patch, and
-routes the changed nets on met1 to met4. The router may move other signal wires on those layers
+after the change and writes the change in the spare kinds, where it can as
+new inputs to the old logic, so that the old gates keep their place and
+their loads: change 3 moves 28 input pins of the old rounding onto selects
+and saturation terms, so that the old logic rounds the shifted value. It
+places the gates on free spares against an estimate of each net's load and
+its driver's limit (an old net's wire from the start's parasitics), may put
+free ``buf_4``, ``inv_2`` and ``nand2_2`` spares on long nets as repeaters,
+lets a richer kind stand in for a simpler one with its spare inputs on the
+group's low or high tie (``a21oi_2``, ``o21ai_2``, ``a22oi_2`` or
+``o22ai_2`` for ``nand2_2`` and ``nor2_2``, for instance), proves the
+edited layout's changed register inputs equal to the patch, and routes the
+changed nets on met1 to met4. The router may move other signal wires on those layers
 to make way; clock wires, met5 and via4 stay as they are. A group whose tie
 net already runs on met5 is left out, because freeing a spare from it would
 change that mask. A used spare flop keeps its clock and its place in its
-chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 65 spares from 6
-groups and meets timing, but 118 pins miss the slew limit at ss, because its
-gates read 38 weakly driven nets of the old logic in a corner of the
-equalizer where only ``spare_eq_5`` stands within 30 um (record Change 3):
-the pool serves a fix of a few gates beside its groups, not one of that
-size.
+chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 36 spares from
+``spare_eq_3`` to ``spare_eq_5`` and ``spare_llr_2`` and signs off (record
+Change 3). Its logic lies at the east end of the equalizer, where only
+``spare_eq_5`` stands within 30 um: there the pool serves a change of a few
+dozen gates whose inputs are read once and near, and earlier forms that
+read 38 weakly driven old nets from 65 spares up to 420 um away missed the
+slew limit.
 
 Modes
 =====
@@ -383,17 +385,17 @@ the latest clocked pins inside the block are reached at:
    * - ss
      - 3.45 to 4.11 ns
      - 3.47 to 4.11 ns
-     - 3.56 to 4.11 ns
+     - 3.52 to 4.11 ns
      - 1.66 to 1.79 ns
    * - tt
      - 1.84 to 2.19 ns
      - 1.85 to 2.20 ns
-     - 1.91 to 2.20 ns
+     - 1.88 to 2.20 ns
      - 0.91 to 0.97 ns
    * - ff
      - 1.20 to 1.41 ns
      - 1.20 to 1.41 ns
-     - 1.23 to 1.41 ns
+     - 1.22 to 1.41 ns
      - 0.60 to 0.64 ns
 
 Your chip-level tree must balance the channelizer and decoder flops against

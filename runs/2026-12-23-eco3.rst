@@ -1,5 +1,10 @@
-Change 3: QPSK LLR scale in metal
-=================================
+Change 3, earlier forms
+=======================
+
+This record keeps the two earlier forms of change 3 and their layouts, of commits 0a4be3e and
+038e58c, which sign-off failed on slew and, first, on setup. The form that replaced them, selects
+on the old rounding's inputs, is in the record `change 3 <2026-12-24-eco3.rst>`_; the scale, bench
+and cone sections below hold for it too. What follows is as it was recorded for 038e58c.
 
 Change 3 fixes review finding R11: QPSK LLRs take ``sat4((x + 16) >>> 5)`` in place of the 64-QAM
 scale ``sat4((x + 4) >>> 3)``. The RTL patch feeds ``soft_bit`` at stage 5 with U shifted right by

@@ -53,19 +53,23 @@ make eco1           spare cells      GDS           +0.678    0.00      +0.060   
 make eco2           spare cells      GDS           +0.393    0.00      +0.059     --        0    --
 make eco3, held     change 3         route         --        --        --         --        --   --
 eco3, first form    change 3         GDS           -6.49     -24.12    +0.067     --        0    --
-make eco3           change 3         GDS           +0.393    0.00      +0.077     --        0    --
+eco3, spare kinds   change 3         GDS           +0.393    0.00      +0.077     --        0    --
+eco3, first select  change 3         GDS           +0.393    --        +0.064     --        0    --
+make eco3, selects  change 3         GDS           +0.393    0.00      +0.065     --        0    --
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
 as above; the records also give the edges over their physical tracks. WNS of the strip rows is
 the flow's figure after the clock tree, of the rows from ``make final`` on sign-off's at ss, and
-their hold is sign-off's at ff. The three rows before the last two are the 3.85 mm2 strip and its
-changes; the next two are the outlines that meet the starting utilization, with the flow's WNS
-after the repairs on global routes. The last six are the base with the spare pool, changes 1 and
-2 on it, and change 3: first the route of the changed nets with every other wire held, which
+their hold is sign-off's at ff. The three GDS rows of strip attempt 4 are the 3.85 mm2 strip and
+its changes; the two utilization rows are the outlines that meet the starting utilization, with
+the flow's WNS after the repairs on global routes. The last eight are the base with the spare pool, changes 1
+and 2 on it, and change 3: first the route of the changed nets with every other wire held, which
 stopped with 6,837 router violations, then the first layout, whose route may move other signal
-wires, and the layout of the patch written in spare kinds (WNS and TNS sign-off's at ss, hold
-sign-off's worst).
+wires, the layout of the patch written in spare kinds, and the first and the last layout of the
+change as selects on the old rounding's inputs, the last the one that ``make eco3`` builds at
+e6d6646 (WNS and TNS sign-off's at ss, hold sign-off's worst; the first select layout's from a run
+of the slack and electrical checks alone).
 
 Records:
 
@@ -78,7 +82,8 @@ Records:
 - ``2026-12-23-release.rst``: the release run 1.1 on the 3.85 mm2 strip.
 - ``2026-12-23-utilization.rst``: the strip at 42% and 45% starting utilization does not route.
 - ``2026-12-23-spares.rst``: the spare pool in the base, and changes 1 and 2 on it.
-- ``2026-12-23-eco3.rst``: change 3 in metal: the patch in spare kinds, its placement and route, and the slew it misses; the first layout and its setup miss.
+- ``2026-12-24-eco3.rst``: change 3 in metal as selects on the old rounding's inputs: the form, its check, placement, route, the layouts of this form and the sign-off that passes.
+- ``2026-12-23-eco3.rst``: change 3's earlier forms: the patch in spare kinds and the slew it misses; the first layout and its setup miss.
 - ``2026-12-23-release-1.2.rst``: the release run 1.2.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
@@ -132,6 +137,7 @@ c688732     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; c
 0a4be3e     change 3           SIGNOFF FAIL    -6.49 ns      +0.067 ns   slack, electrical; first form (``--record``)
 038e58c     change 3           SIGNOFF FAIL    +0.393 ns     +0.077 ns   electrical (118 slew pins at ss) (``--record``)
 038e58c     release run 1.2    SIGNOFF FAIL    +0.393 ns     +0.077 ns   electrical; change 3, third run (``make signoff``)
+e6d6646     change 3           SIGNOFF PASS    +0.393 ns     +0.065 ns   none; selects on the old rounding's inputs (``--record``)
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

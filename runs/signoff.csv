@@ -54,11 +54,11 @@ demod_eco3,die_area_um2,3.84999e+06
 demod_eco3,eco3_cells,0
 demod_eco3,excepted_endpoints,438
 demod_eco3,exceptions,15
-demod_eco3,hold_slack_ns,0.077488
+demod_eco3,hold_slack_ns,0.064982
 demod_eco3,max_delays_ns,11.198
 demod_eco3,period_ns,11.198
-demod_eco3,power_mw,89.1245
-demod_eco3,setup_slack_ns,0.393079
+demod_eco3,power_mw,89.0982
+demod_eco3,setup_slack_ns,0.393114
 demod_eco3,synth_cells,23147
 demod_eco3,timed_endpoints,24002
-demod_eco3,wire_length_um,2.40486e+06
+demod_eco3,wire_length_um,2.39409e+06

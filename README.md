@@ -18,45 +18,45 @@ vertical channels (picture from `make routed-picture`).
 
 Release 1.2 adds a pool of 360 spare cells to the base for changes made after the masks are cut,
 runs changes 1 and 2 again on it, and adds change 3, the QPSK LLR scale of review finding R11, as
-a change in metal alone on `demod_eco2`. Sign-off gives **SIGNOFF PASS** on `demod`, `demod_eco1`
-and `demod_eco2`. Change 3 is **open**: its layout, on 65 spare cells with no cell added, moved or
-removed, routes clean with met5 and via4 held, meets setup and hold and is proved equal to its
-RTL, but sign-off fails `demod_eco3` on slew alone (118 pins over the limit at ss), since the old
-nets that the patch reads are weakly driven and the spares lie up to 420 um from them. The design
-is also **not signed off** because the 45% starting utilization, which the project's floorplan
-check judges, is missed.
+a change in metal alone on `demod_eco2`. Sign-off gives **SIGNOFF PASS** on all four levels,
+`demod`, `demod_eco1`, `demod_eco2` and `demod_eco3`. Change 3 moves 28 input pins of the old
+rounding onto selects and saturation terms built from 36 spare cells, adds, moves, resizes and
+removes no cell, holds met5 and via4, and is proved equal to its RTL. The design is still **not
+signed off**, because the 45% starting utilization, which the project's floorplan check judges,
+is missed.
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 038e58c, the
-third release run of 1.2 (record [release run 1.2](runs/2026-12-23-release-1.2.rst)), which built
-the base, the three changes and their three proofs, ran the whole sign-off of all four levels and
-the own checks, and exited with status 2 for change 3 alone; its figures equal those in
-[runs/signoff.csv](runs/signoff.csv), and those of the first three levels equal the first release
-run's, of commit c635d15, which the tag `v1.2` marks. The later commits change only documents.
-Where the `demod_eco3` column names `make eco3-checks`, the figure is from that step of the same
-run (record [change 3](runs/2026-12-23-eco3.rst)). Timing and power that involve the SRAMs rest on their typical-only view with a 10%
+The figures of `demod`, `demod_eco1` and `demod_eco2` below come from the third release run of
+1.2, one `make signoff` from a clean checkout of commit 038e58c (record
+[release run 1.2](runs/2026-12-23-release-1.2.rst)), whose base and first two changes are built by
+the same sources as today's. The figures of `demod_eco3` come from the sign-off run of the layout
+that `make eco3` builds from commit e6d6646 (`signoff run signoff/demod_eco3.toml --record`,
+record [change 3](runs/2026-12-24-eco3.rst)); where its column names `make eco3-checks`, the
+figure is from that step on the same layout. These figures equal those in
+[runs/signoff.csv](runs/signoff.csv). A release run from a clean checkout of this version has not
+been made yet. Timing and power that involve the SRAMs rest on their typical-only view with a 10%
 derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **fails**: electrical, 118 slew pins at ss, worst 1.65 ns, and 11 at tt (30 checks pass) |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | +0.393 ns; the changed registers +2.82 ns |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.192 ns at tt, +0.334 ns at ss | +0.060, +0.147, +0.354 ns | +0.059, +0.147, +0.359 ns | +0.077 ns (worst) |
-| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings | met; 765 | met; 837 | met |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 30 |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | +0.393 ns, +2.516 ns; the changed registers +3.43 ns |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.192 ns at tt, +0.334 ns at ss | +0.060, +0.147, +0.354 ns | +0.059, +0.147, +0.359 ns | +0.065, +0.158, +0.364 ns |
+| fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings | met; 765 | met; 837 | met; 837 |
 | scan shift | full scan, 20 MHz | 8 chains, every chain flushed, spare flops in them | same | same | every chain flushed (`make eco3-checks`) |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.161 ns | met; 0.140 ns | met; 0.138 ns | met |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.161 ns | met; 0.140 ns | met; 0.138 ns | met; 0.143 ns |
 | die area | at most 3,850,000 um2 | 3,849,989 um2 (die 3,657.46 x 1,052.64 um) | same outline | same outline | same outline |
 | starting utilization | 45% | **34.2% at placement, missed** (34.54% with the spare pool) | | | |
-| spare cells | a plan and a pool for changes in metal | 24 groups, 360 cells, 3,483 um2 | none used or moved | none used or moved | 65 used (53 gates, 16 on a richer kind, and 12 repeaters) from 6 groups, 247 free |
-| static IR drop | 3% a rail, 5 mW a SRAM | 0.47% (8.4 mV) | 0.47% | 0.47% | passed |
+| spare cells | a plan and a pool for changes in metal | 24 groups, 360 cells, 3,483 um2 | none used or moved | none used or moved | 36 used (29 gates, 9 on another kind, and 7 repeaters) from 4 groups, 276 free |
+| static IR drop | 3% a rail, 5 mW a SRAM | 0.47% (8.4 mV) | 0.47% | 0.47% | 0.47% (8.45 mV) |
 | one channel-symbol | at most 8,100 cycles | `bench_symbol_cycles` 6,704 | 6,704 | 6,704 | 6,704 (bench only) |
 | size | about 37,000 placed cells | 22,858 synthesized, 32,917 placed | 23,077, 33,135 | 23,115, 33,376 | 23,147 synthesized, no placed cell added |
 | late changes | at most 250 cells added or moved each | | change 1: 240 added, 2 moved (242) | change 2: 243 added | change 3: 0 added, moved, resized or removed |
 | equivalence | proved | sign-off equiv and rtl | equivalence checker, sign-off equiv and rtl | same | equivalence checker, sign-off equiv and rtl |
-| frozen start | placement, clock tree, pins and outline kept | | passed | passed | passed, masks met5 and via4 held; 304 other nets moved on met1 to met4 |
+| frozen start | placement, clock tree, pins and outline kept | | passed | passed | passed, masks met5 and via4 held; 84 other nets moved on met1 to met4 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean | same | same | 0 markers, LVS clean, antennas clean |
-| power | reported | 89.02 mW on the workload, 63.96 mW of it the SRAMs | 89.02 mW | 89.09 mW | 89.12 mW |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | passed |
-| clock tree | reported | clk 4.09 ns at ss, register skew 0.47 ns (sign-off) | 4.12 ns, 0.51 ns | 4.12 ns, 0.51 ns | register skew 0.58 ns at ss (`make eco3-checks`) |
+| power | reported | 89.02 mW on the workload, 63.96 mW of it the SRAMs | 89.02 mW | 89.09 mW | 89.10 mW |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | 99.8%, 99.3%; 30 of 30, 17 of 20 |
+| clock tree | reported | clk 4.09 ns at ss, register skew 0.47 ns (sign-off) | 4.12 ns, 0.51 ns | 4.12 ns, 0.51 ns | register skew 0.47 ns at ss (`make eco3-checks`) |
 
 ## Status
 
@@ -67,30 +67,22 @@ written again; change 3's patches of the RTL, model, specification, interface gu
 cases (`eco/change3`), its bench case `llr_scale`, which failed on revision 2 and passes on
 revision 3, and its scale figures (QPSK LLRs at full scale on the workload case fall from 98.0%
 to 3.2%); the scripts of a change in metal (`make eco3`: changed cone, the change written in spare
-kinds with taps of old nets and rewired pins of the old gates that end its rounding, checked for
-every input word, stand-ins of richer kinds proved against Liberty, placement on free spares
+kinds as new inputs to the old rounding, checked for every input word against the rule with the
+old logic simulated, stand-ins of richer kinds proved against Liberty, placement on free spares
 against an estimate of each net's load with spare repeaters, a SAT proof of the edited cone, a
-route of the changed nets that may move other signal wires on met1 to
-met4 and holds clock wiring, met5 and via4, with a comparison of every held wire); change 3's
-layout, which routes clean, meets setup and hold, passes every sign-off check but electrical and
-the own checks, and is proved equal to its RTL by the equivalence checker; the
-equivalence checker reached through `tools/tools.mk`.
+route of the changed nets that may move other signal wires on met1 to met4 and holds clock
+wiring, met5 and via4, with a comparison of every held wire); change 3's layout, which signs off
+(record [change 3](runs/2026-12-24-eco3.rst)) and is proved equal to its RTL by the equivalence
+checker; the equivalence checker reached through `tools/tools.mk`.
 
 Open:
 
-- Change 3 in metal (record [change 3](runs/2026-12-23-eco3.rst)): sign-off fails `demod_eco3` on
-  slew and capacitance (118 pins over the slew limit at ss on 29 nets, worst 1.65 ns, 11 at tt,
-  one register output at 113.1 fF of 102.5), because the patch reads 38 weakly driven nets
-  of the old logic at the east end of the equalizer, where only `spare_eq_5` stands within 30 um,
-  and its 65 spares lie up to 420 um away. No `tb/pending` row can hold these misses. `make
-  signoff` runs it and exits 1 for it, and
-  `make handoff` writes its views, which are not signed off. With met4 held too, its route did not
-  close, so met4 and via3 change.
+- A release run of `make signoff` from a clean checkout that includes change 3's present form.
 - Utilization: 34.2% of the free core area against the 45% starting target (34.54% with the
   spare pool), the only row of [tb/pending](tb/pending). The netlist is half the planned size and
   the channels are sized by their wires (record [utilization attempt](runs/2026-12-23-utilization.rst)).
-- The model's limits R8, R9, R10 and R12 in [the review table](doc/design_review.rst); R11 stays
-  open until change 3 is signed off.
+- The model's limits R8, R9, R10 and R12 in [the review table](doc/design_review.rst); R11 is
+  fixed by change 3 in `demod_eco3`.
 - Change 2 takes 243 of its 250 cells on the new base, against 143 on the old one.
 
 The die meets its goal with 11 um2 to spare (records [attempt 1](runs/2026-12-22-strip-attempt-1.rst)
