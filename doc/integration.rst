@@ -12,9 +12,8 @@ specified in *Brambling-DEMOD ports and registers*.
 
 The outline and the pin positions below are those of the release runs 1.1
 and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
-Liberty views that ``make handoff`` wrote from the layouts of release 1.2 (run after commit
-0a4be3e) and, for ``demod_eco3``, from the layout of change 3 that commit e6d6646 builds
-(``make handoff-demod_eco3``, record Change 3). The late changes keep the base's
+Liberty views that ``make handoff`` wrote from the layouts of the fourth release run of 1.2, in
+that run's tree after it ended (commit 0a4b58c, record Release run 1.2). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on all

@@ -121,3 +121,44 @@ cover, as in the second run. The lines of the run that differ from the second ru
 The shift mode repeats the two ss lines and the tt line. ``make handoff`` was not run in this
 run; the views of ``demod_eco3`` that the integration notes quote come from the working build of
 the same sources.
+
+Fourth run, with change 3 as selects on the old rounding's inputs
+-----------------------------------------------------------------
+
+A fourth run of ``make signoff`` from a clean checkout of commit 0a4b58c, which writes change 3 as
+selects and saturation terms on 28 input pins of the old rounding (record Change 3), with an empty
+``build/`` folder beside the shared lock, took 61 minutes on 15 cores, beside a CI run of the same
+commit for its first twelve minutes and one of the tag ``v1.1`` for the next nine, and exited
+with status 0. Change 3's plan and final DEF equal, byte for byte, those that the working build of commit
+e6d6646 wrote. Every level gave SIGNOFF PASS, with ``record`` passing on all four against
+``runs/signoff.csv``:
+
+==============  ==============  ===============  =============  ==============================
+level           verdict         setup, ss        hold, worst    cells of the change
+==============  ==============  ===============  =============  ==============================
+``demod``       SIGNOFF PASS    +0.715 ns        +0.119 ns      --
+``demod_eco1``  SIGNOFF PASS    +0.678 ns        +0.060 ns      240 added, 2 moved (242)
+``demod_eco2``  SIGNOFF PASS    +0.393 ns        +0.059 ns      243 added, none moved
+``demod_eco3``  SIGNOFF PASS    +0.393 ns        +0.065 ns      none; 36 spares used
+==============  ==============  ===============  =============  ==============================
+
+The three equivalence proofs (changes 1, 2 and 3 against their patched RTL) gave "equivalent".
+The own checks passed on each level they cover: floorplan (utilization open as before, the spare
+pool count passing), macro channels and region density on the base, the four-state check (0
+unknown values), the scan flush of all eight chains and the clock report on the base and on each
+of the three revisions, and change 2's unit bench. The lines of the run::
+
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS demod_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    Floorplan check: OPEN utilization: 34.2% against the target of 45% +- 3, 30270 cells of
+      325774 um2 in the 953310 um2 that the macros leave free, listed in tb/pending
+    ECO cells: 242 added, 2 moved, 24 removed, 2 resized (change 1, the script's count)
+    ECO cells: 243 added, 0 moved, 2 removed, 0 resized (change 2)
+
+``make handoff`` then ran in the same tree, on the layouts of this run, in 2.5 minutes: it wrote the
+views of ``demod``, ``demod_eco2`` and ``demod_eco3``, and its view check passed on each. Their
+clock insertion delays are those that the integration notes give; ``demod_eco3``'s Liberty view at
+ss is byte for byte the one that ``make handoff-demod_eco3`` wrote in the working build of
+e6d6646.

@@ -78,12 +78,13 @@ No gate is added behind the old logic: its gates keep their place and drive thei
 the wire they had, and the patch ends on 14 nets, each driving two pins of the old logic. The
 spare kinds decide the forms. Each group has one ``mux2_2``, ``a22oi_2``, ``o22ai_2``,
 ``a21oi_2`` and ``o21ai_2``, two ``nand2_2``, ``nor2_2`` and ``inv_2``, and one ``buf_4``, and the
-four-input kinds drive 34 to 38 fF at the slew limit, against about 90 for ``mux2_2`` and
-``nand2_2``. So a select of true values is a ``mux2`` or three ``nand2``; one of inverses, and
-the terms of the r axis, end in an inverter behind an ``a22oi``, ``o22ai``, ``o21ai`` or ``nor2``;
-the select has a ``buf_4`` copy beside the old logic and an inverse for each axis; and the stage 4
-register of U[5] of the r axis, an ``sdfxtp_1`` with seven other loads, is read once, through two
-inverters. The patch is 29 gates: 11 ``inv``, 3 ``nand2``, 3 ``mux2``, 3 ``a22oi``, 3 ``o22ai``,
+complex kinds drive 34 to 38 fF at the slew limit, against about 90 for ``mux2_2`` and ``nand2_2``
+and 100 for ``inv_2``. So a select of true values is a ``mux2``, three ``nand2`` or an inverter
+behind an ``a22oi`` or ``o22ai``, and one of inverses an inverter behind an ``a22oi`` or
+``o22ai``; the r axis's terms are a ``nor2`` of a ``nor2`` and an inverter behind an ``o21ai``,
+the i axis's an ``a21oi`` and an ``o21ai``; the select has a ``buf_4`` copy beside the old logic
+and an inverse for each axis; and the stage 4 register of U[5] of the r axis, an ``sdfxtp_1``
+with six other loads, is read once, through two inverters. The patch is 29 gates: 11 ``inv``, 3 ``nand2``, 3 ``mux2``, 3 ``a22oi``, 3 ``o22ai``,
 2 ``o21ai``, 2 ``nor2``, one ``a21oi`` and the ``buf``. It reads the stage 4 registers, the select
 and the old inverters of bits 4, 6, 7 and 8 (taps, each named by a pin of the start netlist).
 
@@ -102,7 +103,8 @@ Placing it on spares
 ``tools/eco_spares.py`` places the written patch against an estimate of each net's load at ss:
 Liberty pin capacitances; for an old net, the wire that the start's parasitics give it plus 0.30
 fF for each um from a new pin to the nearest pin already on it; for a net of the patch, 0.30 fF
-for each um of its half perimeter, raised by Cheng's factor for nets of more than three pins; and
+for each um of its half perimeter, raised for nets of more than three pins by the Steiner factor
+of Cheng's RISA table; and
 each driver's load at a 0.75 ns output transition from a 0.5 ns input, less 10%. The 0.30 fF/um
 is the average of the 20 patch nets of two or three pins over 20 um long in the first layout of
 this form (0.20 to 0.60; change 2's routed nets had a median of 0.24 to 0.28, and the router here
@@ -113,9 +115,9 @@ a net of the patch or one of its inputs, or an ``inv_2`` from a register for an 
 repeater may stand only on ``inv_2``, ``nand2_2`` or ``buf_4``.
 
 The plan uses 36 spares: the 29 gates (9 on another kind: 7 inverters on a ``nand2_2``,
-``nor2_2`` or ``xor2_2``, 2 ``nor2`` on an ``o21ai_2`` or ``a21oi_2``) and 7 repeaters (3 ``buf_4``, 4 ``inv_2``), from
-``spare_eq_5`` (13), ``spare_eq_4`` (13), ``spare_eq_3`` (6) and ``spare_llr_2`` (4); 276 of the
-312 free spare gates stay free. The estimate leaves two register nets at or just over their
+``nor2_2`` or ``xor2_2``, 2 ``nor2`` on an ``o21ai_2`` or ``a21oi_2``) and 7 repeaters (3
+``buf_4``, 4 ``inv_2``), from ``spare_eq_5`` (13), ``spare_eq_4`` (13), ``spare_eq_3`` (6) and
+``spare_llr_2`` (4); 276 of the 312 free spare gates stay free. The estimate leaves two register nets at or just over their
 driver's load (46.1 and 45.0 fF of 45.0); both stay within the limit in sign-off.
 
 A SAT proof in Yosys then takes the edited layout's cone, from the register outputs through the
@@ -196,6 +198,11 @@ minutes) gives SIGNOFF PASS, 30 checks passed:
 - equiv and rtl: the routed netlist equals the synthesized netlist of revision 3 and its RTL;
   bench: all 12 runs pass, ``late_changes`` with ``llr_scale`` among them; drc 0 markers, lvs
   clean, antennas clean; IR drop 0.45% and 0.47%; power 89.10 mW on the workload at tt.
+
+Timing before and after the change, at ss with the functional constraints: the eight changed
+registers had +6.81 ns or more on ``demod_eco2``'s layout and have +3.43 ns or more on this one
+(the same report on both); the block's worst setup stays +0.393 ns, and its worst hold goes from
++0.059 to +0.065 ns at ff, on a path outside the change.
 
 The equivalence checker proves the routed netlist equal to the patched RTL (``make
 eco3-equivalence``: equivalent). The own checks of revision 3 pass (``make eco3-checks``: the

@@ -138,6 +138,10 @@ c688732     release run 1.1    SIGNOFF PASS    +0.065 ns     +0.077 ns   none; c
 038e58c     change 3           SIGNOFF FAIL    +0.393 ns     +0.077 ns   electrical (118 slew pins at ss) (``--record``)
 038e58c     release run 1.2    SIGNOFF FAIL    +0.393 ns     +0.077 ns   electrical; change 3, third run (``make signoff``)
 e6d6646     change 3           SIGNOFF PASS    +0.393 ns     +0.065 ns   none; selects on the old rounding's inputs (``--record``)
+0a4b58c     release run 1.2    SIGNOFF PASS    +0.715 ns     +0.119 ns   none; base, fourth run (``make signoff``)
+0a4b58c     release run 1.2    SIGNOFF PASS    +0.678 ns     +0.060 ns   none; change 1, fourth run
+0a4b58c     release run 1.2    SIGNOFF PASS    +0.393 ns     +0.059 ns   none; change 2, fourth run
+0a4b58c     release run 1.2    SIGNOFF PASS    +0.393 ns     +0.065 ns   none; change 3, fourth run
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

@@ -25,21 +25,21 @@ removes no cell, holds met5 and via4, and is proved equal to its RTL. The design
 signed off**, because the 45% starting utilization, which the project's floorplan check judges,
 is missed.
 
-The figures of `demod`, `demod_eco1` and `demod_eco2` below come from the third release run of
-1.2, one `make signoff` from a clean checkout of commit 038e58c (record
-[release run 1.2](runs/2026-12-23-release-1.2.rst)), whose base and first two changes are built by
-the same sources as today's. The figures of `demod_eco3` come from the sign-off run of the layout
-that `make eco3` builds from commit e6d6646 (`signoff run signoff/demod_eco3.toml --record`,
-record [change 3](runs/2026-12-24-eco3.rst)); where its column names `make eco3-checks`, the
-figure is from that step on the same layout. These figures equal those in
-[runs/signoff.csv](runs/signoff.csv). A release run from a clean checkout of this version has not
-been made yet. Timing and power that involve the SRAMs rest on their typical-only view with a 10%
-derate, so they are estimates.
+Release 1.2 is tagged `v1.2`. Every figure below comes from one `make signoff` run from a clean
+checkout of commit 0a4b58c, the fourth release run of 1.2 (record
+[release run 1.2](runs/2026-12-23-release-1.2.rst)): it built the base, the three changes and
+their three proofs, ran the whole sign-off of all four levels and the own checks, and exited with
+status 0 in 61 minutes. Its figures equal those in [runs/signoff.csv](runs/signoff.csv), and its
+change 3 layout is byte for byte the one that the record [change 3](runs/2026-12-24-eco3.rst)
+describes; where the `demod_eco3` column names `make eco3-checks`, the figure is from that step on
+the same layout. The commit that carries the tag adds only documents to 0a4b58c: this README, the
+run records and the integration notes. Timing and power that involve the SRAMs rest on their typical-only view with a
+10% derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 30 |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | +0.393 ns, +2.516 ns; the changed registers +3.43 ns |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | +0.393 ns, +2.516 ns; the changed registers +3.43 ns (a report of the same layout, record change 3) |
 | hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.192 ns at tt, +0.334 ns at ss | +0.060, +0.147, +0.354 ns | +0.059, +0.147, +0.359 ns | +0.065, +0.158, +0.364 ns |
 | fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings | met; 765 | met; 837 | met; 837 |
 | scan shift | full scan, 20 MHz | 8 chains, every chain flushed, spare flops in them | same | same | every chain flushed (`make eco3-checks`) |
@@ -77,7 +77,6 @@ checker; the equivalence checker reached through `tools/tools.mk`.
 
 Open:
 
-- A release run of `make signoff` from a clean checkout that includes change 3's present form.
 - Utilization: 34.2% of the free core area against the 45% starting target (34.54% with the
   spare pool), the only row of [tb/pending](tb/pending). The netlist is half the planned size and
   the channels are sized by their wires (record [utilization attempt](runs/2026-12-23-utilization.rst)).
