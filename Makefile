@@ -193,4 +193,5 @@ clean:
 
 FORCE:
 include handoff.mk
+include power.mk
 include eco/eco.mk

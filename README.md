@@ -119,6 +119,7 @@ RTL.
 | `make eco1-equivalence`, `make eco2-equivalence`, `make eco3-equivalence`, `make eco1-checks`, `make eco2-checks`, `make eco3-checks`, `make eco2-unit` | equivalence of each changed netlist with its patched RTL, its own checks, and change 2's unit bench |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists and SDC of `demod`, `demod_eco2` and `demod_eco3` in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, the whole sign-off of all four levels, and the own checks of each |
+| `make power-report` | power by cell group, repeater trees with the worst setup path through their roots, and SRAM port accesses, in `build/power/`, from the sign-off folder `POWER_SIGNOFF_DIR` (default `build/signoff/demod`) and the stage databases in `POWER_RESULTS` (default the flow's results); it fails unless the groups add up to sign-off's `power_mw` |
 | `make equivalence`, `make early` | equivalence of the placed netlist, sign-off's early check |
 | `make picture`, `make routed-picture` | layout pictures |
 
