@@ -2,7 +2,10 @@
 """Map a patch onto the nearest free spare cells of its kinds."""
 
 import argparse
+import json
+import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -1100,8 +1103,58 @@ def read_cells_checked(liberty):
     from eco_cone import read_cells
     return read_cells(liberty)
 
+
+# Wall-clock budget of one cone proof in seconds
+PROOF_BUDGET_S = 600
+PROOF_EXITS = {1: "not equivalent", 2: "no answer within the budget", 3: "the candidate was refused",
+               4: "the job, a library or the golden was refused", 5: "the checker could not run"}
+
+
+def prove_equal(golden, golden_top, candidate, candidate_top, liberty, folder, outputs):
+    """Prove candidate_top equal to golden_top at every output with eqcheck, in mode strict with
+    nothing guessed. Return None for a proof, or what stood in its way."""
+    # Run in an empty folder of its own, on real paths
+    # eqcheck refuses a path through a symbolic link and an input in its working folder.
+    folder = os.path.realpath(folder)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    with open(f"{folder}/job.yaml", "w") as handle:
+        handle.write(f"input_paths: ['{os.path.realpath(golden)}', '{os.path.realpath(candidate)}']\n"
+                     f"verilog_design1_top: '{golden_top}'\n"
+                     f"verilog_design2_top: '{candidate_top}'\n"
+                     f"liberty_files: ['{os.path.realpath(liberty)}']\n"
+                     "mode: strict\n"
+                     "no_guess: true\n"
+                     "threads: 4\n"
+                     f"budget_wall_s: {PROOF_BUDGET_S}\n"
+                     "report_json: 'report.json'\n"
+                     "log_file: 'eqcheck.log'\n")
+
+    # Prove, and take only exit 0 with a report of every output compared
+    try:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True,
+                                timeout=PROOF_BUDGET_S + 60)
+    except subprocess.TimeoutExpired:
+        return f"eqcheck gave no answer in {PROOF_BUDGET_S + 60} s ({folder})"
+    except OSError as error:
+        return f"eqcheck could not be started: {error}"
+    if result.returncode != 0:
+        print(result.stdout[-3000:] + result.stderr[-2000:])
+        return f"eqcheck exit {result.returncode}, {PROOF_EXITS.get(result.returncode, 'an unknown status')} ({folder})"
+    try:
+        with open(f"{folder}/report.json") as handle:
+            report = json.load(handle)
+        verdict = report["verdict"]
+        compared = report["comparison"]["compare_points_compared"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return f"eqcheck exit 0 without a readable report ({folder}/report.json)"
+    if verdict != "EQUIVALENT" or compared != outputs:
+        return f"eqcheck exit 0 with verdict {verdict} on {compared} of {outputs} outputs ({folder})"
+    return None
+
+
 def prove_plan(plan_path, patch_path, liberty, work, ports=None, start_netlist=None):
-    """Prove the plan's spare cells, with their held pins, equal to the patch by SAT in Yosys.
+    """Prove the plan's spare cells, with their held pins, equal to the patch with eqcheck.
 
     A tap of the old logic enters the proof with its logic from the start netlist, back to the
     nets of the patch's inputs."""
@@ -1134,19 +1187,16 @@ def prove_plan(plan_path, patch_path, liberty, work, ports=None, start_netlist=N
     netlist = f"{work}/plan.v"
     with open(netlist, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {patch_path}; read_verilog {netlist}; "
-              "flatten; miter -equiv -flatten -make_outputs eco_patch eco_plan miter; hierarchy -top miter; "
-              "sat -verify -prove trigger 0 miter")
-    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
-    if result.returncode != 0 or "SAT proof finished - no model found: SUCCESS!" not in result.stdout:
-        print(result.stdout[-2000:] + result.stderr[-2000:])
-        fail(f"the plan's spare cells ({netlist}) are not proved equal to the patch {patch_path}")
+    problem = prove_equal(patch_path, "eco_patch", netlist, "eco_plan", liberty, f"{work}/plan_proof",
+                          len(re.findall(r"\boutput\s+\w+", header)))
+    if problem:
+        fail(f"the plan's spare cells ({netlist}) are not proved equal to the patch {patch_path}: {problem}")
     print(f"eco_spares: the plan's {len(instances)} spare cells, with their held pins, proved equal to the patch")
 
 
 def prove_closed(plan_path, patch_path, points_path, liberty, work, ports, start_netlist):
-    """Prove each changed register input of the edited layout equal to the patched logic, by SAT in
-    Yosys, from the register outputs: on one side the start netlist with the plan's spares wired
+    """Prove each changed register input of the edited layout equal to the patched logic, with
+    eqcheck, from the register outputs: on one side the start netlist with the plan's spares wired
     and its pins moved, through the taps and the rewired gates of the old logic; on the other the
     patch, with each old next state from its logic in the start netlist."""
     sys.path.insert(0, "tools")
@@ -1273,15 +1323,11 @@ def prove_closed(plan_path, patch_path, points_path, liberty, work, ports, start
         handle.write(edited_text)
     with open(f"{work}/closed_patch.v", "w") as handle:
         handle.write(patch_text)
-    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {work}/closed_patch.v; "
-              f"read_verilog {work}/closed_plan.v; flatten; "
-              "miter -equiv -flatten -make_outputs eco_closed_patch eco_closed_plan miter; hierarchy -top miter; "
-              "sat -verify -prove trigger 0 miter")
-    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
-    if result.returncode != 0 or "SAT proof finished - no model found: SUCCESS!" not in result.stdout:
-        print(result.stdout[-3000:] + result.stderr[-2000:])
+    problem = prove_equal(f"{work}/closed_patch.v", "eco_closed_patch", f"{work}/closed_plan.v", "eco_closed_plan",
+                          liberty, f"{work}/closed_proof", len(points))
+    if problem:
         fail(f"the changed register inputs of the edited layout ({work}/closed_plan.v) are not proved equal "
-             f"to the patch with the old logic ({work}/closed_patch.v)")
+             f"to the patch with the old logic ({work}/closed_patch.v): {problem}")
     print(f"eco_spares: the {len(points)} changed register inputs of the edited layout, through {len(plan_lines)} "
           f"cells from the register outputs, proved equal to the patch with the old logic "
           f"({len(patch_lines)} cells)")
