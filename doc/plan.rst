@@ -1351,7 +1351,7 @@ reset of ``u_work_ports.write_select`` and ``u_seq.he_start``) are caught by
 the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
 ``reset_state_tb`` (every register at one before ``rst_n`` asserts).
 
-Sign-off passes on all three levels, but the design is not signed off while
+Sign-off passes on the base and on each of its revisions, but the design is not signed off while
 the starting utilization, which the floorplan check judges, stays open in
 ``tb/pending``.
 

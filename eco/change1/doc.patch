@@ -81,7 +81,7 @@
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
 @@ -1354,6 +1396,8 @@
- Sign-off passes on all three levels, but the design is not signed off while
+ Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
 +The revision ``demod_eco1`` carries the first later change. Its testbench

@@ -116,7 +116,7 @@
  
  Verification
 @@ -1409,9 +1437,9 @@
- Sign-off passes on all three levels, but the design is not signed off while
+ Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
 -The revision ``demod_eco1`` carries the first later change and
