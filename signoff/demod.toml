@@ -13,6 +13,12 @@ model = ["tb/models/sram_2kbyte_model.sv"]
 # The layout's run-time copy of the kit's LEF, with antenna gate area on the inputs
 lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Standard-cell power on the workload at tt, the SRAMs' allowance left out
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
