@@ -143,6 +143,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_repair.tcl
 export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 20
-# Power recovery on global routes gives away the slack above the repair's own allowance for wires
-# (about 1% of the period). The routed repair then keeps 0.3 ns at ss for the later changes.
-export ROUTE_SETUP_MARGIN = 0

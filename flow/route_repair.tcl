@@ -69,10 +69,6 @@ if { [llength $unbuffered] > 0 } {
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 
-# Give the slack beyond the margin back as smaller cells and fewer buffers
-repair_timing -recover_power 100 -setup_margin $::env(ROUTE_SETUP_MARGIN) -match_cell_footprint -verbose
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-
 # Restore hold, then repair the nets of any new hold buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)

@@ -7,10 +7,8 @@ source [file join [file dirname [info script]] slew_split.tcl]
 # strip outline 105 pins there broke the 0.75 ns slew limit at ss after extraction although the
 # global-route estimate with a 20% margin had passed them. The router's own routed repair extracts,
 # repairs slew, capacitance, setup and hold, routes the changed nets again and undoes bad rounds.
-# Its first round also sizes down cells on paths with slack above 0.3 ns at ss, which the base keeps
-# for the later changes: in release 1.2 changes 1 and 2 ended 0.04 and 0.32 ns under the base.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -rounds 6 -more_rounds -recover -setup_margin 0.3 -hold_margin 0.05 \
+repair_routed_timing -rounds 6 -more_rounds -hold_margin 0.05 \
   -extract_args [list -ext_model_file $rules] \
   -design_args [list -slew_margin 30 -cap_margin 30]
 
