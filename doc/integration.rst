@@ -397,6 +397,15 @@ the latest clocked pins inside the block are reached at:
      - 1.22 to 1.41 ns
      - 0.60 to 0.64 ns
 
+The earliest ``clk`` pin is the same register in ``demod_eco2`` and ``demod_eco3``, a read
+capture register of the estimate banks (``u_est_ports.g_capture[5].captured[18]``). In
+``demod_eco3`` it is reached 49 ps later at ss, 29 ps later at tt and 14 ps later at ff, although
+change 3 leaves every clock wire as it was. The change's new wires run on the met3 track next to
+two trunk nets of the ``clk`` tree in the central channel (``clknet_6_5_0_clk`` and
+``clknet_7_6__f_clk``), and their coupling adds 15 and 11 fF to those nets at ss. The latest
+``clk`` pin and every ``hclk`` pin keep their delays. Balance your tree against the figures of
+the revision that you integrate.
+
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,
 0.6 ns on ``hclk`` and 0.05 ns of hold uncertainty on both.

@@ -123,7 +123,8 @@ driver's load (46.1 and 45.0 fF of 45.0); both stay within the limit in sign-off
 A SAT proof in Yosys then takes the edited layout's cone, from the register outputs through the
 taps, the spares and the old logic with its moved pins (97 cells), and proves the 8 changed
 register inputs equal to the cone tool's patch with the old next states from the start netlist (63
-cells).
+cells). From release 1.3 the equivalence checker makes this proof and the plan's proof in place
+of Yosys (the tool notes give its runs on this layout's files).
 
 Route
 -----
@@ -210,8 +211,57 @@ four-state check on its synthesized netlist, the scan flush of all eight chains 
 netlist, and the clock report, with a register skew of 0.466 ns at ss). ``make
 handoff-demod_eco3`` writes the views of this layout and its view check passes; in their models
 the earliest clocked pin of ``clk`` is reached at 3.52 ns at ss, against 3.47 ns in
-``demod_eco2`` (the latest 4.11 ns in both), although the clock wiring is held; the cause was not
-analysed.
+``demod_eco2`` (the latest 4.11 ns in both), although the clock wiring is held. The next section
+gives the cause.
+
+Clock arrival
+-------------
+
+The earliest clocked pin is the same register in both layouts,
+``u_est_ports.g_capture[5].captured[18]$_DFF_P_/CLK``. The clock wiring is held: all 1,024 clock
+nets have the same NETS statement, connections and wiring included, in the final DEFs of
+``demod_eco2`` and ``demod_eco3``, and the same resistance in their slow-corner SPEF files.
+
+The delay comes from wires beside two trunk nets of the tree, ``clknet_6_5_0_clk`` and
+``clknet_7_6__f_clk``, which run on met3 through the spare groups of the central channel (x from
+2,815 to 3,044 um, y from 517 to 533 um). Both carry the tree's non-default rule ``CTS_NDR_0``,
+which asks for 0.705 um of spacing on met3 and 1.24 um on met4. The route holds the clock nets as
+special wiring, and the router kept the new wires only the layer's minimum spacing from them. On
+``demod_eco2`` no wire lies closer to these two nets than the rule allows. On this layout 27
+wires of other nets lie on the next track, 0.315 um edge to edge, over 552.7 um of parallel run:
+24 belong to changed nets (the longest are ``eco3_rep_buf_10``, ``eco3_rep_inv_24``,
+``u_eq.s4_u_i[4]`` and ``eco3_m6n_r``) and 3 to moved neighbours. The router's check of the whole
+layout reports no violation with these wires in place, and sign-off's routing check holds nets
+with a non-default rule to the LEF's spacing. Counted the same way, the base already has 44 such
+pairs on 16 other clock nets (333.7 um), and ``demod_eco2`` has 62 (412.5 um).
+
+The figures below come from the slow-corner SPEF of the hand-off views and from a timing report
+of those views with the model constraints at the early derate of 0.95, in OpenSTA.
+
+=================================================  ===================  ===================
+                                                   ``demod_eco2``       ``demod_eco3``
+=================================================  ===================  ===================
+``clknet_6_5_0_clk``, total and coupling           103.9 and 32.1 fF    118.8 and 54.3 fF
+``clknet_7_6__f_clk``, total and coupling          87.0 and 14.9 fF     97.9 and 31.6 fF
+``clkbuf_6_5_0_clk`` (``clkinv_8``) delay          0.207 ns             0.223 ns
+``clkbuf_7_6__f_clk`` (``buf_12``) delay           0.316 ns             0.337 ns
+``clkbuf_8_5__f_clk`` (``buf_2``) delay            0.252 ns             0.260 ns
+earliest clocked pin, derated                      3.295 ns             3.341 ns
+earliest clocked pin in the model                  3.469 ns             3.518 ns
+=================================================  ===================  ===================
+
+With the sections of these two nets taken from ``demod_eco2``'s SPEF into that of
+``demod_eco3``, the same report puts the earliest pin at 3.295 ns again, so the two nets account
+for the whole shift. Sign-off's own extraction shows the same rise (110.7 to 124.0 fF and 87.6 to
+96.9 fF). In all, 47 clock nets gain capacitance and none changes resistance, and 960 of the
+5,431 clocked pins of ``clk`` arrive 4 to 91 ps later at ss. The latest pin,
+``u_work_ports.u_work2.u_macro/clk1``, is not among them.
+
+The models give the right figures for this layout, and the integration notes quote them. Keeping
+the rule's spacing would need the route to hold a clearance round the held clock wires. That was
+not tried, and no crosstalk analysis was run on the two nets. These figures are of the layout of
+release 1.2, from an analysis of its hand-off views, SPEF files and DEFs with scripts that are not
+part of the repository.
 
 Sign-off excerpt
 ----------------
