@@ -11,6 +11,7 @@ demod,max_delays_ns,11.198
 demod,period_ns,11.198
 demod,power_mw,89.0194
 demod,setup_slack_ns,0.714964
+demod,standard_cell_power_mw,25.0569
 demod,synth_cells,22858
 demod,timed_endpoints,23713
 demod,wire_length_um,2.31233e+06

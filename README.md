@@ -16,25 +16,26 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.2 adds a pool of 360 spare cells to the base for changes made after the masks are cut,
-runs changes 1 and 2 again on it, and adds change 3, the QPSK LLR scale of review finding R11, as
-a change in metal alone on `demod_eco2`. Sign-off gives **SIGNOFF PASS** on all four levels,
-`demod`, `demod_eco1`, `demod_eco2` and `demod_eco3`. Change 3 moves 28 input pins of the old
-rounding onto selects and saturation terms built from 36 spare cells, adds, moves, resizes and
-removes no cell, holds met5 and via4, and is proved equal to its RTL. The design is still **not
-signed off**, because the 45% starting utilization, which the project's floorplan check judges,
-is missed.
+Release 1.3 is the power recovery release. It measures where the base's standard-cell power goes
+(`make power-report`), makes standard-cell power on the workload at tt a sign-off goal of
+20.0 mW, which the base misses at 25.06 mW, and delivers the layouts of release 1.2 unchanged, because the one attempt
+that gained power on the routed base (24.85 mW) took change 1 over its budget (record
+[power recovery](runs/2026-12-24-power.rst)). The goal is missed and listed in
+[tb/pending](tb/pending), so sign-off gives **SIGNOFF OPEN** on `demod`, with every other check
+passing, and **SIGNOFF PASS** on `demod_eco1`, `demod_eco2` and `demod_eco3`. Change 3 moves 28
+input pins of the old rounding onto selects and saturation terms built from 36 spare cells, adds,
+moves, resizes and removes no cell, holds met5 and via4, and is proved equal to its RTL. The
+design is still **not signed off**, because the 45% starting utilization, which the project's
+floorplan check judges, and the power goal are missed.
 
-Release 1.2 is tagged `v1.2`. Every figure below comes from one `make signoff` run from a clean
-checkout of commit 0a4b58c, the fourth release run of 1.2 (record
-[release run 1.2](runs/2026-12-23-release-1.2.rst)): it built the base, the three changes and
-their three proofs, ran the whole sign-off of all four levels and the own checks, and exited with
-status 0 in 61 minutes. Its figures equal those in [runs/signoff.csv](runs/signoff.csv), and its
-change 3 layout is byte for byte the one that the record [change 3](runs/2026-12-24-eco3.rst)
-describes; where the `demod_eco3` column names `make eco3-checks`, the figure is from that step on
-the same layout. The commit that carries the tag adds only documents to 0a4b58c: this README, the
-run records and the integration notes. Timing and power that involve the SRAMs rest on their typical-only view with a
-10% derate, so they are estimates.
+Every figure below comes from one `make signoff` run from a clean checkout of commit 63a38f7,
+the release run of 1.3 (record [release run 1.3](runs/2026-12-24-release-1.3.rst)): it built the
+base, the three changes and their three proofs, ran the whole sign-off of all four levels and the
+own checks, and exited with status 0 in RELEASE_MINUTES minutes. Its layouts are byte for byte
+those of release 1.2, and its figures equal those in [runs/signoff.csv](runs/signoff.csv); where
+the `demod_eco3` column names `make eco3-checks`, the figure is from that step on the same layout.
+Timing and power that involve the SRAMs rest on their typical-only view with a 10% derate, so
+they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
@@ -55,38 +56,51 @@ run records and the integration notes. Timing and power that involve the SRAMs r
 | frozen start | placement, clock tree, pins and outline kept | | passed | passed | passed, masks met5 and via4 held; 84 other nets moved on met1 to met4 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean | same | same | 0 markers, LVS clean, antennas clean |
 | power | reported | 89.02 mW on the workload, 63.96 mW of it the SRAMs | 89.02 mW | 89.09 mW | 89.10 mW |
+| standard-cell power | at most 20.0 mW on the workload at tt (sign-off goal of `demod`) | **25.06 mW, missed** (listed) | 25.06 mW | 25.13 mW | 25.14 mW |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | 99.8%, 99.3%; 30 of 30, 17 of 20 |
 | clock tree | reported | clk 4.09 ns at ss, register skew 0.47 ns (sign-off) | 4.12 ns, 0.51 ns | 4.12 ns, 0.51 ns | register skew 0.47 ns at ss (`make eco3-checks`) |
 
 ## Status
 
-Closed in this release: the spare plan in the specification (section Spare cells) and the pool in
-the base (`flow/spares.tcl`, record [spare cells](runs/2026-12-23-spares.rst)); changes 1 and 2
-on the new base within their budgets, using and moving no spare, with their frozen exceptions
-written again; change 3's patches of the RTL, model, specification, interface guide and bench
-cases (`eco/change3`), its bench case `llr_scale`, which failed on revision 2 and passes on
-revision 3, and its scale figures (QPSK LLRs at full scale on the workload case fall from 98.0%
-to 3.2%); the scripts of a change in metal (`make eco3`: changed cone, the change written in spare
-kinds as new inputs to the old rounding, checked for every input word against the rule with the
-old logic simulated, stand-ins of richer kinds proved against Liberty, placement on free spares
-against an estimate of each net's load with spare repeaters, a SAT proof of the edited cone, a
-route of the changed nets that may move other signal wires on met1 to met4 and holds clock
-wiring, met5 and via4, with a comparison of every held wire); change 3's layout, which signs off
-(record [change 3](runs/2026-12-24-eco3.rst)) and is proved equal to its RTL by the equivalence
-checker; the equivalence checker reached through `tools/tools.mk`.
+Closed in this release: the power measurement (`make power-report`: sign-off's power table by
+clock tree, flops, repair cells by kind and stage, and each unit's own logic, the costliest
+repeater trees with their wires, toggle rates, drivers, loads and worst paths, and the SRAM port
+accesses against the specification's needs); four attempts at lower power, three stopped at
+global route and one kept out of the base (record [power recovery](runs/2026-12-24-power.rst));
+the cone proofs of `make eco3` on the equivalence checker in place of SAT in Yosys; the cause of
+`demod_eco3`'s later earliest `clk` arrival (record [change 3](runs/2026-12-24-eco3.rst), section
+Clock arrival); the specification's sentence on the levels that sign-off passes.
 
 Open:
 
+- Standard-cell power: 25.06 mW on the workload at tt against the 20.0 mW goal, listed in
+  [tb/pending](tb/pending). The clock tree and the flops take 12.64 mW, and the repeaters of the
+  wires between the working banks and the butterflies most of the repair cells' 7.54 mW; a base
+  under the goal needs an RTL or floorplan change.
 - Utilization: 34.2% of the free core area against the 45% starting target (34.54% with the
-  spare pool), the only row of [tb/pending](tb/pending). The netlist is half the planned size and
+  spare pool), listed in [tb/pending](tb/pending). The netlist is half the planned size and
   the channels are sized by their wires (record [utilization attempt](runs/2026-12-23-utilization.rst)).
 - The model's limits R8, R9, R10 and R12 in [the review table](doc/design_review.rst); R11 is
   fixed by change 3 in `demod_eco3`.
-- Change 2 takes 243 of its 250 cells on the new base, against 143 on the old one.
+- Change 2 takes 243 of its 250 cells, against 143 before the spare pool.
+- Change 3's new wires keep only the layer's spacing from two clock trunk nets whose
+  non-default rule asks for more, which makes the earliest `clk` pin of `demod_eco3` 49 ps later
+  at ss.
 
 The die meets its goal with 11 um2 to spare (records [attempt 1](runs/2026-12-22-strip-attempt-1.rst)
-to [attempt 4](runs/2026-12-23-strip-attempt-4.rst)). Release 1.1 (tag `v1.1`) is the same design
-without the spare pool and change 3; release 1.0 (tag `v1.0`) missed the die-area goal.
+to [attempt 4](runs/2026-12-23-strip-attempt-4.rst)).
+
+## Releases
+
+Each release is tagged at the commit that records it, which adds only documents to the commit that
+its release run built. Check out the built commit to build a release.
+
+| release | tag | built from | tagged commit | contents |
+| --- | --- | --- | --- | --- |
+| 1.0 | `v1.0` | 2efd983 | 713472a | the base, changes 1 and 2; missed the die-area goal |
+| 1.1 | `v1.1` | 69ef8c6 | ba6f6db | the base on the 3.85 mm2 strip, changes 1 and 2, route overflow check |
+| 1.2 | `v1.2` | 0a4b58c | 4370306 | the spare pool, changes 1 and 2 again, change 3 in metal |
+| 1.3 | `v1.3` | 63a38f7 | TAGGED_COMMIT | power measurement and goal, cone proofs on the equivalence checker; layouts of 1.2 |
 
 The three control mutants that survive sign-off's bench are caught by the unit benches
 `tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`; sign-off's mutant figure,
