@@ -15,7 +15,9 @@ and 1.2, whose DEFs have the same die and pins. The clock insertion delays were 
 Liberty views that ``make handoff`` wrote from the layouts of the fourth release run of 1.2, in
 that run's tree after it ended (commit 0a4b58c, record Release run 1.2). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
-sign-off run of the base layout with the spare pool (record Spare cells). Timing and power that touch the SRAMs rest on their
+sign-off run of the base layout with the spare pool (record Spare cells), and its split by cell
+group from ``make power-report`` on the release run of 1.2 (record Power recovery). Release 1.3
+delivers the same layouts. Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. Sign-off passes on the base and on all
 three revisions. The third revision, ``demod_eco3``, makes change 3 in
 metal alone on ``demod_eco2``.
@@ -459,6 +461,10 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
      - Value
    * - Power, estimate
      - 89.0 mW on the workload, with the ten macros counted at 5 mW each
+   * - Of which standard cells
+     - 25.1 mW (clock tree 6.4 mW, flops 6.3 mW, repair cells 7.5 mW, logic 4.8 mW)
+   * - Of which SRAMs
+     - 50.0 mW of allowance and 14.0 mW of Liberty power
    * - Current, estimate
      - about 49 mA at 1.8 V
    * - Static IR drop inside the block, estimate
