@@ -13,7 +13,8 @@ specified in *Brambling-DEMOD ports and registers*.
 The outline and the pin positions below are those of the release runs 1.1
 and 1.2, whose DEFs have the same die and pins. The clock insertion delays were read from the
 Liberty views that ``make handoff`` wrote from the layouts of the fourth release run of 1.2, in
-that run's tree after it ended (commit 0a4b58c, record Release run 1.2). The late changes keep the base's
+that run's tree after it ended (commit 0a4b58c, record Release run 1.2), and the release run of
+1.3 wrote the same views (commit 5b6ed78, record Release run 1.3). The late changes keep the base's
 outline and pins. The power and port timing figures come from the whole
 sign-off run of the base layout with the spare pool (record Spare cells), and its split by cell
 group from ``make power-report`` on the release run of 1.2 (record Power recovery). Release 1.3

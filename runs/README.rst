@@ -56,6 +56,10 @@ eco3, first form    change 3         GDS           -6.49     -24.12    +0.067   
 eco3, spare kinds   change 3         GDS           +0.393    0.00      +0.077     --        0    --
 eco3, first select  change 3         GDS           +0.393    --        +0.064     --        0    --
 make eco3, selects  change 3         GDS           +0.393    0.00      +0.065     --        0    --
+power attempt 1     power recovery   global route  -0.51     --        --         --        --   --
+power attempt 2     power recovery   global route  +1.70     --        --         --        --   --
+power attempt 3     power recovery   global route  +0.86     --        --         --        --   --
+power attempt 4     power recovery   GDS           +0.538    0.00      +0.115     --        2    34.2%
 ==================  ===============  ============  ========  ========  =========  ========  ===  ==================
 
 In the strip rows the overflow counts the gcell edges' demand over the capacity derated by 20%,
@@ -69,7 +73,11 @@ stopped with 6,837 router violations, then the first layout, whose route may mov
 wires, the layout of the patch written in spare kinds, and the first and the last layout of the
 change as selects on the old rounding's inputs, the last the one that ``make eco3`` builds at
 e6d6646 (WNS and TNS sign-off's at ss, hold sign-off's worst; the first select layout's from a run
-of the slack and electrical checks alone).
+of the slack and electrical checks alone). The four power rows are the attempts at lower
+standard-cell power on the base: the first three stopped at global route with 6,097, 1,918 and
+525 gcell edges short of tracks, where ``make check-route`` allows 300, and their WNS is the
+flow's after the tree; the fourth is sign-off's, and its DRC column counts two ``ct.1_b``
+markers.
 
 Records:
 
@@ -85,6 +93,9 @@ Records:
 - ``2026-12-24-eco3.rst``: change 3 in metal as selects on the old rounding's inputs: the form, its check, placement, route, the layouts of this form and the sign-off that passes.
 - ``2026-12-23-eco3.rst``: change 3's earlier forms: the patch in spare kinds and the slew it misses; the first layout and its setup miss.
 - ``2026-12-23-release-1.2.rst``: the release run 1.2.
+- ``2026-12-24-power.rst``: where the base's standard-cell power goes, the clock tree, four
+  attempts at lower power and why the goal of 20 mW is missed.
+- ``2026-12-24-release-1.3.rst``: the release run 1.3.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
 - ``2026-12-22-central-channel.rst``: channel widths and bank columns.
@@ -142,6 +153,11 @@ e6d6646     change 3           SIGNOFF PASS    +0.393 ns     +0.065 ns   none; s
 0a4b58c     release run 1.2    SIGNOFF PASS    +0.678 ns     +0.060 ns   none; change 1, fourth run
 0a4b58c     release run 1.2    SIGNOFF PASS    +0.393 ns     +0.059 ns   none; change 2, fourth run
 0a4b58c     release run 1.2    SIGNOFF PASS    +0.393 ns     +0.065 ns   none; change 3, fourth run
+eedfc20     power recovery     SIGNOFF FAIL    +0.538 ns     +0.115 ns   drc (two ct.1_b markers), record; goals open; attempt 4
+5b6ed78     release run 1.3    SIGNOFF OPEN    +0.715 ns     +0.119 ns   none; base, power goal open (``make signoff``)
+5b6ed78     release run 1.3    SIGNOFF PASS    +0.678 ns     +0.060 ns   none; change 1
+5b6ed78     release run 1.3    SIGNOFF PASS    +0.393 ns     +0.059 ns   none; change 2
+5b6ed78     release run 1.3    SIGNOFF PASS    +0.393 ns     +0.065 ns   none; change 3
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

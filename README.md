@@ -28,18 +28,18 @@ moves, resizes and removes no cell, holds met5 and via4, and is proved equal to 
 design is still **not signed off**, because the 45% starting utilization, which the project's
 floorplan check judges, and the power goal are missed.
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 63a38f7,
+Every figure below comes from one `make signoff` run from a clean checkout of commit 5b6ed78,
 the release run of 1.3 (record [release run 1.3](runs/2026-12-24-release-1.3.rst)): it built the
 base, the three changes and their three proofs, ran the whole sign-off of all four levels and the
-own checks, and exited with status 0 in RELEASE_MINUTES minutes. Its layouts are byte for byte
-those of release 1.2, and its figures equal those in [runs/signoff.csv](runs/signoff.csv); where
+own checks, and exited with status 0 in 55 minutes. Its final DEFs are byte for byte those of
+release 1.2, and its figures equal those in [runs/signoff.csv](runs/signoff.csv); where
 the `demod_eco3` column names `make eco3-checks`, the figure is from that step on the same layout.
 Timing and power that involve the SRAMs rest on their typical-only view with a 10% derate, so
 they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 29 checks passed, the power goal open | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 | **SIGNOFF PASS**, 31 |
 | core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.715 ns (func), +3.080 ns (shift) | +0.678 ns, +3.077 ns | +0.393 ns, +2.516 ns | +0.393 ns, +2.516 ns; the changed registers +3.43 ns (a report of the same layout, record change 3) |
 | hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.192 ns at tt, +0.334 ns at ss | +0.060, +0.147, +0.354 ns | +0.059, +0.147, +0.359 ns | +0.065, +0.158, +0.364 ns |
 | fabric clock, asynchronous | 50 MHz, 0.6 ns uncertainty | met; 765 crossings | met; 765 | met; 837 | met; 837 |
@@ -56,7 +56,7 @@ they are estimates.
 | frozen start | placement, clock tree, pins and outline kept | | passed | passed | passed, masks met5 and via4 held; 84 other nets moved on met1 to met4 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean | same | same | 0 markers, LVS clean, antennas clean |
 | power | reported | 89.02 mW on the workload, 63.96 mW of it the SRAMs | 89.02 mW | 89.09 mW | 89.10 mW |
-| standard-cell power | at most 20.0 mW on the workload at tt (sign-off goal of `demod`) | **25.06 mW, missed** (listed) | 25.06 mW | 25.13 mW | 25.14 mW |
+| standard-cell power | at most 20.0 mW on the workload at tt (sign-off goal of `demod`) | **25.06 mW, missed** (listed) | 25.06 mW | 25.12 mW | 25.14 mW |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | 99.8%, 99.3%; 30 of 30, 17 of 20 |
 | clock tree | reported | clk 4.09 ns at ss, register skew 0.47 ns (sign-off) | 4.12 ns, 0.51 ns | 4.12 ns, 0.51 ns | register skew 0.47 ns at ss (`make eco3-checks`) |
 
@@ -100,7 +100,7 @@ its release run built. Check out the built commit to build a release.
 | 1.0 | `v1.0` | 2efd983 | 713472a | the base, changes 1 and 2; missed the die-area goal |
 | 1.1 | `v1.1` | 69ef8c6 | ba6f6db | the base on the 3.85 mm2 strip, changes 1 and 2, route overflow check |
 | 1.2 | `v1.2` | 0a4b58c | 4370306 | the spare pool, changes 1 and 2 again, change 3 in metal |
-| 1.3 | `v1.3` | 63a38f7 | TAGGED_COMMIT | power measurement and goal, cone proofs on the equivalence checker; layouts of 1.2 |
+| 1.3 | `v1.3` | 5b6ed78 | the commit that adds this table's row | power measurement and goal, cone proofs on the equivalence checker; layouts of 1.2 |
 
 The three control mutants that survive sign-off's bench are caught by the unit benches
 `tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`; sign-off's mutant figure,
@@ -132,7 +132,7 @@ RTL.
 | `make eco1-early`, `make eco2-early`, `make eco3-early` | synthesis of each revision's patched RTL and sign-off's early check on that netlist |
 | `make eco1-equivalence`, `make eco2-equivalence`, `make eco3-equivalence`, `make eco1-checks`, `make eco2-checks`, `make eco3-checks`, `make eco2-unit` | equivalence of each changed netlist with its patched RTL, its own checks, and change 2's unit bench |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists and SDC of `demod`, `demod_eco2` and `demod_eco3` in `build/handoff/` |
-| `make signoff` | everything above from a clean checkout, the whole sign-off of all four levels, and the own checks of each |
+| `make signoff` | everything above from a clean checkout, the whole sign-off of all four levels, the power report of the base, and the own checks of each |
 | `make power-report` | power by cell group, repeater trees with the worst setup path through their roots, and SRAM port accesses, in `build/power/`, from the sign-off folder `POWER_SIGNOFF_DIR` (default `build/signoff/demod`) and the stage databases in `POWER_RESULTS` (default the flow's results); it fails unless the groups add up to sign-off's `power_mw` |
 | `make equivalence`, `make early` | equivalence of the placed netlist, sign-off's early check |
 | `make picture`, `make routed-picture` | layout pictures |
