@@ -27,7 +27,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(SRAM_LEF) $(FLOW_TOOLS)
 
 .PHONY: all synth place route gds final signoff equivalence early ci ci-flow clean FORCE
-.PHONY: check-place check-floorplan check-regions check-channels check-clocks clock-tree picture routed-picture xstate scan-check
+.PHONY: check-place check-floorplan check-regions check-channels check-clocks clock-tree picture routed-picture xstate scan-check \
+    scan-en-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -125,7 +126,7 @@ signoff: final
 	signoff run signoff/demod_eco2.toml --out build/signoff/demod_eco2 || status=1; \
 	signoff run signoff/demod_eco3.toml --out build/signoff/demod_eco3 || status=1; \
 	$(MAKE) power-report || status=1; \
-	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check || status=1; \
+	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check scan-en-timing || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) eco3-checks || status=1; \
@@ -182,6 +183,18 @@ xstate: $(SYNTH_DIR)/$(DESIGN).v
 scan-check: $(RESULTS)/6_final.odb
 	tests/scan/run.sh
 
+# Timing of scan_en in the sign-off modes on the placed design: every end point that it reaches has
+# a setup and a hold path in some mode
+SCAN_EN_MODES = func shift
+SCAN_EN_DIR = build/scan_en
+scan-en-timing: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(SCAN_EN_DIR)
+	for mode in $(SCAN_EN_MODES); do \
+	  SCAN_EN_SDC=$(CURDIR)/constraints/$$mode.sdc SCAN_EN_OUT=$(abspath $(SCAN_EN_DIR))/$$mode.tsv \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_$$mode; \
+	done
+	python3 scripts/scan_en_timing.py $(foreach mode,$(SCAN_EN_MODES),$(mode)=$(SCAN_EN_DIR)/$(mode).tsv)
+
 # Continuous integration: bench, mutants, unit benches, model checks, the exhaustive check of change
 # 3's patch in spare kinds, then the flow through placement
 ci:
@@ -198,7 +211,7 @@ ci:
 	  --netlist build/ci/change3/spares.v --taps build/ci/change3/taps.txt
 	$(MAKE) ci-flow
 
-ci-flow: place check-floorplan check-regions check-channels early equivalence
+ci-flow: place check-floorplan check-regions check-channels scan-en-timing early equivalence
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -15,9 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the test controls high: flops shift, clock gates pass every edge, macros are deselected
-# and rst_n reaches the flops past the synchronizer
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high, so that rst_n reaches the flops past the synchronizer
+# scan_en is left free because the tester switches it between shift and capture at this period.
+# Its setup and hold at every scan enable, clock-gate test enable and SRAM select are timed here
+# with the tester's input budget below, and the capture paths at the shift period with them.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -44,7 +45,7 @@ set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
 # Scan chains 0 to 6 and the core ports
-set core_inputs [get_ports {smp_valid smp_i smp_q smp_slot smp_sos llr_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {smp_valid smp_i smp_q smp_slot smp_sos llr_ready test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$clk_outside -max 20.0 $core_inputs
 set_input_delay {*}$clk_outside -min 0.0 $core_inputs
 set core_outputs [get_ports {smp_ready llr_valid llr_data llr_qam llr_slot llr_first llr_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -65,6 +66,17 @@ set_input_delay {*}$hclk_outside -min 0.0 $bus_inputs
 set bus_outputs [get_ports {hreadyout hresp hrdata scan_out[7]}]
 set_output_delay {*}$hclk_outside -max 20.0 $bus_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $bus_outputs
+
+# Scan enable, against each tester clock
+# The tester drives scan_en within its budget of each clock's edge, so its paths to the flops and
+# gates of one clock are timed against that clock alone. The paths from the other clock's delay
+# name no real launch, so they are false.
+set_input_delay {*}$clk_outside -max 20.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max 20.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Crossings between clk and hclk
 # No chain mixes the clocks, and the two tester clocks keep no fixed phase, so bound the functional

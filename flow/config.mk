@@ -11,8 +11,8 @@ export DESIGN_NICKNAME = demod
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell cat $(PROJECT_DIR)/rtl/files.f 2>/dev/null))
 
 # Constraints
-# The flow takes a copy of the functional constraints without the case analysis on scan_en and
-# test_mode, so that shift paths get hold repair. scripts/flow_sdc.sh writes it.
+# The flow takes a copy of the functional constraints without the case analysis on scan_en, so
+# that shift paths get hold repair. test_mode stays at 0. scripts/flow_sdc.sh writes it.
 export FLOW_SDC_FILE ?= $(WORK_HOME)/flow.sdc
 export SDC_FILE = $(FLOW_SDC_FILE)
 export LAYOUT_SDC_FILE = $(SDC_FILE)
