@@ -1,6 +1,7 @@
 # Scan shift mode constraints
 
 # Core clock from the tester, 20 MHz
+# The tester drives clk and hclk in phase from its one scan clock.
 create_clock -name clk -period 50.0 [get_ports clk]
 set_clock_uncertainty -setup 0.6 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -16,9 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Hold test_mode high, so that rst_n reaches the flops past the synchronizer
-# scan_en is left free because the tester switches it between shift and capture at this period.
-# Its setup and hold at every scan enable, clock-gate test enable and SRAM select are timed here
-# with the tester's input budget below, and the capture paths at the shift period with them.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -67,21 +65,18 @@ set bus_outputs [get_ports {hreadyout hresp hrdata scan_out[7]}]
 set_output_delay {*}$hclk_outside -max 20.0 $bus_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $bus_outputs
 
-# Scan enable, against each tester clock
-# The tester drives scan_en within its budget of each clock's edge, so its paths to the flops and
-# gates of one clock are timed against that clock alone. The paths from the other clock's delay
-# name no real launch, so they are false.
+# Scan enable
+# The tester switches scan_en between shift and capture within its budget of the scan clock's
+# edge, so it is left free here and its setup and hold are timed at every scan enable, clock-gate
+# test enable and SRAM select of both clocks.
 set_input_delay {*}$clk_outside -max 20.0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$hclk_outside -max 20.0 [get_ports scan_en] -add_delay
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports scan_en] -add_delay
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
-# Crossings between clk and hclk
-# No chain mixes the clocks, and the two tester clocks keep no fixed phase, so bound the functional
-# crossings by one core period and skip hold, as in the functional mode.
-set_max_delay 11.198 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 11.198 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Paths between the clocks' registers
+# No chain mixes the clocks, and capture paths from one clock's registers to the other's end at
+# two-flop synchronizers or at hold registers that one qualifies, so bound them by one core period
+# and skip hold, as in the functional mode.
+set_max_delay 11.198 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay 11.198 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
