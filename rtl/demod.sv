@@ -46,6 +46,7 @@ module demod
 );
 
   logic core_rst_n;
+  logic core_rst_next_n;
 
   logic init_start;
   logic init_done;
@@ -160,10 +161,11 @@ module demod
 
   // Core reset
   reset_sync u_reset (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_rst_n)
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .test_mode    (test_mode),
+    .reset_next_n (core_rst_next_n),
+    .reset_out_n  (core_rst_n)
   );
 
   // Step schedule
@@ -204,6 +206,7 @@ module demod
   sample_input u_input (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .rst_next_n (core_rst_next_n),
     .scan_en    (scan_en),
     .smp_valid  (smp_valid),
     .smp_ready  (smp_ready),
@@ -422,6 +425,7 @@ module demod
   llr_output u_llr (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_next_n       (core_rst_next_n),
     .scan_en          (scan_en),
     .credit_take      (credit_take),
     .credit_available (credit_available),

@@ -3,6 +3,7 @@
 module llr_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
   input  logic        scan_en,
 
   // Equalizer
@@ -43,6 +44,8 @@ module llr_output (
   logic [3:0] count;
   logic [4:0] credits;
 
+  logic head_valid;
+  logic port_open;
   logic pop;
   logic head_free;
   logic head_from_queue;
@@ -54,8 +57,8 @@ module llr_output (
   assign beat = {beat_first, beat_last, beat_qam, beat_slot, beat_data};
 
   // Refill the head from the queue, or straight from the beat when the queue is empty
-  assign pop = llr_valid & llr_ready;
-  assign head_free = ~llr_valid | pop;
+  assign pop = head_valid & llr_ready;
+  assign head_free = ~head_valid | pop;
   assign head_from_queue = head_free & (count != 4'd0);
   assign head_from_beat = head_free & (count == 4'd0) & beat_valid;
   assign head_load = head_from_queue | head_from_beat;
@@ -63,7 +66,7 @@ module llr_output (
 
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (beat_valid | credit_take | llr_valid | (count != 4'd0)),
+    .enable    (beat_valid | credit_take | head_valid | (count != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -77,13 +80,13 @@ module llr_output (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      llr_valid <= 1'b0;
+      head_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
       credits <= CREDITS;
     end else begin
-      llr_valid <= head_load | (llr_valid & ~pop);
+      head_valid <= head_load | (head_valid & ~pop);
       if (store) begin
         write_pointer <= write_pointer == LAST_ENTRY ? 4'd0 : write_pointer + 4'd1;
       end
@@ -130,6 +133,14 @@ module llr_output (
       head <= head_from_queue ? queue_head : beat;
     end
   end
+
+  // Close the port on the edge at which the core enters reset
+  // The head's own clear comes later, through the reset tree, and the timer does not follow it.
+  always_ff @(posedge clk) begin
+    port_open <= rst_next_n;
+  end
+
+  assign llr_valid = head_valid & port_open;
 
   assign llr_first = head[31];
   assign llr_last = head[30];

@@ -5,6 +5,7 @@ module sample_input
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_next_n,
   input  logic             scan_en,
   input  logic             smp_valid,
   output logic             smp_ready,
@@ -35,6 +36,8 @@ module sample_input
   logic [4:0]  occupancy_next;
   logic        push;
   logic        pop;
+  logic        ready_flag;
+  logic        port_open;
 
   logic        head_valid;
   logic        head_sos;
@@ -175,11 +178,19 @@ module sample_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_pulse <= 1'b0;
-      smp_ready <= 1'b0;
+      ready_flag <= 1'b0;
     end else begin
       drop_pulse <= drop_event;
-      smp_ready <= core_ready & (occupancy_next != 5'(DEPTH)) & ~(&rx_full_next);
+      ready_flag <= core_ready & (occupancy_next != 5'(DEPTH)) & ~(&rx_full_next);
     end
   end
+
+  // Close the port on the edge at which the core enters reset
+  // The flag's own clear comes later, through the reset tree, and the timer does not follow it.
+  always_ff @(posedge clk) begin
+    port_open <= rst_next_n;
+  end
+
+  assign smp_ready = ready_flag & port_open;
 
 endmodule

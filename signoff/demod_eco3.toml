@@ -44,7 +44,7 @@ reason = "scan flops are swapped and stitched into eight chains after the floorp
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+reason = "core reset pin, asserted and released through the core reset synchronizer on clk edges"
 
 [[timing.macro_pin]]
 name = ["u_work_ports.u_work*.u_macro/addr0*", "u_work_ports.u_work*.u_macro/addr1*", "u_work_ports.u_work*.u_macro/wmask0*",

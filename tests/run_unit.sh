@@ -70,5 +70,10 @@ if built_or_failed reset_state reset_state_tb --x-initial unique "${design[@]}" 
   run reset_state_random reset_state/bench +verilator+rand+reset+2 +verilator+seed+7
 fi
 
+# Core reset entry on clk with samples and beats flowing, against a twin reset later
+if built_or_failed reset_entry reset_entry_tb "${design[@]}" tests/unit/reset_entry_tb.sv; then
+  run reset_entry reset_entry/bench
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,8 +1,8 @@
 diff --git a/rtl/demod.sv b/rtl/demod.sv
-index 0189472..66e28b9 100644
+index fdfd41d..18758cb 100644
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -117,6 +117,7 @@ module demod
+@@ -118,6 +118,7 @@ module demod
    logic [5:0] estimate_wr_en;
    logic [8:0] estimate_wr_addr;
    logic [31:0] estimate_wr_data;
@@ -10,7 +10,7 @@ index 0189472..66e28b9 100644
    logic [31:0] est_rd_data;
  
    logic credit_available;
-@@ -139,6 +140,7 @@ module demod
+@@ -140,6 +141,7 @@ module demod
    logic [3:0] track_point_i;
    logic [7:0] track_estimate_r;
    logic [7:0] track_estimate_i;
@@ -18,7 +18,7 @@ index 0189472..66e28b9 100644
    logic track_done;
  
    logic err_valid;
-@@ -364,6 +366,7 @@ module demod
+@@ -367,6 +369,7 @@ module demod
      .track_point_i    (track_point_i),
      .track_estimate_r (track_estimate_r),
      .track_estimate_i (track_estimate_i),
@@ -26,7 +26,7 @@ index 0189472..66e28b9 100644
      .track_done       (track_done),
      .err_valid        (err_valid),
      .err_slot         (err_slot),
-@@ -389,10 +392,12 @@ module demod
+@@ -392,10 +395,12 @@ module demod
      .track_point_i    (track_point_i),
      .track_estimate_r (track_estimate_r),
      .track_estimate_i (track_estimate_i),
@@ -40,7 +40,7 @@ index 0189472..66e28b9 100644
    );
  
    // Estimate banks
-@@ -415,6 +420,7 @@ module demod
+@@ -418,6 +423,7 @@ module demod
      .estimate_wr_en   (estimate_wr_en),
      .estimate_wr_addr (estimate_wr_addr),
      .estimate_wr_data (estimate_wr_data),
