@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index 04f5062..da519e6 100644
+index 04f5062..0101290 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -27,8 +27,9 @@ You need Python 3 and numpy. Run both scripts from the repository root:
@@ -9,49 +9,54 @@ index 04f5062..da519e6 100644
 -for each case, the sizes it wrote and the decision quality of every symbol, and
 -it fails if a case does not meet its purpose.
 +for each case, the sizes it wrote and the decision quality of every symbol, with
-+the tracker's skipped subcarriers and the first held word, and it fails if a case
-+does not meet its purpose.
++the tracker's skipped subcarriers and the first held subcarrier, and it fails if a
++case does not meet its purpose.
  
  Checks
  ------
-@@ -55,6 +56,11 @@ Checks
+@@ -55,6 +56,12 @@ Checks
       - A 1 kHz tone through the host estimator matches the tone scaled by the window's real gain,
         so the window has no delay.
       - 72.4 dB below the tone
 +   * - tracker skip and hold
 +     - Errors exactly on the skip limit update every estimate, one step above it they skip. With
-+       23 skips in words 0 to 11 nothing is held. With the 24th skip at subcarrier 24, its partner
-+       25 still moves and words 13 to 80 are held.
-+     - 162, 139 and 2 estimates move
++       23 skips at subcarriers 0 to 22 nothing is held. With the 24th skip at subcarrier 24, its
++       partner 25 and every later subcarrier are held, and with the 24th at 25, subcarrier 24
++       still moves.
++     - 162, 139, 1 and 2 estimates move
  
  You can see each check fail with ``--fault NAME``. Each fault below was run and
  made its check fail as shown.
-@@ -72,6 +78,10 @@ made its check fail as shown.
+@@ -72,6 +79,13 @@ made its check fail as shown.
         of 0.005 to 0.010, and the error sums stay flat (1045, 1043, 1043, 1043).
     * - ``window-late``
       - The window sum lags by one sample. The tone is matched only to 17.4 dB.
 +   * - ``hold-from-23``
-+     - The tracker holds from 23 skips. With 23 skips only subcarrier 23 moves.
++     - The tracker holds from 23 skips. With 23 skips no estimate moves.
 +   * - ``skip-at-equal``
 +     - An error on the limit is skipped. No estimate moves.
++   * - ``hold-by-word``
++     - The tracker holds from the word after the 24th skip. With the 24th skip at subcarrier
++       24, subcarrier 25 still moves.
  
  The generator's own checks were also seen to fail, each on one bad input: a
  channel of gain 0.5 at 40 degrees on every subcarrier (29% wrong decisions), a
-@@ -217,7 +227,12 @@ comment lines of ``meta.hex`` describe the case and give the framing drop count.
+@@ -217,7 +231,13 @@ comment lines of ``meta.hex`` describe the case and give the framing drop count.
  Every case decides all transmitted points correctly in its final pass. The error
  sums fall from pass 0 to pass 1, and passes 1 to 3 are equal when the decisions
  no longer change. Across the repeats of a slot they fall as the tracker follows
 -the channel (slot 2 of the workload: 365,272, 277,914 and 214,948 in pass 3).
 +the channel (slot 2 of the workload: 365,272, 345,030 and 331,623 in pass 3).
 +The tracker's skip rule slows that. Slot 17 of the workload and the restart
-+case's third symbol skip 55 or 56 subcarriers and are held from word 12. Slot 2
-+of the workload and the first two symbols of the restart case skip 34 to 44 and
-+are held from words 71 to 74. Slot 30 skips 14 or 21 and is never held, and
-+neither are the nominal, malformed and amplitude cases, which skip at most 15.
++case's third symbol skip 55 or 56 subcarriers and are held from subcarrier 24.
++Slot 2 of the workload and the first two symbols of the restart case skip 34 to
++44 and are held from subcarriers 142 to 148. Slot 30 skips 14 or 21 and is never
++held, and neither are the nominal, malformed and amplitude cases, which skip at
++most 15.
  
  The amplitude cases show the inverse transform's gain at the ports. Their
  in-phase pair reaches the host estimate in pass 0 and is removed from it by the
-@@ -227,8 +242,8 @@ leave the sums near their pass 0 value.
+@@ -227,8 +247,8 @@ leave the sums near their pass 0 value.
  
  In the restart case the third symbol comes from a new station on slot 11, whose
  carrier rises from zero. Without the restart the slot's old history and
@@ -63,19 +68,20 @@ index 04f5062..da519e6 100644
  Framing
  -------
 diff --git a/model/check_model.py b/model/check_model.py
-index 69b87e9..7b194c6 100755
+index 69b87e9..c6b11ff 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
-@@ -10,7 +10,7 @@ import numpy
+@@ -10,7 +10,8 @@ import numpy
  import demod_model as model
  import station
  
 -FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late")
-+FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal")
++FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal",
++          "hold-by-word")
  
  
  # Injected faults
-@@ -33,6 +33,10 @@ def late_window_sums(residual):
+@@ -33,6 +34,26 @@ def late_window_sums(residual):
      return [sum(residual[n - 1:n + 2 * model.WINDOW_HALF]) if n else sum(residual[0:28]) for n in range(model.POINTS)]
  
  
@@ -83,10 +89,26 @@ index 69b87e9..7b194c6 100755
 +    return e[0] * e[0] + e[1] * e[1] >= model.skip_limit(g, qam)
 +
 +
++def word_held_track(estimates, errors, points, qams):
++    updated = list(estimates)
++    skips = 0
++    held_from = None
++    for w in range(model.ESTIMATE_WORDS):
++        held = skips >= model.SKIP_LIMIT
++        if held and held_from is None:
++            held_from = 2 * w
++        for s in (2 * w, 2 * w + 1):
++            skip = model.skipped(estimates[s], errors[s], qams[s])
++            if not held and not skip:
++                updated[s] = model.track(estimates[s], errors[s], points[s])
++            skips += int(skip)
++    return updated, skips, held_from
++
++
  def inject(fault):
      if fault == "forward-twiddle-conjugate":
          model.forward_transform = conjugate_twiddle_forward
-@@ -40,6 +44,10 @@ def inject(fault):
+@@ -40,6 +61,12 @@ def inject(fault):
          model.inverse_transform = scaled_inverse
      elif fault == "window-late":
          model.window_sums = late_window_sums
@@ -94,10 +116,12 @@ index 69b87e9..7b194c6 100755
 +        model.SKIP_LIMIT = 23
 +    elif fault == "skip-at-equal":
 +        model.skipped = skipped_at_equal
++    elif fault == "hold-by-word":
++        model.track_symbol = word_held_track
  
  
  # Checks
-@@ -128,6 +136,43 @@ def check_window():
+@@ -128,6 +155,47 @@ def check_window():
      return aligned > 20.0
  
  
@@ -127,21 +151,25 @@ index 69b87e9..7b194c6 100755
 +          % (skips, [s for s in (3, 60) if s not in moved]))
 +    passed = passed and skips == 2 and moved == [s for s in everyone if s not in (3, 60)]
 +
-+    # Check 23 skips, then 24 with the 24th in word 12 beside an updated partner
++    # Check 23 skips, then the 24th on the even and on the odd half of word 12
 +    large = (200, 0)
 +    moved, skips, held_from = tracked_symbol({s: large for s in range(23)})
-+    print("  23 skips: %d estimates move, held from %s" % (len(moved), "none" if held_from is None else held_from))
++    print("  23 skips: %d estimates move, held from %s"
++          % (len(moved), "none" if held_from is None else "subcarrier %d" % held_from))
 +    passed = passed and moved == everyone[23:] and held_from is None
 +    moved, skips, held_from = tracked_symbol({s: large for s in list(range(23)) + [24]})
-+    print("  24 skips: estimates %s move, held from word %s" % (moved, held_from))
-+    passed = passed and moved == [23, 25] and held_from == 13
++    print("  24th skip at subcarrier 24: estimates %s move, held from subcarrier %s" % (moved, held_from))
++    passed = passed and moved == [23] and held_from == 25
++    moved, skips, held_from = tracked_symbol({s: large for s in list(range(23)) + [25]})
++    print("  24th skip at subcarrier 25: estimates %s move, held from subcarrier %s" % (moved, held_from))
++    passed = passed and moved == [23, 24] and held_from == 26
 +    return passed
 +
 +
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fault", choices=FAULTS, help="inject a known fault to see the checks fail")
-@@ -140,7 +185,8 @@ def main():
+@@ -140,7 +208,8 @@ def main():
      checks = [("forward transform", lambda: check_forward(rng)),
                ("inverse amplitude", check_amplitude),
                ("error sums fall", check_error_sums),
@@ -152,7 +180,7 @@ index 69b87e9..7b194c6 100755
      for name, check in checks:
          print("check %s" % name)
 diff --git a/model/demod_model.py b/model/demod_model.py
-index d072992..600e61f 100644
+index d072992..11fd67e 100644
 --- a/model/demod_model.py
 +++ b/model/demod_model.py
 @@ -16,6 +16,9 @@ ESTIMATE_ONE = 64
@@ -165,7 +193,7 @@ index d072992..600e61f 100644
  PASSES = 4
  
  
-@@ -212,13 +215,42 @@ def track(g, e, p):
+@@ -212,13 +215,41 @@ def track(g, e, p):
      return (sat8(g[0] + ((dr + 2048) >> TRACKER_SHIFT)), sat8(g[1] + ((di + 2048) >> TRACKER_SHIFT)))
  
  
@@ -182,17 +210,16 @@ index d072992..600e61f 100644
 +    updated = list(estimates)
 +    skips = 0
 +    held_from = None
-+    for w in range(ESTIMATE_WORDS):
++    for s in range(SUBCARRIERS):
 +
-+        # Hold the word once earlier words hold SKIP_LIMIT skips
++        # Hold every subcarrier after the SKIP_LIMIT-th skip, the odd half of its word included
 +        held = skips >= SKIP_LIMIT
 +        if held and held_from is None:
-+            held_from = w
-+        for s in (2 * w, 2 * w + 1):
-+            skip = skipped(estimates[s], errors[s], qams[s])
-+            if not held and not skip:
-+                updated[s] = track(estimates[s], errors[s], points[s])
-+            skips += int(skip)
++            held_from = s
++        skip = skipped(estimates[s], errors[s], qams[s])
++        if not held and not skip:
++            updated[s] = track(estimates[s], errors[s], points[s])
++        skips += int(skip)
 +    return updated, skips, held_from
 +
 +
@@ -209,7 +236,7 @@ index d072992..600e61f 100644
      for k in DIGITAL_BINS:
          s = subcarrier_of_bin(k)
          qam = is_qam(k)
-@@ -236,10 +268,18 @@ def equalize(spectrum, host_spectrum, estimates, pass_index, slot):
+@@ -236,10 +267,18 @@ def equalize(spectrum, host_spectrum, estimates, pass_index, slot):
          if final:
              beats.append({"first": int(s == 0), "last": int(s == SUBCARRIERS - 1), "qam": int(qam),
                            "slot": slot, "data": pack_llrs(u, t, qam)})
@@ -230,7 +257,7 @@ index d072992..600e61f 100644
  
  
  # Per-slot state
-@@ -293,7 +333,8 @@ class Demodulator:
+@@ -293,7 +332,8 @@ class Demodulator:
          state.history = new_history
          state.estimates = passes[-1]["estimates"]
          return {"slot": slot, "sums": sums, "beats": passes[-1]["beats"],
@@ -241,7 +268,7 @@ index d072992..600e61f 100644
  
  # Sample framing
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index ba7ad98..c42cc4a 100755
+index ba7ad98..c3200e6 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -193,7 +193,9 @@ def summarize(case, results, drops):
@@ -249,7 +276,7 @@ index ba7ad98..c42cc4a 100755
          total_errors += errors
          sums = " ".join("%9d" % total for total in result["sums"])
 -        print("  symbol %d slot %2d  wrong %3d of %d  sums %s" % (index, slot, errors, model.SUBCARRIERS, sums))
-+        held = "none" if result["held_from"] is None else "from word %d" % result["held_from"]
++        held = "none" if result["held_from"] is None else "from subcarrier %d" % result["held_from"]
 +        print("  symbol %d slot %2d  wrong %3d of %d  sums %s  skips %3d, held %s"
 +              % (index, slot, errors, model.SUBCARRIERS, sums, result["skips"], held))
      rate = total_errors / float(model.SUBCARRIERS * len(results))

@@ -275,7 +275,7 @@ index 4f70af4..77ddf06 100644
      .din0    (north_data),
      .csb1    (read_select_n[5]),
 diff --git a/rtl/tracker.sv b/rtl/tracker.sv
-index b4643ac..86d6b31 100644
+index b4643ac..9aadb91 100644
 --- a/rtl/tracker.sv
 +++ b/rtl/tracker.sv
 @@ -17,12 +17,14 @@ module tracker (
@@ -294,18 +294,19 @@ index b4643ac..86d6b31 100644
  );
  
    function automatic logic [7:0] saturate8(input logic signed [14:0] value);
-@@ -51,6 +53,10 @@ module tracker (
+@@ -51,6 +53,11 @@ module tracker (
    logic write_last;
    logic [2:0] word_bank;
    logic [3:0] word_row;
 +  logic [4:0] skip_count;
 +  logic estimates_held;
++  logic odd_held;
 +  logic even_pending;
 +  logic even_skip;
  
    logic even_load;
    logic odd_load;
-@@ -60,7 +66,7 @@ module tracker (
+@@ -60,7 +67,7 @@ module tracker (
  
    clock_gate u_control_gate (
      .clk       (clk),
@@ -314,19 +315,21 @@ index b4643ac..86d6b31 100644
      .scan_en   (scan_en),
      .gated_clk (control_clk)
    );
-@@ -153,6 +159,11 @@ module tracker (
+@@ -153,6 +160,13 @@ module tracker (
    logic [2:0] write_bank;
    logic [3:0] write_row;
  
-+  // Hold the word once the words before it hold 24 skips
++  // Hold every subcarrier after the 24th skip
 +  // The skip of a subcarrier arrives in the cycle after its delta stage, which for an odd one is
-+  // the cycle of its word's write, so the word whose skips reach 24 is still written half by half.
++  // the cycle of its word's write, so the word in which the count reaches 24 is kept half by half.
++  // Its odd half is held when the even one is the 24th skip.
 +  assign estimates_held = skip_count >= 5'd24;
++  assign odd_held = estimates_held | (skip_count == 5'd23 & even_skip);
 +
    always_ff @(posedge write_clk) begin
      write_updated <= {updated_half, even_updated};
      write_old <= {old_half, even_old};
-@@ -161,7 +172,7 @@ module tracker (
+@@ -161,7 +175,7 @@ module tracker (
      write_last <= delta_last;
    end
  
@@ -335,7 +338,7 @@ index b4643ac..86d6b31 100644
    always_ff @(posedge control_clk or negedge rst_n) begin
      if (!rst_n) begin
        product_valid <= 1'b0;
-@@ -174,7 +185,17 @@ module tracker (
+@@ -174,7 +188,17 @@ module tracker (
        track_done <= 1'b0;
        word_bank <= '0;
        word_row <= '0;
@@ -353,7 +356,7 @@ index b4643ac..86d6b31 100644
        product_valid <= track_valid;
        product_odd <= track_odd;
        product_last <= track_last;
-@@ -186,6 +207,7 @@ module tracker (
+@@ -186,6 +210,7 @@ module tracker (
        if (track_valid && track_first) begin
          word_bank <= '0;
          word_row <= '0;
@@ -361,7 +364,7 @@ index b4643ac..86d6b31 100644
        end else if (odd_load) begin
          word_bank <= word_bank == 3'd5 ? 3'd0 : word_bank + 3'd1;
          word_row <= word_bank == 3'd5 ? word_row + 4'd1 : word_row;
-@@ -198,10 +220,12 @@ module tracker (
+@@ -198,10 +223,12 @@ module tracker (
      estimate_wr_en = '0;
      estimate_wr_addr = '0;
      estimate_wr_data = '0;
@@ -370,7 +373,7 @@ index b4643ac..86d6b31 100644
        estimate_wr_en[write_bank] = 1'b1;
        estimate_wr_addr = {track_slot, write_row};
        estimate_wr_data = write_updated;
-+      estimate_wr_keep = {track_skip | estimates_held, even_skip | estimates_held};
++      estimate_wr_keep = {track_skip | odd_held, even_skip | estimates_held};
      end
    end
  

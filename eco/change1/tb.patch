@@ -29,7 +29,7 @@
        finish_run("could not load its case");
      end
      $readmemh({folder, "meta.hex"}, meta);
-@@ -1836,6 +1841,23 @@
+@@ -1836,6 +1841,33 @@
                           checked_beats, checked_records));
    endtask
  
@@ -42,18 +42,28 @@
 +    stream_case(FEED_SATURATED, 0);
 +    check_counters(record_count, int'(meta[4]), "after the tracker stream");
 +    note($sformatf("tracker skips and holds: %0d beats and %0d sum records checked", checked_beats, checked_records));
++
++    // Stream the 24th skips on each half of a word, whose partners the next symbols decide with
++    load_case("tracker_partner");
++    if (record_count != 4)
++      fail($sformatf("tracker_partner needs its four symbols, the case has %0d", record_count));
++    power_on_reset();
++    stream_case(FEED_SATURATED, 0);
++    check_counters(record_count, int'(meta[4]), "after the partner stream");
++    note($sformatf("tracker partners of the 24th skip: %0d beats and %0d sum records checked in all", checked_beats,
++                   checked_records));
 +  endtask
 +
 +  task automatic run_tracker_hold();
 +    tracker_hold_stream();
-+    finish_run($sformatf("24 and 23 skips, split words, held words, history and the next symbols: %0d beats and %0d sum records checked",
++    finish_run($sformatf("24 and 23 skips, split words, held words and partners, history and the next symbols: %0d beats and %0d sum records checked",
 +                         checked_beats, checked_records));
 +  endtask
 +
    // Select the run
    initial begin
      rst_n = 1'b1;
-@@ -1862,6 +1884,7 @@
+@@ -1862,6 +1894,7 @@
        "restart": run_restart();
        "snapshot": run_snapshot();
        "amplitude": run_amplitude();

@@ -12,7 +12,7 @@
 +    sys.exit(eco_cases.main() or status)
 --- /dev/null
 +++ b/model/eco_cases.py
-@@ -0,0 +1,285 @@
+@@ -0,0 +1,375 @@
 +# ECO test vector generator
 +
 +import math
@@ -78,7 +78,7 @@
 +            # Aim at the error of that power nearest to the present one
 +            targets = on_circle(power)
 +            if not targets:
-+                raise SystemExit("tracker_hold: %d on subcarrier %d is no sum of two squares" % (power, s))
++                raise SystemExit("eco_cases: %d on subcarrier %d is no sum of two squares" % (power, s))
 +            target = min(targets, key=lambda point: (point[0] - e[0]) ** 2 + (point[1] - e[1]) ** 2)
 +            if e != target:
 +                misses[s] = (target[0] - e[0], target[1] - e[1])
@@ -90,7 +90,7 @@
 +            k = model.bin_of_subcarrier(s)
 +            nudge = 0.25 * (attempt % 3)
 +            sent[k] = (sent[k][0] + dr + nudge, sent[k][1] + di + nudge)
-+    raise SystemExit("tracker_hold: no exact error on subcarriers %s" % sorted(misses))
++    raise SystemExit("eco_cases: no exact error on subcarriers %s" % sorted(misses))
 +
 +
 +def tracker_hold_case():
@@ -128,23 +128,78 @@
 +            samples, _ = sources[slot].symbol(sent)
 +        demodulator.process_symbol(slot, samples)
 +        case.add_symbol(slot, samples, points)
-+    case.tracking = [(0, None)] * 3 + [(23, None), (24, 62), (0, None), (24, 61)] + [(0, None)] * 3
++    case.tracking = [(0, None)] * 3 + [(23, None), (24, 123), (0, None), (24, 122)] + [(0, None)] * 3
 +    case.check = check_tracker_case
 +    return case
++
++
++def tracker_partner_case():
++    case = Case("tracker_partner", 0, ["slot 19 takes its 24th tracker skip at subcarrier 76 in its second symbol",
++                                       "and at 79 in its third, with 77 and 78 within the limit and updated"])
++    slot = 19
++    source = station.Station(619, carrier=10000.0, tones=((100.0, 800.0, 0.3),), channel=skip_channel(1.2), noise=6.0,
++                             ramp=True)
++
++    # Skip 23 QPSK subcarriers, then the even or the odd half of a 64-QAM word
++    lower = list(range(10, 56, 2))
++    plans = (([], None), (lower + [76], 77), (lower + [79], 78), ([], None))
++    demodulator = model.Demodulator()
++    state = demodulator.slots[slot]
++    watch = None
++    for skips, partner in plans:
++        index = source.index
++        for attempt in range(20):
++            source.index = index
++            sent, points = skipping_points(source, skips)
++            if partner is None:
++                samples, _ = source.symbol(sent)
++            else:
++
++                # Send the partner on a corner, so that any error of power 250, within the limit of 256, moves it
++                k = model.bin_of_subcarrier(partner)
++                points[k] = (7 * model.QAM_UNIT, 7 * model.QAM_UNIT)
++                sent[k] = points[k]
++                samples = exact_errors(source, sent, state, {partner: 250})
++
++            # Draw again until the partner of the symbol before shows its estimate in its own LLR
++            if watch is None or llr_changes(samples, state, *watch):
++                break
++        else:
++            raise SystemExit("tracker_partner: no symbol shows the estimate of subcarrier %d in its LLR" % watch[0])
++        if partner is not None:
++            qam, g, e, p = contract_passes(samples, state.estimates, state.history)[2][partner]
++            moved = model.track(g, e, p)
++            if moved == g:
++                raise SystemExit("tracker_partner: the update of subcarrier %d leaves %s" % (partner, g))
++        demodulator.process_symbol(slot, samples)
++        case.add_symbol(slot, samples, points)
++
++        # Keep the partner's coefficient under the other reading of the hold
++        watch = None if partner is None else (partner, moved if state.estimates[partner] == g else g)
++    case.tracking = [(0, None), (24, 77), (24, 80), (0, None)]
++    case.check = check_partner_case
++    return case
++
++
++def llr_changes(samples, state, s, coefficient):
++    estimates = list(state.estimates)
++    estimates[s] = coefficient
++    return (contract_passes(samples, state.estimates, state.history)[1][s]
++            != contract_passes(samples, estimates, state.history)[1][s])
 +
 +
 +# Tracker rules read from the change, and wrong readings that the tracker case must tell apart
 +
 +CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_units": 8, "qpsk_units": 128, "hold_reaching_word": False,
-+            "whole_word": False, "carry_count": False, "hold_history": False, "skip_at_equal": False,
-+            "power_limit": False}
++            "hold_by_word": False, "whole_word": False, "carry_count": False, "hold_history": False,
++            "skip_at_equal": False, "power_limit": False}
 +
 +WRONG_RULES = (("no skip and no hold", {"skip": False, "hold": False}),
 +               ("skip without hold", {"hold": False}),
 +               ("hold without skip", {"skip": False}),
 +               ("hold from 23 skips", {"limit": 23}),
 +               ("hold from 25 skips", {"limit": 25}),
-+               ("hold the word that reaches 24", {"hold_reaching_word": True}),
++               ("hold from the word after the 24th skip", {"hold_by_word": True}),
 +               ("QPSK threshold on 64-QAM", {"qam_units": 128}),
 +               ("64-QAM threshold on QPSK", {"qpsk_units": 8}),
 +               ("skip both halves of a word", {"whole_word": True}),
@@ -152,6 +207,11 @@
 +               ("history held after a held symbol", {"hold_history": True}),
 +               ("skip at an error on the limit", {"skip_at_equal": True}),
 +               ("limit from the estimate's power in place of the unit", {"power_limit": True}))
++
++
++# Wrong readings at the word of the 24th skip, and the symbol of the partner case from which each must show
++PARTNER_RULES = (("hold from the word after the 24th skip", {"hold_by_word": True}, 2, 77),
++                 ("hold the word that reaches 24", {"hold_reaching_word": True}, 3, 78))
 +
 +
 +def contract_passes(samples, estimates, history):
@@ -205,19 +265,20 @@
 +    for w in range(model.ESTIMATE_WORDS):
 +        halves = (2 * w, 2 * w + 1)
 +        over = [exceeds(*final[s], rule) for s in halves]
-+        held = rule["hold"] and count >= rule["limit"]
-+        if rule["hold"] and rule["hold_reaching_word"] and count + sum(over) >= rule["limit"]:
-+            held = True
-+        if held and held_from is None:
-+            held_from = w
++        word_count = count
 +        for s, skip in zip(halves, over):
++            held = rule["hold"] and (word_count if rule["hold_by_word"] else count) >= rule["limit"]
++            if rule["hold"] and rule["hold_reaching_word"] and word_count + sum(over) >= rule["limit"]:
++                held = True
++            if held and held_from is None:
++                held_from = s
++            count += int(skip)
++            skips += int(skip)
 +            if rule["whole_word"]:
 +                skip = any(over)
 +            qam, g, e, p = final[s]
 +            if not held and not (rule["skip"] and skip):
 +                updated[s] = model.track(g, e, p)
-+        count += sum(over)
-+        skips += sum(over)
 +    return updated, count, skips, held_from
 +
 +
@@ -275,10 +336,39 @@
 +    return failures
 +
 +
++def check_partner_case(case, results):
++    failures = 0
++    expected = contract_run(case)
++    model_outputs = [{"sums": result["sums"], "beats": [beat["data"] for beat in result["beats"]]}
++                     for result in results]
++    index = first_difference(expected, model_outputs)
++    if index is not None:
++        print("  FAIL: the model and the change's rules differ from symbol %d" % index)
++        failures += 1
++    tracking = [(output["skips"], output["held_from"]) for output in expected]
++    if tracking != case.tracking:
++        print("  FAIL: skips and held subcarriers %s, planned %s" % (tracking, case.tracking))
++        failures += 1
++
++    # Check that each wrong reading shows in the LLRs of the symbol after its skip
++    for name, changes, symbol, partner in PARTNER_RULES:
++        wrong = contract_run(case, changes)
++        index = first_difference(expected, wrong)
++        beats = [s for s in range(model.SUBCARRIERS) if expected[symbol]["beats"][s] != wrong[symbol]["beats"][s]]
++        print("  %s shows from symbol %s: LLRs of subcarriers %s (%s in place of %s), pass 3 sum %d in place of %d"
++              % (name, index, beats, " ".join("%06x" % expected[symbol]["beats"][s] for s in beats),
++                 " ".join("%06x" % wrong[symbol]["beats"][s] for s in beats), expected[symbol]["sums"][3],
++                 wrong[symbol]["sums"][3]))
++        if index != symbol or partner not in beats:
++            print("  FAIL: %s must change the LLR of subcarrier %d in symbol %d first" % (name, partner, symbol))
++            failures += 1
++    return failures
++
++
 +# Writing the cases
 +
 +def main():
-+    cases = [tracker_hold_case()]
++    cases = [tracker_hold_case(), tracker_partner_case()]
 +    failures = 0
 +    for case in cases:
 +        print("case %s" % case.name)

@@ -1,11 +1,11 @@
 diff --git a/model/README.rst b/model/README.rst
-index da519e6..0c86589 100644
+index 0101290..a24a920 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -61,6 +61,10 @@ Checks
-        23 skips in words 0 to 11 nothing is held. With the 24th skip at subcarrier 24, its partner
-        25 still moves and words 13 to 80 are held.
-      - 162, 139 and 2 estimates move
+@@ -62,6 +62,10 @@ Checks
+        partner 25 and every later subcarrier are held, and with the 24th at 25, subcarrier 24
+        still moves.
+      - 162, 139, 1 and 2 estimates move
 +   * - error rise status
 +     - Equal and falling sums leave ``ERR_RISE`` at 0, the first rising slot is kept until a
 +       clear, and a rise in the cycle of a clear sets the bit with its own slot.
@@ -13,16 +13,16 @@ index da519e6..0c86589 100644
  
  You can see each check fail with ``--fault NAME``. Each fault below was run and
  made its check fail as shown.
-@@ -82,6 +86,8 @@ made its check fail as shown.
-      - The tracker holds from 23 skips. With 23 skips only subcarrier 23 moves.
-    * - ``skip-at-equal``
-      - An error on the limit is skipped. No estimate moves.
+@@ -86,6 +90,8 @@ made its check fail as shown.
+    * - ``hold-by-word``
+      - The tracker holds from the word after the 24th skip. With the 24th skip at subcarrier
+        24, subcarrier 25 still moves.
 +   * - ``rise-on-equal``
 +     - Equal sums set ``ERR_RISE``. Slot 3 is flagged by its equal sums.
  
  The generator's own checks were also seen to fail, each on one bad input: a
  channel of gain 0.5 at 40 degrees on every subcarrier (29% wrong decisions), a
-@@ -223,8 +229,20 @@ comment lines of ``meta.hex`` describe the case and give the framing drop count.
+@@ -227,8 +233,20 @@ comment lines of ``meta.hex`` describe the case and give the framing drop count.
       - 1
       - 162
       - as above at bins 5 and 251
@@ -45,29 +45,28 @@ index da519e6..0c86589 100644
  no longer change. Across the repeats of a slot they fall as the tracker follows
  the channel (slot 2 of the workload: 365,272, 345,030 and 331,623 in pass 3).
 diff --git a/model/check_model.py b/model/check_model.py
-index 7b194c6..85c3763 100755
+index c6b11ff..4255676 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
-@@ -10,7 +10,8 @@ import numpy
- import demod_model as model
+@@ -11,7 +11,7 @@ import demod_model as model
  import station
  
--FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal")
-+FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal",
-+          "rise-on-equal")
+ FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal",
+-          "hold-by-word")
++          "hold-by-word", "rise-on-equal")
  
  
  # Injected faults
-@@ -48,6 +49,8 @@ def inject(fault):
-         model.SKIP_LIMIT = 23
-     elif fault == "skip-at-equal":
+@@ -67,6 +67,8 @@ def inject(fault):
          model.skipped = skipped_at_equal
+     elif fault == "hold-by-word":
+         model.track_symbol = word_held_track
 +    elif fault == "rise-on-equal":
 +        model.error_rises = lambda sums: sums[model.PASSES - 1] >= sums[0]
  
  
  # Checks
-@@ -173,6 +176,26 @@ def check_skip_hold():
+@@ -196,6 +198,26 @@ def check_skip_hold():
      return passed
  
  
@@ -94,7 +93,7 @@ index 7b194c6..85c3763 100755
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fault", choices=FAULTS, help="inject a known fault to see the checks fail")
-@@ -186,7 +209,8 @@ def main():
+@@ -209,7 +231,8 @@ def main():
                ("inverse amplitude", check_amplitude),
                ("error sums fall", check_error_sums),
                ("host window phase", check_window),
@@ -105,10 +104,10 @@ index 7b194c6..85c3763 100755
      for name, check in checks:
          print("check %s" % name)
 diff --git a/model/demod_model.py b/model/demod_model.py
-index 600e61f..e9d7f6c 100644
+index 11fd67e..df259b8 100644
 --- a/model/demod_model.py
 +++ b/model/demod_model.py
-@@ -307,9 +307,32 @@ class SlotState:
+@@ -306,9 +306,32 @@ class SlotState:
          self.history = [0] * HISTORY_SAMPLES
  
  
@@ -141,7 +140,7 @@ index 600e61f..e9d7f6c 100644
  
      def restart(self, slot):
          self.slots[slot] = SlotState()
-@@ -329,9 +352,10 @@ class Demodulator:
+@@ -328,9 +351,10 @@ class Demodulator:
              if pass_index < PASSES - 1:
                  digital_time = inverse_transform(result["digital"])
  

@@ -1,5 +1,5 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index 724c61b..8d61479 100644
+index 85412bc..31145de 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -20,6 +20,7 @@ module demod_tb;
@@ -10,7 +10,7 @@ index 724c61b..8d61479 100644
    localparam int REGISTER_COUNT = 11;
  
    // AHB encodings
-@@ -1858,6 +1859,196 @@ module demod_tb;
+@@ -1868,6 +1869,199 @@ module demod_tb;
                           checked_beats, checked_records));
    endtask
  
@@ -112,10 +112,13 @@ index 724c61b..8d61479 100644
 +        stop_feed();
 +        assert_core_reset();
 +        note($sformatf("rst_n asserted after beat %0d of rising symbol %0d, ERR_RISE set", beat_index - 162 * n, n));
++
++        // Wait for the third clk edge, at which the core enters reset, before the quiet checks
++        repeat (3) @(posedge clk);
 +        monitor_on = 1'b0;
 +        restart_monitor();
 +        fork
-+          hold_core_reset(20, init_cycles);
++          hold_core_reset(17, init_cycles);
 +          begin
 +            @(core_released);
 +            access_during_init("rst_n with ERR_RISE set");
@@ -207,7 +210,7 @@ index 724c61b..8d61479 100644
    // Select the run
    initial begin
      rst_n = 1'b1;
-@@ -1885,6 +2076,8 @@ module demod_tb;
+@@ -1895,6 +2089,8 @@ module demod_tb;
        "snapshot": run_snapshot();
        "amplitude": run_amplitude();
        "tracker_hold": run_tracker_hold();

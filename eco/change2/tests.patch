@@ -1,9 +1,9 @@
 diff --git a/model/eco_cases.py b/model/eco_cases.py
-index 46a5e65..d178d42 100644
+index ebf2410..5a13308 100644
 --- a/model/eco_cases.py
 +++ b/model/eco_cases.py
-@@ -118,6 +118,68 @@ def tracker_hold_case():
-     return case
+@@ -173,6 +173,68 @@ def llr_changes(samples, state, s, coefficient):
+             != contract_passes(samples, estimates, state.history)[1][s])
  
  
 +# Error-sum rise
@@ -71,12 +71,12 @@ index 46a5e65..d178d42 100644
  # Tracker rules read from the change, and wrong readings that the tracker case must tell apart
  
  CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_units": 8, "qpsk_units": 128, "hold_reaching_word": False,
-@@ -263,7 +325,7 @@ def check_tracker_case(case, results):
+@@ -353,7 +415,7 @@ def check_partner_case(case, results):
  # Writing the cases
  
  def main():
--    cases = [tracker_hold_case()]
-+    cases = [tracker_hold_case(), err_rise_case()]
+-    cases = [tracker_hold_case(), tracker_partner_case()]
++    cases = [tracker_hold_case(), tracker_partner_case(), err_rise_case()]
      failures = 0
      for case in cases:
          print("case %s" % case.name)

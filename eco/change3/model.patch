@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index 0c86589..876167f 100644
+index a24a920..f98056a 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -17,19 +17,28 @@ result. The transforms work on 256-entry arrays indexed as in the specification
@@ -19,10 +19,10 @@ index 0c86589..876167f 100644
  exit status if any check fails. ``gen_cases.py`` rewrites every folder in
  ``tests/cases/``. The seeds are fixed, so two runs give identical files. It prints,
  for each case, the sizes it wrote and the decision quality of every symbol, with
- the tracker's skipped subcarriers and the first held word, and it fails if a case
--does not meet its purpose.
-+does not meet its purpose. For each case it also gives the share of LLRs at full
-+scale (7 or -8), for QPSK with the lowest and highest share of a symbol.
+ the tracker's skipped subcarriers and the first held subcarrier, and it fails if a
+-case does not meet its purpose.
++case does not meet its purpose. For each case it also gives the share of LLRs at
++full scale (7 or -8), for QPSK with the lowest and highest share of a symbol.
 +
 +``llr_scale.py`` writes nothing. It runs the workload case, or the stimulus cases
 +that you name, with QPSK LLRs at the 64-QAM shift of 3 and at their own shift of 5,
@@ -33,7 +33,7 @@ index 0c86589..876167f 100644
  
  Checks
  ------
-@@ -65,6 +74,10 @@ Checks
+@@ -66,6 +75,10 @@ Checks
       - Equal and falling sums leave ``ERR_RISE`` at 0, the first rising slot is kept until a
         clear, and a rise in the cycle of a clear sets the bit with its own slot.
       - 8 steps as specified
@@ -44,8 +44,8 @@ index 0c86589..876167f 100644
  
  You can see each check fail with ``--fault NAME``. Each fault below was run and
  made its check fail as shown.
-@@ -88,6 +101,11 @@ made its check fail as shown.
-      - An error on the limit is skipped. No estimate moves.
+@@ -92,6 +105,11 @@ made its check fail as shown.
+        24, subcarrier 25 still moves.
     * - ``rise-on-equal``
       - Equal sums set ``ERR_RISE``. Slot 3 is flagged by its equal sums.
 +   * - ``qpsk-llr-shift-3``
@@ -56,7 +56,7 @@ index 0c86589..876167f 100644
  
  The generator's own checks were also seen to fail, each on one bad input: a
  channel of gain 0.5 at 40 degrees on every subcarrier (29% wrong decisions), a
-@@ -260,7 +278,7 @@ leave the sums near their pass 0 value.
+@@ -265,7 +283,7 @@ leave the sums near their pass 0 value.
  
  In the restart case the third symbol comes from a new station on slot 11, whose
  carrier rises from zero. Without the restart the slot's old history and
@@ -66,20 +66,20 @@ index 0c86589..876167f 100644
  
  Framing
 diff --git a/model/check_model.py b/model/check_model.py
-index 85c3763..46364e8 100755
+index 4255676..81cd7ba 100755
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -11,7 +11,7 @@ import demod_model as model
  import station
  
  FAULTS = ("forward-twiddle-conjugate", "inverse-scaled", "window-late", "hold-from-23", "skip-at-equal",
--          "rise-on-equal")
-+          "rise-on-equal", "qpsk-llr-shift-3", "qam-llr-shift-5")
+-          "hold-by-word", "rise-on-equal")
++          "hold-by-word", "rise-on-equal", "qpsk-llr-shift-3", "qam-llr-shift-5")
  
  
  # Injected faults
-@@ -51,6 +51,10 @@ def inject(fault):
-         model.skipped = skipped_at_equal
+@@ -69,6 +69,10 @@ def inject(fault):
+         model.track_symbol = word_held_track
      elif fault == "rise-on-equal":
          model.error_rises = lambda sums: sums[model.PASSES - 1] >= sums[0]
 +    elif fault == "qpsk-llr-shift-3":
@@ -89,7 +89,7 @@ index 85c3763..46364e8 100755
  
  
  # Checks
-@@ -196,6 +200,23 @@ def check_error_rise():
+@@ -218,6 +222,23 @@ def check_error_rise():
      return passed
  
  
@@ -113,7 +113,7 @@ index 85c3763..46364e8 100755
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--fault", choices=FAULTS, help="inject a known fault to see the checks fail")
-@@ -210,7 +231,8 @@ def main():
+@@ -232,7 +253,8 @@ def main():
                ("error sums fall", check_error_sums),
                ("host window phase", check_window),
                ("tracker skip and hold", check_skip_hold),

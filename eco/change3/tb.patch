@@ -1,6 +1,8 @@
+diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
+index 31145de..78b8013 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
-@@ -2042,10 +2042,226 @@
+@@ -2055,10 +2055,226 @@ module demod_tb;
    endtask
  
    // Run: late_changes
@@ -228,7 +230,7 @@
                           checked_beats, checked_records));
    endtask
  
-@@ -2078,6 +2294,7 @@
+@@ -2091,6 +2307,7 @@ module demod_tb;
        "tracker_hold": run_tracker_hold();
        "err_rise": run_err_rise();
        "late_changes": run_late_changes();

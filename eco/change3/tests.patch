@@ -8,7 +8,7 @@
  import sys
  
  import numpy
-@@ -180,6 +181,133 @@
+@@ -235,6 +236,133 @@
      return 0
  
  
@@ -142,12 +142,12 @@
  # Tracker rules read from the change, and wrong readings that the tracker case must tell apart
  
  CONTRACT = {"skip": True, "hold": True, "limit": 24, "qam_units": 8, "qpsk_units": 128, "hold_reaching_word": False,
-@@ -325,12 +453,14 @@
+@@ -415,12 +543,14 @@
  # Writing the cases
  
  def main():
--    cases = [tracker_hold_case(), err_rise_case()]
-+    cases = [tracker_hold_case(), err_rise_case(), llr_scale_case()]
+-    cases = [tracker_hold_case(), tracker_partner_case(), err_rise_case()]
++    cases = [tracker_hold_case(), tracker_partner_case(), err_rise_case(), llr_scale_case()]
      failures = 0
      for case in cases:
          print("case %s" % case.name)
