@@ -7,7 +7,7 @@ had no part in it and had only the statement of work and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show. Findings D1 to D14 come from that review, R1 to
 R6 from a second review of the revised plan, and R7 from the design team.
-R8 to R12 are weaknesses that the reference model showed in the arithmetic,
+R8 to R14 are weaknesses that the reference model showed in the arithmetic,
 and F1 and F2 came from the layout runs, which changed the floorplan. S1 to
 S10 come from a review of the specification's floorplan, clocking and power
 grid sections as revised for the strip outline, by a reviewer who had only
@@ -271,6 +271,31 @@ typical-only view.
        estimates settle up to 4 LSB away from the channel.
      - low
      - Proposed: a shift of 10, which narrows the error to 1 LSB.
+     - reference model
+     - open
+   * - R13
+     - The 29-tap window passes bins 1 and 255 (gain 0.98) and bins 2 and
+       254 (gain 0.92). With independent QPSK points there, eight slots of
+       three symbols inside every other limit give 11 to 28 wrong decisions
+       on these bins in 24 symbols, nearly all on bins 1 and 255. A wrong
+       decision enters the host estimate, and the later passes keep it.
+     - medium
+     - None in this design. The limit is stated in the specification, and
+       the stimulus sends every QPSK point with its complementary partner,
+       whose in-phase part cancels.
+     - reference model
+     - open
+   * - R14
+     - With the first later change, a flat fade of 1% a symbol from 1 + 0j
+       to 0.8 after acquisition first reaches 24 skips at the 14th to 16th
+       symbol. The 64-QAM estimates then stay near 0.95, and 9 to 23 of the
+       50 64-QAM subcarriers are decided wrongly in each of eight symbols at
+       0.8, against none without the change. A restart does not recover the
+       slot, because 0.8 lies outside the bound of R8.
+     - medium
+     - None. The hold after 24 skips is the rule of the statement of work.
+       The limit is stated in the specification for every revision that
+       carries the first later change.
      - reference model
      - open
    * - F1

@@ -133,7 +133,9 @@ The layout flow's own final SDC is not handed off: it leaves ``scan_en``
 free for hold repair and covers the functional mode alone. Both files take
 the port budgets from the registers' mean clock arrival through the
 sign-off command's ``sdc.tcl``, which your timing session must be able to
-source.
+source. They propagate the clocks only when ``::clock_tree_built`` is set,
+so set it to 1 before you read them with the delivered netlist and SPEF.
+Otherwise the block is timed with ideal clocks, and nothing warns.
 
 The view check (``scripts/check_handoff.py``, run by ``make handoff``)
 fails unless every one of these holds:
@@ -335,15 +337,23 @@ models describe it alone.
      - ``clk`` 11.198 ns, ``hclk`` 20 ns
      - ``demod_func.sdc``
    * - ``shift``
-     - 1
+     - timed, 20 ns budget
      - 1
      - held at 1
-     - both 50 ns
+     - both 50 ns, in phase
      - ``demod_shift.sdc``
 
-In ``shift`` every flop shifts, the clock gates pass every edge, the SRAMs
-are deselected and ``rst_n`` reaches the flops past its synchronizer. The
-tester's inputs and outputs are budgeted at 20 ns against either clock.
+The ``func`` constraints hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis, and the ``shift`` constraints hold ``test_mode`` and ``rst_n`` at
+1. The tester switches ``scan_en`` between shift and capture, so the
+``shift`` constraints leave it free with the tester's budget (``-max 20.0``
+and ``-min 0.0`` against the registers' mean ``clk`` arrival, at the 50 ns
+period), and its setup and hold at every scan enable, clock-gate test enable
+and SRAM select are timed at ss and ff in sign-off. While ``scan_en`` is 1
+every flop shifts, the clock gates pass every edge and the SRAMs are
+deselected, and in ``test_mode`` ``rst_n`` reaches the flops past its
+synchronizer. The tester's other inputs and outputs are budgeted at 20 ns
+against either clock.
 
 
 Clocks
@@ -361,7 +371,8 @@ Clocks
      - 20 MHz
      - core, sample and LLR ports
    * - ``hclk``
-     - 50 MHz (20 ns), asynchronous to ``clk``
+     - up to 50 MHz (20 ns), asynchronous to ``clk``, and may stop while
+       ``hresetn`` is low
      - 20 MHz
      - AHB-Lite port
 
@@ -418,13 +429,23 @@ Resets
 ======
 
 ``rst_n`` resets the core. It can be asserted and released at any time, and
-the block synchronizes its release. It must stay low for at least two
-``clk`` cycles. After it rises, the block initializes for about 514 cycles
-and then raises ``smp_ready``.
+the block samples it on ``clk``, so ``clk`` must run while it is low. The
+core enters reset at the third rising edge of ``clk`` after ``rst_n`` falls
+and leaves it at the third edge after ``rst_n`` rises, or one edge later
+when ``rst_n`` changes inside the synchronizer's setup and hold window.
+``smp_ready`` and ``llr_valid`` fall at the edge at which the core enters
+reset, so your channelizer and decoder, which keep running, see them change
+only at ``clk`` edges, and a sample or beat that they take at that edge is
+lost with the core's state. ``rst_n`` must stay low for at least two
+``hclk`` periods and 28 ns, 68 ns with ``hclk`` at 50 MHz. After it rises,
+the block initializes and raises ``smp_ready`` at the 519th ``clk`` edge.
 
-``hresetn`` resets the AHB-Lite port. It must be released synchronously to
-``hclk`` by a flop on the fabric's reset tree, as AHB-Lite requires, because
-the block uses it directly as the asynchronous reset of its ``hclk`` flops.
+``hresetn`` resets the AHB-Lite port. It is asserted asynchronously, because
+the fabric is in reset with it and ``hclk`` may stop while it is low. It
+must stay low for at least one ``hclk`` cycle, and it must be released
+synchronously to ``hclk`` by a flop on the fabric's reset tree, as AHB-Lite
+requires, because the block uses it directly as the asynchronous reset of
+its ``hclk`` flops.
 The release is checked by recovery and removal against ``hclk`` at the
 block's pin, which the models carry as setup and hold arcs on ``hresetn``,
 and your reset tree must meet them. ``rst_n`` has only a setup arc
@@ -475,9 +496,12 @@ keep to the remaining 2%.
 Timing at the ports
 ===================
 
-Every output is driven straight from a flop through buffers only. The block
-is closed against these external delays, with a ``sky130_fd_sc_hd__buf_4``
-driving each input and 20 fF on each output:
+Every output is driven from a flop through buffers only, except four that
+add one gate: ``hreadyout`` is the NOR of two flops and ``hresp`` their OR,
+and ``smp_ready`` and ``llr_valid`` are each the AND of two flops, the
+port's flag and the flop that closes the port when the core enters reset.
+The block is closed against these external delays, with a
+``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on each output:
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +547,8 @@ What the block expects
 From the channelizer:
 
 * Samples on valid/ready, held stable while ``smp_valid`` is 1 and
-  ``smp_ready`` is 0, with ``smp_valid`` raised without waiting for
-  ``smp_ready``.
+  ``smp_ready`` is 0, with ``smp_valid`` kept at 1 until the sample is
+  taken and raised without waiting for ``smp_ready``.
 * Symbols of exactly 270 samples of one slot in a row, the first marked by
   ``smp_sos``. Other sequences are dropped and counted.
 * On average one sample every 60 ``clk`` cycles across all 32 slots. The
@@ -551,8 +575,9 @@ From the fabric:
 From the test controller:
 
 * ``scan_en`` and ``test_mode`` tied to 0 in functional mode.
-* Both clocks driven at 20 MHz in scan shift, with ``scan_en`` and
-  ``test_mode`` at 1. Chain 7 holds the 83 ``hclk`` flops, chains 0 to 6 the
-  5,330 ``clk`` flops (764 in chain 0, 762 in chains 1 to 5 and 756 in
-  chain 6).
+* Both clocks driven in phase at 20 MHz in scan test, with ``test_mode`` and
+  ``rst_n`` at 1, and ``scan_en`` at 1 to shift and 0 to capture, changed
+  within 20 ns of a clock edge. Chain 7 holds the 83 ``hclk`` flops, chains
+  0 to 6 the 5,330 ``clk`` flops (764 in chain 0, 762 in chains 1 to 5 and
+  756 in chain 6).
 * ``rst_n`` changed only while the clocks are stopped in test mode.

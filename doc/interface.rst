@@ -34,13 +34,13 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - async
+     - async, sampled on ``clk``
      - core reset, active low
    * - ``hclk``
      - in
      - 1
      -
-     - fabric clock, 50 MHz
+     - fabric clock, up to 50 MHz
    * - ``hresetn``
      - in
      - 1
@@ -162,8 +162,9 @@ Sample input
 
 A sample is taken at a rising edge of ``clk`` at which ``smp_valid`` and
 ``smp_ready`` are both 1. The channelizer must hold the sample and its tags
-stable while ``smp_valid`` is 1 and ``smp_ready`` is 0, and must not wait
-for ``smp_ready`` before raising ``smp_valid``. ``smp_ready`` does not depend
+stable while ``smp_valid`` is 1 and ``smp_ready`` is 0, and must keep
+``smp_valid`` at 1 until the sample is taken. It must not wait for
+``smp_ready`` before raising ``smp_valid``. ``smp_ready`` does not depend
 on ``smp_valid`` in the same cycle.
 
 ``smp_ready`` is 1 when the core is out of reset and initialized, the
@@ -198,7 +199,7 @@ FIFO's delay.
        complete symbol or before the first ``smp_sos`` after ``rst_n``
      - discarded. Such samples in a row form one stray run, which the next
        sample with ``smp_sos`` = 1 ends.
-     - + 1 for each stray run
+     - + 1 for each stray run, counted at its first sample
    * - ``smp_sos`` = 1 late, after one or more extra samples
      - the extra samples are a stray run, and the symbol that ``smp_sos``
        starts is processed normally
@@ -295,7 +296,7 @@ Registers
 Addresses are byte offsets in the 4 KB window. An unmapped word reads 0 and
 ignores writes, with an OKAY response. A write to a read-only register is
 ignored with an OKAY response. Reserved bits read 0. Every register is in
-the core clock domain and takes its reset value when ``rst_n`` is asserted.
+the core clock domain and takes its reset value when the core enters reset.
 ``hresetn`` changes no register.
 
 .. list-table:: Register map
@@ -352,17 +353,21 @@ the core clock domain and takes its reset value when ``rst_n`` is asserted.
      - snapshot of the squared-error sums of passes 0 to 3
 
 ``SYMBOLS`` counts a symbol when its last pass ends, after its last LLR
-beat has been sent to the output FIFO. The snapshot sequence number increments, modulo 256,
+beat has been sent to the output FIFO. Counting the ``clk`` edge at which
+that beat enters the output FIFO as 0, the snapshot registers change at
+edge 4 and ``SYMBOLS`` at edge 7, whatever ``llr_ready`` does. The snapshot
+sequence number increments, modulo 256,
 on every copy into ``ERR_SLOT`` and ``ERR_SUM0`` to ``ERR_SUM3``, so the
 first copy after a reset shows 1.
 
 A pending restart is applied between symbols. When no symbol is in process,
 the block clears the slot's pending bit, sets ``RESTART_BUSY`` and writes
 the slot's starting estimates and an empty history in 16 cycles. Several
-pending restarts are applied one after another, each adding 16 cycles
-before the next symbol starts. A symbol of the slot that is already in
-process finishes with the old estimates, and its update is then overwritten
-by the restart. The slot's next symbol starts from the starting estimates.
+pending restarts are applied one after another, each adding 19 cycles before
+the next symbol starts, the 16 of its fill and three of control. A symbol of
+the slot that is already in process finishes with the old estimates, and its
+update is then overwritten by the restart. The slot's next symbol starts
+from the starting estimates.
 
 To read a consistent set of error sums, either set ``HOLD``, read, and clear
 it, or read ``ERR_SLOT`` before and after the sums and repeat when the
@@ -372,11 +377,27 @@ sequence numbers differ.
 Resets
 ======
 
-A reset of one domain leaves the other running. ``rst_n`` is asserted
-asynchronously and must stay low for at least two ``clk`` cycles. The core
-leaves reset two ``clk`` edges after ``rst_n`` rises and then initializes
-every slot's estimates and history in 512 cycles. ``hresetn`` is asserted
-asynchronously and must be released synchronously to ``hclk``, as AHB-Lite
+A reset of one domain leaves the other running.
+
+``rst_n`` is sampled on ``clk`` by the core reset synchronizer, so the core
+enters and leaves reset on ``clk`` edges, and ``clk`` must run while
+``rst_n`` is low. The core enters reset at the third rising edge of ``clk``
+after ``rst_n`` falls, and leaves it at the third rising edge after
+``rst_n`` rises. When ``rst_n`` changes inside the synchronizer's setup and
+hold window of an edge, that edge may miss the change, and the core then
+acts one edge later. ``smp_ready`` and ``llr_valid`` fall at the edge at
+which the core enters reset, and they are timed to the ports like any other
+output. A sample or beat that the neighbour takes at that edge is lost with
+the core's state. ``rst_n`` must stay low for at least two ``hclk`` periods
+and 28 ns (68 ns with ``hclk`` at 50 MHz), so that the core is still in
+reset when the last request that the fabric raises reaches it
+(*Brambling-DEMOD specification*, section Crossings and resets). After it
+leaves reset, the core initializes every slot's estimates and history in 512
+cycles.
+
+``hresetn`` is asserted asynchronously, because the fabric is in reset with
+it and ``hclk`` may stop while it is low. It must stay low for at least one
+``hclk`` cycle and must be released synchronously to ``hclk``, as AHB-Lite
 requires. The ``hclk`` logic leaves reset at once, so a transfer in the
 first cycle after ``hresetn`` rises is taken.
 
@@ -392,7 +413,7 @@ resets to busy, has seen the acknowledge low. That happens on the same
 
 In ``test_mode`` the core reset synchronizer is bypassed, and ``rst_n``
 reaches the core directly. The core then enters and leaves reset with the
-pin, without the two ``clk`` edges of synchronization, so the tester must
+pin, without the ``clk`` edges of synchronization, so the tester must
 change ``rst_n`` only while both clocks are stopped.
 
 .. list-table:: A reset of one domain alone
@@ -406,9 +427,12 @@ change ``rst_n`` only while both clocks are stopped.
        receive buffers and the output FIFO are emptied, and a symbol partly
        received, processed or sent is lost. After the reset the estimates
        and histories of all 32 slots are initialized.
-     - Keeps running. Every word transfer ends with ERROR from at most three
-       ``hclk`` cycles after ``rst_n`` falls until two ``hclk`` cycles after
-       the core has initialized.
+     - Keeps running. A word transfer that the core has not done when it
+       enters reset ends with ERROR, and so does every later one until
+       ``STATUS.INIT_DONE`` rises. Of the transfers whose address phase is
+       sampled after that rise, those at the first two ``hclk`` edges end
+       with ERROR, one at the third may end either way, and from the fourth
+       every one is served.
    * - ``hresetn``
      - Keeps processing with its last settings. Registers, pending
        restarts and counters keep their values.
@@ -419,16 +443,16 @@ change ``rst_n`` only while both clocks are stopped.
    :header-rows: 1
 
    * - Port
-     - While ``rst_n`` is low
-     - After ``rst_n`` rises
+     - While the core is in reset
+     - After the core leaves reset
      - While ``hresetn`` is low
    * - ``smp_ready``
-     - 0
-     - 0 during initialization, then 1 at least 514 and at most 530
-       ``clk`` cycles after ``rst_n`` rises
+     - 0 from the edge at which the core enters reset
+     - 0 during initialization, then 1 from the 519th ``clk`` edge after
+       ``rst_n`` rises (the 520th when the first edge misses the rise)
      - unaffected
    * - ``llr_valid``
-     - 0
+     - 0 from the edge at which the core enters reset
      - 0 until the first processed symbol's first beat
      - unaffected
    * - other ``llr_*``
@@ -445,10 +469,12 @@ change ``rst_n`` only while both clocks are stopped.
      - undefined
    * - ``STATUS.INIT_DONE``
      - 0
-     - 1 when initialization ends, so every read that completes shows 1
+     - 1 from the 517th ``clk`` edge after ``rst_n`` rises, two edges
+       before ``smp_ready`` (one edge later when the first edge misses the
+       rise), so every read that completes shows 1
      - unaffected
 
-A symbol whose LLR beats were partly sent when ``rst_n`` asserted ends
+A symbol whose LLR beats were partly sent when the core entered reset ends
 without ``llr_last``. The next symbol starts with ``llr_first``, so the
 decoder can always find the start of a symbol.
 
@@ -487,8 +513,9 @@ Where requests meet
      - As in the table Malformed input.
    * - ``hresetn`` asserted during a word transfer
      - A write may or may not take effect. If it does, it writes exactly
-       the address and data of that transfer, and nothing else changes. A
-       read has no effect. The master is reset with the port and sees no
+       the address and data of that transfer, nothing else changes, and it
+       takes effect before any transfer that follows the reset. A read has
+       no effect. The master is reset with the port and sees no
        response.
    * - Transfer in the first ``hclk`` cycle after ``hresetn`` rises
      - Taken normally, with wait states. It ends with ERROR only if the core

@@ -14,7 +14,7 @@ The block is one flat level, top module ``demod``, in sky130hd
 (``sky130_fd_sc_hd`` cells) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and about 31,000 placed cells. The core clock ``clk`` runs at
 89.30 MHz (11.198 ns), which is 1,920 times the 46.51 kHz sample rate, and
-the fabric clock ``hclk`` at 50 MHz, asynchronous to it. The ports, the
+the fabric clock ``hclk`` at up to 50 MHz, asynchronous to it. The ports, the
 registers and the outcome of every reset and collision that can be seen at
 the ports are specified in *Brambling-DEMOD ports and registers*. This
 document specifies the function, the arithmetic, the memories and the
@@ -56,7 +56,9 @@ For each symbol the sequencer runs these steps:
 
 The receive buffer is released for new samples when pass 3's host estimate
 ends. Slot restarts requested by software are applied between symbols, never
-inside one.
+inside one. A complete symbol that is waiting starts (``STATUS.BUSY`` rises)
+at the ``clk`` edge at which ``SYMBOLS`` counts the previous symbol, or 19
+cycles later for each pending restart.
 
 Every slot keeps 162 channel estimates and the last 30 residual samples of
 its previous symbol. The host filter is a centred 29-tap window, so it reads
@@ -110,7 +112,8 @@ takes 64 + 7 = 71 cycles with two butterflies and 128 + 7 = 135 with one.
      - 12,000
 
 With two butterflies the margin is about 1,200 cycles (15%). Each pending
-slot restart adds 16 cycles before the next symbol starts. An added pipeline
+slot restart adds 19 cycles before the next symbol starts, so restarts of
+all 32 slots add 608 cycles, which both bounds still hold. An added pipeline
 stage in the butterfly costs 8 cycles a transform and 64 a symbol. If the
 decoder holds ``llr_ready`` low, pass 3 waits for room in the output FIFO and
 the symbol takes longer.
@@ -265,12 +268,14 @@ case that symbol's copy is skipped.
 Limits of operation
 ===================
 
-The reference model shows five limits of the arithmetic above. The block
-works as specified inside them, and every test case keeps its stimulus
-inside them: the 64-QAM band stays within 2% and 2 degrees of 1 + 0j, the
-audio tones lie between 60 and 170 Hz, and each station's carrier rises from
-zero over its first symbol. Each limit is an open finding of *Brambling-DEMOD
-design review* (R8 to R12), where its proposed fix is given.
+The reference model shows the limits of the arithmetic given below. The
+block works as specified inside them, and every test case keeps its stimulus
+inside them at every symbol: the 64-QAM band stays within 2% and 2 degrees
+of 1 + 0j, the audio tones lie between 60 and 170 Hz, each station's carrier
+rises from zero over its first symbol, and every QPSK point in bin k goes
+with its complementary partner in bin 256 − k. Each limit is an open finding
+of *Brambling-DEMOD design review*, named in the table, where any proposed
+fix is given.
 
 .. list-table:: Limits of operation
    :header-rows: 1
@@ -302,6 +307,17 @@ design review* (R8 to R12), where its proposed fix is given.
      - Small errors fall in a dead zone, and QPSK estimates settle up to
        4 LSB away from the channel.
      - R12
+   * - Subcarriers beside the carrier. The 29-tap window passes bins 1 and
+       255 (gain 0.98) and bins 2 and 254 (gain 0.92), so the host estimate
+       takes in the in-phase part of their QPSK points. That part is zero
+       when each point goes with its complementary partner,
+       X[256 − k] = −conj(X[k]).
+     - With independent QPSK points on every bin, 11 to 28 of the 96
+       decisions on these four bins in 24 symbols (eight slots, three
+       symbols each) are wrong, nearly all on bins 1 and 255, and every
+       other decision is right. A wrong decision enters the host estimate,
+       and the later passes keep it.
+     - R13
 
 
 Memory maps
@@ -507,31 +523,41 @@ side passes the other's level through a two-flop synchronizer
 (``sync_2ff``). The core answers a change of its synchronized request at the
 next ``clk`` edge, with the read data in a hold register that is stable
 while the acknowledge is high. Every path between the domains is bounded by
-``set_max_delay`` of 11.198 ns, and none is declared false.
+``set_max_delay`` of 11.198 ns, and its hold is declared false, because it
+ends at a two-flop synchronizer or at a hold register that one qualifies.
+The ``shift`` constraints do the same for the paths that start at
+registers.
 
-``rst_n`` is asserted asynchronously and released through ``reset_sync``
-(two flops on ``clk``). In ``test_mode`` the synchronizer is bypassed so that
-scan controls the reset, and ``rst_n`` then reaches every core flop directly.
-The tester changes it only while the clocks are stopped, so the ``shift``
-constraints treat it as asynchronous, as ``func`` does, and bound only its
-wire. ``hresetn`` is released synchronously to ``hclk``,
-as AHB-Lite requires, and is used directly as the asynchronous reset of every
-``hclk`` flop. Its release is timed by recovery and removal checks against
-``hclk``, so a transfer in the first cycle after ``hresetn`` rises is taken.
+``rst_n`` is asserted and released through ``reset_sync``, three flops on
+``clk`` without an asynchronous clear, so the core enters reset at the third
+``clk`` edge after ``rst_n`` falls and leaves it at the third edge after it
+rises. The flops that close the sample and LLR ports sample the second
+stage, so ``smp_ready`` and ``llr_valid`` fall at the edge at which the core
+enters reset, and the neighbours, which keep running, see them change only
+at ``clk`` edges. The ``func`` constraints bound the wire from the pin to
+the first stage by one ``clk`` period and skip its hold. In ``test_mode``
+the synchronizer is bypassed so that scan controls the reset, and ``rst_n``
+then reaches every core flop directly. The tester changes it only while the
+clocks are stopped, and the ``shift`` constraints hold it at 1 by case
+analysis. ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
+requires, and is used directly as the asynchronous reset of every ``hclk``
+flop. Its release is timed by recovery and removal checks against ``hclk``,
+so a transfer in the first cycle after ``hresetn`` rises is taken.
 
 The fabric side learns whether the core is ready from the core's
-initialization-done level, which ``rst_n`` clears at once. It passes through
-a ``sync_2ff`` on ``hclk`` whose flops are reset by ``hresetn`` only, to
-ready, and the ``hclk`` logic uses only the synchronized level. While that
-level is low every AHB transfer, including one already waiting, ends with an
-ERROR response, changes nothing and drops its request. It rises two ``hclk``
-cycles after the core finishes initializing. Resetting the synchronizer to
-ready lets a transfer in the first cycle after ``hresetn`` proceed. If the
-core is not ready, the level falls two cycles later and that transfer ends
-with ERROR. The reset value is never acted on alone, because the fabric raises
-no request until its acknowledge synchronizer has seen the acknowledge low,
-and that happens on the same ``hclk`` edge at which the core-ready level first
-shows the core's true state.
+initialization-done level, which clears when the core enters reset. It
+passes through a ``sync_2ff`` on ``hclk`` whose flops are reset by
+``hresetn`` only, to ready, and the ``hclk`` logic uses only the
+synchronized level. While that level is low every AHB transfer, including
+one already waiting, ends with an ERROR response, changes nothing and drops
+its request. It rises at the second or third ``hclk`` edge after the core
+finishes initializing. Resetting the synchronizer to ready lets a transfer
+in the first cycle after ``hresetn`` proceed. If the core is not ready, the
+level falls two cycles later and that transfer ends with ERROR. The reset
+value is never acted on alone, because the fabric raises no request until
+its acknowledge synchronizer has seen the acknowledge low, and that happens
+on the same ``hclk`` edge at which the core-ready level first shows the
+core's true state.
 
 Both handshake synchronizers reset to busy. After ``rst_n`` the core serves
 nothing until it has seen the request low. After ``hresetn`` the fabric
@@ -545,6 +571,23 @@ stale acknowledge is therefore over before the fabric can mistake it for the
 answer to a new request. This margin of about 5 ns depends on the core
 answering within one cycle. If that answer ever takes a second cycle, the
 fabric must instead wait for two low samples in a row.
+
+The core's busy reset holds off only a request that is already raised when
+the core leaves reset, so the core must stay in reset until the fabric can
+raise no more. The initialization-done level reaches the fabric's
+synchronizer within 11.198 ns of the core's entry into reset, the
+synchronized copy falls at most two ``hclk`` periods later, and a request
+raised at that edge reaches the core's synchronizer within another
+11.198 ns, with about 3 ns of setup windows in all. Counted from the first
+and the last ``clk`` edges that sample ``rst_n`` low, the core enters reset
+two edges after the first and first samples a request four edges after the
+last, and those two edges make up for the two crossings. The last sampling
+edge must therefore follow the first by more than two ``hclk`` periods and
+3 ns. With one ``clk`` period for the phase of the edges and the first
+stage's setup and hold window (under 2.5 ns at ss in the flops' Liberty),
+``rst_n`` must stay low for at least two ``hclk`` periods and 28 ns, 68 ns
+with ``hclk`` at 50 MHz. With a shorter reset, a write that the fabric
+raises after the entry can take effect during initialization.
 
 The outcome at the ports of each reset alone, and of each reset during a
 transfer, is specified in *Brambling-DEMOD ports and registers*, section
@@ -741,9 +784,14 @@ the flow with its 0.15 ns margin, and no lockup latch is used.
      - 0.6 ns
      - 0.05 ns
 
-In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
-and both clocks run at 20 MHz. Setup is met at ss, 1.60 V, 100 C with 5%
-OCV, and hold at ss and ff.
+The ``func`` constraints hold ``scan_en`` and ``test_mode`` at 0. The
+``shift`` constraints run both clocks at 20 MHz, in phase, and hold
+``test_mode`` and ``rst_n`` at 1. They leave ``scan_en`` free with the
+tester's budget of 20 ns (``-max 20.0`` and ``-min 0.0`` against the
+registers' mean ``clk`` arrival), because the tester switches it between
+shift and capture, so its setup and hold at every scan enable, clock-gate
+test enable and SRAM select are timed in sign-off. Setup is met at ss,
+1.60 V, 100 C with 5% OCV, and hold at ss and ff.
 
 Timing budget
 =============
@@ -784,9 +832,12 @@ first or last flop:
      - 9.2 ns
 
 A port register whose clock arrives away from the mean insertion delay loses
-up to a further 0.5 ns. Every output is therefore driven straight from a
-flop, with buffers only, and every input reaches its first flop through at
-most the decode of its valid and ready.
+up to a further 0.5 ns. Every output is therefore driven from a flop through
+buffers only, except four that add one gate: ``hreadyout`` is the NOR of two
+flops and ``hresp`` their OR, and ``smp_ready`` and ``llr_valid`` are each
+the AND of the port's flag and the flop that closes the port when the core
+enters reset. Every input reaches its first flop through at most the decode
+of its valid and ready.
 
 The macro read gets half a period: 5.60 ns less 0.35 ns of uncertainty,
 0.7 ns of setup at the capture register and about 0.58 ns of derated access
@@ -1195,12 +1246,13 @@ Scan and test
 Full scan uses ``sky130_fd_sc_hd__sdfrtp`` and ``sdfxtp`` flops in eight
 chains stitched by location. Chains 0 to 6 hold the ``clk`` flops and chain
 7 the ``hclk`` flops, so no chain mixes clocks. No chain ends on the first
-stage of a synchronizer. In ``shift`` (``scan_en`` = 1, ``test_mode`` = 1)
-both clocks run at 50 ns, every clock gate passes the clock, the reset
+stage of a synchronizer. In shift (``scan_en`` = 1, ``test_mode`` = 1) both
+clocks run at 50 ns, every clock gate passes the clock, the reset
 synchronizer is bypassed and the macro wrappers hold both chip selects
-inactive. The scan ports stand in the RTL with ``scan_out`` tied low and are
-rewired when the chains are stitched. A scan shift simulation checks every
-chain.
+inactive. The ``shift`` constraints leave ``scan_en`` free, so that its own
+paths are timed (section Clocking). The scan ports stand in the RTL with
+``scan_out`` tied low and are rewired when the chains are stitched. A scan
+shift simulation checks every chain.
 
 
 Sizing
@@ -1403,7 +1455,14 @@ The model rewrites every case deterministically with fixed seeds.
        number
    * - core_reset, fabric_reset, reset_sweep
      - each reset alone, in mid-traffic, at every cycle of a handshake, as a
-       two-cycle pulse, and an access in the first cycle after it ends
+       two-cycle pulse, and an access in the first cycle after it ends;
+       core_reset and reset_sweep expect the ports low from the first falling
+       ``clk`` edge after ``rst_n`` falls, before the core enters reset, and
+       fail (listed in ``tb/pending``)
+   * - reset entry unit test
+     - ``rst_n`` falls 1.3, 5.6 and 9.9 ns after an edge with samples and
+       beats flowing; both ports change only at ``clk`` edges, fall at the
+       third, and no transfer is taken after it
    * - bank map unit test
      - every butterfly stage and every paired read
    * - butterfly latency unit test
@@ -1413,6 +1472,10 @@ The model rewrites every case deterministically with fixed seeds.
      - no control output unknown after reset
    * - scan shift simulation
      - every chain
+   * - ``scan_en`` timing (``make scan-en-timing``)
+     - every scan enable, clock-gate test enable and SRAM select that
+       ``scan_en`` reaches has a setup and a hold path in some mode, on the
+       placed design
    * - synthesis, placement, routing and sign-off runs
      - cell count, region densities, stage and port timing, macro read
        timing, IR drop, pin sides, routing layers

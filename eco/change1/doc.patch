@@ -1,6 +1,8 @@
+diff --git a/doc/plan.rst b/doc/plan.rst
+index b501347..37b6791 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -252,9 +252,35 @@
+@@ -255,9 +255,34 @@ In pass 3 the tracker updates each estimate from the final error::
     G'r = sat8(gr + ((dr + 2048) >>> 12))
     G'i = sat8(gi + ((di + 2048) >>> 12))
  
@@ -18,14 +20,13 @@
 +Because t is g2 rounded to a multiple of 128, the limit differs from g2 / 16
 +(64-QAM) or g2 (QPSK) by at most 4 or 64.
 +
-+The tracker also counts the skipped subcarriers of the symbol, 0, 1 or 2 a
-+word, from word 0. Once the words before word w hold 24 skips or more, word
-+w and every later estimate word of the symbol are held, that is written
-+back with both old coefficients. The word in which the count reaches 24 is
-+still written subcarrier by subcarrier, so 24 skips hold the rest of the
-+symbol and 23 do not. The count starts from zero at every symbol. The
-+slot's history words are written by the host estimator and are never held,
-+and a slot restart is applied as before.
++The tracker also counts the skipped subcarriers of the symbol from s = 0.
++Every subcarrier after the 24th skip is held, that is keeps its old
++coefficient whatever its error, so when the 24th skip is subcarrier 2w, its
++partner 2w + 1 is held as well. 24 skips hold the rest of the symbol and 23
++do not. The count starts from zero at every symbol. The slot's history
++words are written by the host estimator and are never held, and a slot
++restart is applied as before.
 +
  After odd s = 2w + 1 the word {G'(2w+1), G'(2w)} is written back to estimate
 -word w. Both the old and the new coefficient of each subcarrier are present
@@ -38,7 +39,26 @@
  
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
-@@ -1322,17 +1348,33 @@
+@@ -318,6 +343,18 @@ fix is given.
+        other decision is right. A wrong decision enters the host estimate,
+        and the later passes keep it.
+      - R13
++   * - Channel change after acquisition, in the revisions that carry the
++       first later change (``demod_eco1`` and later). The tracker follows a
++       change of the 64-QAM band only while its points' errors stay within a
++       quarter of the spacing, and 24 skips then hold the rest of each
++       symbol.
++     - A flat fade of 1% a symbol from 1 + 0j to 0.8, with the carrier
++       scaled alike, first reaches 24 skips at the 14th to 16th symbol. The
++       64-QAM estimates then stay near 0.95, and in each of eight symbols at
++       0.8, 9 to 23 of the 50 64-QAM subcarriers are decided wrongly, against
++       none without the change. A restart does not recover the slot, because
++       its starting estimate of 1 + 0j is then outside the bound of R8.
++     - R14
+ 
+ 
+ Memory maps
+@@ -1374,17 +1411,35 @@ Later changes
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -56,7 +76,7 @@
 -   From the 24th skip it holds the remaining estimate words, while the
 -   history words are still written. The estimate is about 110 cells. The
 -   change awaits the customer's field trials.
-+   estimate words once 24 subcarriers are skipped. The exact rule is given
++   estimates once 24 subcarriers are skipped. The exact rule is given
 +   in the section Re-encoder, error sums and tracker. The change awaits the
 +   customer's field trials.
 +
@@ -72,15 +92,17 @@
 +   subcarrier's skip until its word is written, and counts skips in a 5-bit
 +   counter that stops at 24 or 25, both on its control clock. An odd
 +   subcarrier's skip arrives in the cycle of its word's write, in which the
-+   tracker drives a keep bit for each half beside the write data. The
-+   estimate ports register the inverted keep bits beside each row bus's
-+   write data and drive them to ``wmask0`` of its three banks, two bits a
-+   half, so a kept half is not written. Every new flop is on an existing
-+   gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
++   tracker drives a keep bit for each half beside the write data. It keeps
++   the odd half also when the count before the word is 23 and the even half
++   is skipped. The estimate ports register the inverted keep bits beside
++   each row bus's write data and drive them to ``wmask0`` of its three
++   banks, two bits a half, so a kept half is not written. Every new flop is
++   on an existing gated clock of ``clk`` (stages 6 to 9, control and row bus
++   data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1500,6 +1542,8 @@
+@@ -1563,6 +1618,8 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

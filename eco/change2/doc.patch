@@ -1,6 +1,8 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 5a7cbb5..2177cd7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -318,11 +318,13 @@
+@@ -319,11 +319,13 @@ the core clock domain and takes its reset value when the core enters reset.
       - bit 0 ``HOLD``: while 1, error-sum snapshots are not taken
     * - 0x008
       - ``STATUS``
@@ -17,21 +19,22 @@
     * - 0x00C
       - ``RESTART``
       - RW
-@@ -368,6 +370,32 @@
+@@ -373,6 +375,33 @@ To read a consistent set of error sums, either set ``HOLD``, read, and clear
  it, or read ``ERR_SLOT`` before and after the sums and repeat when the
  sequence numbers differ.
  
 +Error rise
 +----------
 +
-+``ERR_RISE`` is set when a symbol's pass 3 ends, at the point where its
-+error-sum snapshot would be copied, if its pass 3 sum is strictly greater
-+than its pass 0 sum (``ERR_SUM3`` > ``ERR_SUM0`` of the same symbol). An
-+equal sum does not set it. It is set whatever ``CONTROL.HOLD`` is, and only
-+by a symbol that the core has processed. When ``ERR_RISE`` goes from 0 to 1,
-+``ERR_RISE_SLOT`` is loaded with the symbol's slot. While ``ERR_RISE`` is 1,
-+later rising symbols leave the slot as it is, so the field names the first
-+rising slot since the bit was last cleared.
++``ERR_RISE`` is set when a symbol's pass 3 ends, at the ``clk`` edge at
++which its error-sum snapshot is copied or would be (edge 4 after its last
++beat enters the output FIFO, section Registers), if its pass 3 sum is
++strictly greater than its pass 0 sum (``ERR_SUM3`` > ``ERR_SUM0`` of the
++same symbol). An equal sum does not set it. It is set whatever
++``CONTROL.HOLD`` is, and only by a symbol that the core has processed. When
++``ERR_RISE`` goes from 0 to 1, ``ERR_RISE_SLOT`` is loaded with the symbol's
++slot. While ``ERR_RISE`` is 1, later rising symbols leave the slot as it is,
++so the field names the first rising slot since the bit was last cleared.
 +
 +You read both fields with a read of ``STATUS``. To clear them, write
 +``STATUS`` with bit 8 = 1, and ``ERR_RISE`` and ``ERR_RISE_SLOT`` return to
@@ -50,18 +53,18 @@
  
  Resets
  ======
-@@ -447,6 +475,10 @@
-      - 0
-      - 1 when initialization ends, so every read that completes shows 1
+@@ -473,6 +502,10 @@ change ``rst_n`` only while both clocks are stopped.
+        before ``smp_ready`` (one edge later when the first edge misses the
+        rise), so every read that completes shows 1
       - unaffected
 +   * - ``STATUS.ERR_RISE``, ``STATUS.ERR_RISE_SLOT``
 +     - 0
 +     - 0 until a processed symbol's pass 3 sum exceeds its pass 0 sum
 +     - unaffected
  
- A symbol whose LLR beats were partly sent when ``rst_n`` asserted ends
+ A symbol whose LLR beats were partly sent when the core entered reset ends
  without ``llr_last``. The next symbol starts with ``llr_first``, so the
-@@ -473,6 +505,13 @@
+@@ -499,6 +532,13 @@ Where requests meet
     * - Write to ``CONTROL.HOLD`` and a snapshot copy in the same cycle
       - The copy uses the old ``HOLD``. After the write completes no copy is
         taken while ``HOLD`` is 1.
@@ -75,9 +78,11 @@
     * - Snapshot copy and a read of ``ERR_SLOT`` or ``ERR_SUMn``
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
+diff --git a/doc/plan.rst b/doc/plan.rst
+index 37b6791..2f82d7e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -285,7 +285,9 @@
+@@ -287,7 +287,9 @@ sums are those without it.
  The four accumulators are cleared when a symbol starts. When pass 3 has
  added its last term, the slot number and the four sums are copied together
  into the readable snapshot registers, unless ``CONTROL.HOLD`` is 1, in which
@@ -88,9 +93,9 @@
  
  
  Limits of operation
-@@ -1376,12 +1378,23 @@
-    half, so a kept half is not written. Every new flop is on an existing
-    gated clock of ``clk`` (stages 6 to 9, control and row bus data clocks).
+@@ -1441,12 +1443,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+    on an existing gated clock of ``clk`` (stages 6 to 9, control and row bus
+    data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
 -   sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
 -   130 cells. It belongs to the next stepping.
@@ -99,7 +104,10 @@
 +   ports and registers*, sections Registers and Error rise. The change
 +   belongs to the next stepping, and the revision ``demod_eco2`` carries
 +   both changes.
-+
+ 
+-The exact comparisons and the status bit positions are fixed when each
+-change is specified. Each is an RTL patch and a script on the routed
+-database, proved equivalent to the patched RTL and signed off again.
 +   The register file compares ``err_sum3`` with ``err_sum0`` while
 +   ``err_valid`` is high, when both hold the finished symbol's sums. The
 +   bit and the slot field are six flops on ``clk`` itself with an enable,
@@ -108,16 +116,13 @@
 +   Synthesis of the patched sources gives 23,164 cells, 57 more than with
 +   the first change alone. The register file grows by 91 cells, and the
 +   other units move by a net 34 cells of restructuring.
- 
--The exact comparisons and the status bit positions are fixed when each
--change is specified. Each is an RTL patch and a script on the routed
--database, proved equivalent to the patched RTL and signed off again.
++
 +Each change is an RTL patch and a script on the routed database, proved
 +equivalent to the patched RTL and signed off again.
  
  
  Verification
-@@ -1542,8 +1555,9 @@
+@@ -1618,8 +1631,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

@@ -1,6 +1,8 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 2177cd7..81e0151 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -255,9 +255,11 @@
+@@ -256,9 +256,11 @@ enough fills the receive buffers, and ``smp_ready`` then falls.
       - lc of the imaginary axis
       - 0
  
@@ -15,9 +17,11 @@
  
  
  AHB-Lite port
+diff --git a/doc/plan.rst b/doc/plan.rst
+index 2f82d7e..32f6375 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -221,11 +221,17 @@
+@@ -224,11 +224,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
             P = (2*L - 7) * 32
     QPSK:   P = 128 if q >= 0, else -128
  
@@ -36,23 +40,17 @@
  Their packing into ``llr_data`` is given in *Brambling-DEMOD ports and
  registers*, section LLR output.
  
-@@ -293,12 +299,13 @@
- Limits of operation
- ===================
- 
--The reference model shows five limits of the arithmetic above. The block
-+The reference model shows four limits of the arithmetic above. The block
- works as specified inside them, and every test case keeps its stimulus
- inside them: the 64-QAM band stays within 2% and 2 degrees of 1 + 0j, the
- audio tones lie between 60 and 170 Hz, and each station's carrier rises from
- zero over its first symbol. Each limit is an open finding of *Brambling-DEMOD
--design review* (R8 to R12), where its proposed fix is given.
-+design review* (R8, R9, R10 and R12), where its proposed fix is given. A
-+fifth, the QPSK LLR scale (R11), is fixed by the third later change.
+@@ -302,7 +308,8 @@ of 1 + 0j, the audio tones lie between 60 and 170 Hz, each station's carrier
+ rises from zero over its first symbol, and every QPSK point in bin k goes
+ with its complementary partner in bin 256 − k. Each limit is an open finding
+ of *Brambling-DEMOD design review*, named in the table, where any proposed
+-fix is given.
++fix is given. The QPSK LLR scale (R11), a limit of the base, is fixed by the
++third later change.
  
  .. list-table:: Limits of operation
     :header-rows: 1
-@@ -322,10 +329,6 @@
+@@ -326,10 +333,6 @@ fix is given.
       - The host is cancelled by more than 20 dB only below about 400 Hz. A
         1 kHz tone is cancelled by 5.6 dB.
       - R10
@@ -63,7 +61,7 @@
     * - Tracker step. The update is rounded after ``>>> 12``.
       - Small errors fall in a dead zone, and QPSK estimates settle up to
         4 LSB away from the channel.
-@@ -1348,11 +1351,12 @@
+@@ -1411,11 +1414,12 @@ about 11,000 cycles, against a bound of 12,000 for that case.
  Later changes
  =============
  
@@ -81,7 +79,7 @@
  
  #. The tracker skips its update on any subcarrier whose slicer error exceeds
     a quarter of the constellation spacing, and it holds the slot's remaining
-@@ -1393,8 +1397,32 @@
+@@ -1458,8 +1462,32 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     the first change alone. The register file grows by 91 cells, and the
     other units move by a net 34 cells of restructuring.
  
@@ -115,7 +113,7 @@
  
  
  Verification
-@@ -1555,9 +1583,9 @@
+@@ -1631,9 +1659,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
