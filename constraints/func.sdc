@@ -77,10 +77,12 @@ set_output_delay {*}$hclk_outside -max 5.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Core reset
-set_input_delay {*}$clk_outside -max 4.5 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
+# rst_n is asynchronous, so its delay counts from the clock's edge at the pin and not from the
+# registers' mean arrival, which would take 3.7 ns more of the bound below from its wire.
+set_input_delay -clock clk -max 4.5 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 
-# rst_n is asynchronous and feeds only the reset synchronizer, so bound its wire from the pin and skip hold.
+# rst_n feeds only the reset synchronizer and its test bypass, so bound its wire from the pin and skip hold.
 set_max_delay 11.198 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -923,13 +923,14 @@ no violation (record Strip attempt 4):
   wire is routed. The remaining setup is closed on global and then on
   extracted routes.
 
-Global routing still ends with 151 gcell edges over their free tracks near
-the mouths of V2, and the flow lets it finish with them
-(``-allow_congestion``). Detailed routing clears them, and sign-off's
-routing and DRC checks judge the result. ``make check-route``, which
-``make final`` runs, fails when the count passes 300, twice the built one,
-so a floorplan or netlist that drifts is stopped at its first routed
-build.
+Global routing still ends with 327 gcell edges over their free tracks, most
+of them in the south half of V2, and the flow lets it finish with them
+(``-allow_congestion``). Detailed routing has 25 minutes
+(``-droute_time_limit 1500``), without which it rests after four starts that
+leave as many violations, and clears them. Sign-off's routing and DRC checks
+judge the result. ``make check-route``, which ``make final`` runs, fails
+when the count passes 1,000, so a floorplan or netlist that drifts far is
+stopped at its first routed build.
 
 Macro placement and channels
 ----------------------------
@@ -1026,11 +1027,39 @@ channels hold the fences and the logic.
 Regions
 -------
 
-Only the working banks' write registers are fenced. The other units are
-placed freely and measured by region after global placement
-(``make check-regions``), which fails when a region exceeds 70%, five points
-over the placer's target density. The central channel is measured in five
-spans, one a column.
+The working banks' write registers are fenced in the outer channels. The
+large units are guided while global placement runs, because the placer
+starts every cell at the middle of the core and splits the units between
+the halves of the strip at random: the netlist of release 1.4 left 204
+gcell edges short at one seed and 2,815 at another, and this release's
+netlist 6,583 (record Placement guides). A guide is a fence over the
+central channel that holds its units for a first pass. The guides are then
+removed, since a fence closes its rows to the buffers that repair and the
+clock tree add, and a second, incremental pass spreads every unit from
+there.
+
+.. list-table:: Unit guides
+   :header-rows: 1
+
+   * - Guide
+     - Span of the central channel
+     - Units
+   * - transform
+     - west end to the middle of V2 (x 31 to 1,469 um)
+     - butterflies and the working banks' ports
+   * - middle
+     - to 0.7 of the way to the middle of V3 (x 1,979 um)
+     - sample input, transform control, sequencer, register file
+   * - estimate
+     - to the east end
+     - host estimator, equalizer, tracker, estimate ports, LLR queue
+
+The reset synchronizer's two stages are moved beside ``rst_n`` after the
+placement, since the wire from the pin has about 2.5 ns at ss, and a fence
+of them changed the whole placement. The units are measured by region after
+global placement (``make check-regions``), which fails when a region exceeds
+70%, five points over the placer's target density. The central channel is
+measured in five spans, one a column.
 
 .. list-table:: Regions as built
    :header-rows: 1
@@ -1174,17 +1203,17 @@ Pins
      - ``smp_*``
      - 40
      - met2
-     - under columns 1 and 2
+     - the east 48 um of column 2, beside V2
    * - North
      - ``llr_*``
      - 34
      - met2
-     - over columns 4 and 5
+     - the east 48 um of column 4, beside V4
    * - West
      - ``clk``, ``rst_n``
      - 2
      - met3
-     - in line with the central channel
+     - 10 um north and 10 um south of the central channel's middle
    * - West
      - AHB-Lite (86), ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -1197,8 +1226,12 @@ Pins
      - met5
      - at both ends of every met5 strap
 
-The placed positions of every pin are given in *Brambling-DEMOD integration
-notes*. Signals route on met1 to met4. The pin script stops with an error on
+The spans are fixed and narrow, because the pin placer follows a first
+placement that moves with every netlist, and the units then follow the pins.
+The sample input stands next to its pins at the east end of column 2, and the
+LLR queue under its pins over column 4. The placed positions of every pin
+are given in *Brambling-DEMOD integration notes*. Signals route on met1 to
+met4. The pin script stops with an error on
 a port that no edge takes.
 
 

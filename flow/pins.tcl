@@ -19,33 +19,41 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Return the span in microns from the west side of one column to the east side of another
-proc column_span {sites macro_width dbu first last} {
+# Return a span of an edge, in microns, that ends or starts at a column's side
+proc column_end {sites macro_width dbu column side length} {
   foreach bank [dict keys $sites] {
-    set column [lindex [dict get $sites $bank] 3]
-    set x [lindex [dict get $sites $bank] 0]
-    set west($column) $x
+    if { [lindex [dict get $sites $bank] 3] == $column } {
+      set x [lindex [dict get $sites $bank] 0]
+    }
   }
-  set begin [expr { $west($first) / double($dbu) }]
-  set end [expr { ($west($last) + $macro_width) / double($dbu) }]
-  return [format "%.2f-%.2f" $begin $end]
+  if { $side eq "east" } {
+    set end [expr { ($x + $macro_width) / double($dbu) }]
+    return [format "%.2f-%.2f" [expr { $end - $length }] $end]
+  }
+  set begin [expr { $x / double($dbu) }]
+  return [format "%.2f-%.2f" $begin [expr { $begin + $length }]]
 }
 
-# Samples from the channelizer under columns 1 and 2
-set south [column_span $sites $macro_width $dbu 0 1]
+# Samples from the channelizer at the east end of column 2
+# The pins are fixed spans rather than whole columns, because the pin placer follows a first
+# placement that moves with every netlist, and the units then followed the pins. The sample input
+# writes the working banks of columns 1 and 2 and stands at the east end of column 2, next to the
+# transform control, so its pins gather there in 48 um.
+set south [column_end $sites $macro_width $dbu 1 east $::env(PORT_SPAN)]
 set_io_pin_constraint -region bottom:$south -pin_names [ports_matching smp_*]
 puts "Pins: [llength [ports_matching smp_*]] sample ports on the south edge at $south um"
 
-# LLRs to the decoder over columns 4 and 5
-set north [column_span $sites $macro_width $dbu 3 4]
+# LLRs to the decoder at the east end of column 4, above the LLR queue
+set north [column_end $sites $macro_width $dbu 3 east $::env(PORT_SPAN)]
 set_io_pin_constraint -region top:$north -pin_names [ports_matching llr_*]
 puts "Pins: [llength [ports_matching llr_*]] LLR ports on the north edge at $north um"
 
-# Core clock and reset in line with the central channel
+# Core clock and reset at the middle of the central channel, the clock 20 um north of the reset
 lassign [dict get $geometry regions central] central_x0 central_y0 central_x1 central_y1
-set central [format "%.2f-%.2f" [expr { $central_y0 / double($dbu) }] [expr { $central_y1 / double($dbu) }]]
-set_io_pin_constraint -region left:$central -pin_names {clk rst_n}
-puts "Pins: clk and rst_n on the west edge at $central um"
+set middle [expr { ($central_y0 + $central_y1) / 2.0 / $dbu }]
+set_io_pin_constraint -region left:[format "%.2f-%.2f" [expr { $middle + 6 }] [expr { $middle + 14 }]] -pin_names clk
+set_io_pin_constraint -region left:[format "%.2f-%.2f" [expr { $middle - 14 }] [expr { $middle - 6 }]] -pin_names rst_n
+puts [format "Pins: clk and rst_n on the west edge at %.1f and %.1f um" [expr { $middle + 10 }] [expr { $middle - 10 }]]
 
 # Fabric bus, fabric clock and test ports on the rest of the west edge
 set west_ports {}

@@ -108,3 +108,54 @@ foreach row {south north} {
       [expr { 100.0 * $area / (double($x1 - $x0) * ($y1 - $y0)) }]]
   }
 }
+
+# Guide the units over the banks that they work with
+# Global placement starts every cell at the middle of its region and splits the units between the
+# halves of the strip at random, so a small change of the netlist put the butterflies over the
+# estimate banks and the equalizer over the working banks, and the nets back to their banks
+# overflowed the channels by thousands of gcell edges. Each guide is a fence over the central
+# channel between two positions while global placement runs. A position counts the vertical
+# channels' middles from the west end (0) to the east end (5), and a fraction goes that share of
+# the way to the next. The fences are removed after it, because a fence closes its rows to the
+# buffers that repair and the clock tree add later. A cell in a port 0 fence stays there.
+lassign [dict get $regions central] central_x0 central_y0 central_x1 central_y1
+set boundary [list $central_x0]
+for {set column 0} {$column < $columns - 1} {incr column} {
+  lappend boundary $east($column)
+}
+lappend boundary $central_x1
+proc guide_x {boundary position} {
+  set index [expr { min(int($position), [llength $boundary] - 2) }]
+  set share [expr { $position - $index }]
+  set west [lindex $boundary $index]
+  return [expr { round($west + $share * ([lindex $boundary [expr { $index + 1 }]] - $west)) }]
+}
+foreach {name first last units} $::env(UNIT_GUIDES) {
+  set x0 [guide_x $boundary $first]
+  set x1 [guide_x $boundary $last]
+  set region [odb::dbRegion_create $block guide_$name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $central_y0 $x1 $central_y1
+  set guide [odb::dbGroup_create $region guide_$name]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach unit $units {
+      if { [string match "$unit.*" [$inst getName]] } {
+        $guide addInst $inst
+        incr count
+        set area [expr { $area + [[$inst getMaster] getArea] }]
+        break
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 9120 "No cell of $units found for the guide guide_$name."
+  }
+  puts [format "Regions: guide_%-8s %5d cells of %s, %6.0f um2 in x %.0f to %.0f um (%.1f%% of the box)" $name \
+    $count $units [expr { $area / $dbu / $dbu }] [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] \
+    [expr { 100.0 * $area / (double($x1 - $x0) * ($central_y1 - $central_y0)) }]]
+}

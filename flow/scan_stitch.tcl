@@ -170,11 +170,23 @@ foreach chain $chains {
 set scan_enable [$block findNet scan_en]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set links [lindex $ordered $chain]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if { $previous eq "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_in [$port getNet]
+  if { $port_in eq "NULL" } {
+    set port_in [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $port_in
   }
+
+  # Buffer scan_in at its pin
+  # The port buffers of placement are gone by now, since the chains' inputs had no load then, and
+  # a chain whose first flop took the port straight left the port with no buffer.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_in
+  [$buffer findITerm X] connect $previous
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr { [[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron] }] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   set length 0
   set last_point ""
   foreach inst $links {
@@ -232,7 +244,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $chain $clock [llength $links] [expr { $length / double([$block getDbUnitsPerMicron]) }] [[lindex $links end] getName]]
 }
 
-# Connect the supplies of the scan_out buffers
+# Connect the supplies of the scan buffers
 global_connect
 
 # Hold the synchronizer links again

@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b501347..37b6791 100644
+index d63c658..3b99110 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -255,9 +255,34 @@ In pass 3 the tracker updates each estimate from the final error::
@@ -58,7 +58,7 @@ index b501347..37b6791 100644
  
  
  Memory maps
-@@ -1374,17 +1411,35 @@ Later changes
+@@ -1407,17 +1444,35 @@ Later changes
  
  Two changes follow netlist freeze as engineering change orders on the routed
  database, each at most 250 added or moved cells, with new flops on existing
@@ -102,7 +102,7 @@ index b501347..37b6791 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1563,6 +1618,8 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1596,6 +1651,8 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

@@ -79,7 +79,7 @@ index 5a7cbb5..2177cd7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 37b6791..2f82d7e 100644
+index 3b99110..301a2b9 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -287,7 +287,9 @@ sums are those without it.
@@ -93,7 +93,7 @@ index 37b6791..2f82d7e 100644
  
  
  Limits of operation
-@@ -1441,12 +1443,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1474,12 +1476,23 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     on an existing gated clock of ``clk`` (stages 6 to 9, control and row bus
     data clocks).
  #. A sticky status bit with a slot field is set when the last pass's error
@@ -122,7 +122,7 @@ index 37b6791..2f82d7e 100644
  
  
  Verification
-@@ -1618,8 +1631,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1651,8 +1664,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

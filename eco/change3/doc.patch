@@ -18,7 +18,7 @@ index 2177cd7..81e0151 100644
  
  AHB-Lite port
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 2f82d7e..32f6375 100644
+index 301a2b9..707ec3a 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -224,11 +224,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
@@ -61,7 +61,7 @@ index 2f82d7e..32f6375 100644
     * - Tracker step. The update is rounded after ``>>> 12``.
       - Small errors fall in a dead zone, and QPSK estimates settle up to
         4 LSB away from the channel.
-@@ -1411,11 +1414,12 @@ about 11,000 cycles, against a bound of 12,000 for that case.
+@@ -1444,11 +1447,12 @@ about 11,000 cycles, against a bound of 12,000 for that case.
  Later changes
  =============
  
@@ -79,7 +79,7 @@ index 2f82d7e..32f6375 100644
  
  #. The tracker skips its update on any subcarrier whose slicer error exceeds
     a quarter of the constellation spacing, and it holds the slot's remaining
-@@ -1458,8 +1462,32 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
+@@ -1491,8 +1495,32 @@ frozen sources, and the revision ``demod_eco1`` carries the first.
     the first change alone. The register file grows by 91 cells, and the
     other units move by a net 34 cells of restructuring.
  
@@ -113,7 +113,7 @@ index 2f82d7e..32f6375 100644
  
  
  Verification
-@@ -1631,9 +1659,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1664,9 +1692,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
