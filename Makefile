@@ -96,7 +96,7 @@ $(FLOW_DIR)/$(DESIGN)_placed.v: $(RESULTS)/3_3_place_gp.odb
 route: check-route
 
 # Hold the global route's overflow under 1,000 gcell edges short of free tracks, about three times
-# the 327 as built
+# the 272 as built
 ROUTE_SHORT_LIMIT = 1000
 check-route: $(RESULTS)/5_route.odb
 	$(PYTHON_EXE) scripts/check_route_overflow.py $(FLOW_DIR)/logs/sky130hd/$(DESIGN)/base/5_1_grt.log $(ROUTE_SHORT_LIMIT)

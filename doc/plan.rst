@@ -923,7 +923,7 @@ no violation (record Strip attempt 4):
   wire is routed. The remaining setup is closed on global and then on
   extracted routes.
 
-Global routing still ends with 327 gcell edges over their free tracks, most
+Global routing still ends with 272 gcell edges over their free tracks, most
 of them in the south half of V2, and the flow lets it finish with them
 (``-allow_congestion``). Detailed routing has 25 minutes
 (``-droute_time_limit 1500``), without which it rests after four starts that

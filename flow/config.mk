@@ -146,7 +146,7 @@ export CTS_SETUP_MARGIN = 0.6
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.2
-# The global route ends with 327 gcell edges over their free tracks, most of them in the south
+# The global route ends with 272 gcell edges over their free tracks, most of them in the south
 # half of the vertical channel between columns 2 and 3, and detailed routing clears them, so global
 # routing is allowed to finish with them. make check-route stops the build when that count passes
 # 1,000.

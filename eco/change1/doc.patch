@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index d63c658..3b99110 100644
+index 5cc253e..52b0d43 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -255,9 +255,34 @@ In pass 3 the tracker updates each estimate from the final error::

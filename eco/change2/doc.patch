@@ -79,7 +79,7 @@ index 5a7cbb5..2177cd7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 3b99110..301a2b9 100644
+index 52b0d43..0739b56 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -287,7 +287,9 @@ sums are those without it.

@@ -18,7 +18,7 @@ index 2177cd7..81e0151 100644
  
  AHB-Lite port
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 301a2b9..707ec3a 100644
+index 0739b56..a9af56d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -224,11 +224,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
