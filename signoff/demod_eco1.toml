@@ -18,18 +18,17 @@ except = [
   "u_eq.s6_unit*", "u_eq.s7_unit*", "u_eq.s8_unit*", "u_eq.s9_unit*", "u_eq.qam_at[7]$_DFF_P_*",
   "u_eq.qam_at[8]$_DFF_P_*", "u_eq.qam_at[9]$_DFF_P_*", "u_eq.track_skip*",
   "u_tracker.even_pending*", "u_tracker.even_skip*", "u_tracker.skip_count*",
-  "u_est_ports.south_halves*", "u_est_ports.north_halves*", "eco1_clkbuf_leaf*", "remap11316",
-  "remap11317", "u_est_ports.u_est0.u_macro_82", "u_est_ports.u_est0.u_macro_83",
-  "u_est_ports.u_est0.u_macro_84", "u_est_ports.u_est0.u_macro_85", "u_est_ports.u_est1.u_macro_86",
-  "u_est_ports.u_est1.u_macro_87", "u_est_ports.u_est1.u_macro_88", "u_est_ports.u_est1.u_macro_89",
-  "u_est_ports.u_est2.u_macro_90", "u_est_ports.u_est2.u_macro_91", "u_est_ports.u_est2.u_macro_92",
-  "u_est_ports.u_est2.u_macro_93", "u_est_ports.u_est3.u_macro_94", "u_est_ports.u_est3.u_macro_95",
-  "u_est_ports.u_est3.u_macro_96", "u_est_ports.u_est3.u_macro_97",
-  "u_est_ports.u_est4.u_macro_100", "u_est_ports.u_est4.u_macro_101",
-  "u_est_ports.u_est4.u_macro_98", "u_est_ports.u_est4.u_macro_99",
-  "u_est_ports.u_est5.u_macro_102", "u_est_ports.u_est5.u_macro_103",
-  "u_est_ports.u_est5.u_macro_104", "u_est_ports.u_est5.u_macro_105",
-  "u_tracker.u_control_gate._03_",
+  "u_est_ports.south_halves*", "u_est_ports.north_halves*", "eco1_clkbuf_leaf*",
+  "u_est_ports.u_est0.u_macro_82", "u_est_ports.u_est0.u_macro_83", "u_est_ports.u_est0.u_macro_84",
+  "u_est_ports.u_est0.u_macro_85", "u_est_ports.u_est1.u_macro_86", "u_est_ports.u_est1.u_macro_87",
+  "u_est_ports.u_est1.u_macro_88", "u_est_ports.u_est1.u_macro_89", "u_est_ports.u_est2.u_macro_90",
+  "u_est_ports.u_est2.u_macro_91", "u_est_ports.u_est2.u_macro_92", "u_est_ports.u_est2.u_macro_93",
+  "u_est_ports.u_est3.u_macro_94", "u_est_ports.u_est3.u_macro_95", "u_est_ports.u_est3.u_macro_96",
+  "u_est_ports.u_est3.u_macro_97", "u_est_ports.u_est4.u_macro_100",
+  "u_est_ports.u_est4.u_macro_101", "u_est_ports.u_est4.u_macro_98",
+  "u_est_ports.u_est4.u_macro_99", "u_est_ports.u_est5.u_macro_102",
+  "u_est_ports.u_est5.u_macro_103", "u_est_ports.u_est5.u_macro_104",
+  "u_est_ports.u_est5.u_macro_105", "u_tracker.u_control_gate._03_",
 ]
 reason = "change 1 carries the slicer unit to stage 9 and adds the skip compare in the equalizer, the skip count and the keep bits in the tracker, and the byte-mask registers of the estimate ports. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco1_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed, or take a new input at the tracker's control clock gate and are resized and moved. Added gates, repair buffers and diodes carry the prefix eco1_ and change no start cell."
 

@@ -15,7 +15,7 @@ gds = "build/eco2/layout/results/sky130hd/demod/eco/6_final.gds"
 start = "build/eco2/layout/results/sky130hd/demod/eco/start.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 except = [
-  "u_regs.err_rise*", "eco2_clkbuf_leaf*", "u_regs._0657_",
+  "u_regs.err_rise*", "eco2_clkbuf_leaf*", "u_regs._0710_",
 ]
 reason = "change 2 adds the sticky error-rise flag and its slot to STATUS in the register file. Its new registers keep their RTL names and join the clock tree as new sinks, and new leaf drivers (eco2_clkbuf_leaf_*) hang on their neighbours' nets for the registers that no nearby leaf had room for. The listed start cells lose their loads to the patch and are removed. Added gates, repair buffers and diodes carry the prefix eco2_ and change no start cell."
 
