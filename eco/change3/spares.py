@@ -41,20 +41,20 @@ TAPS = {"r": {f"nU{bit}": f"!u_eq.s4_u_r[{bit}]$_DFF_P_/Q" for bit in (4, 6, 7, 
 # The pins of the old logic that each patch net takes, per axis: the selects of bits 2 to 6 (an n
 # marks the inverse, for pins behind the old inverters), and the saturation terms of bits 7 and 8
 SINKS = {
-    "r": {"m2": ("u_eq._05064_/B", "u_eq._05065_/A1"),
-          "m3": ("u_eq._05064_/A", "u_eq._05065_/A2"),
-          "m4n": ("u_eq._05068_/A", "u_eq._05086_/A2"),
-          "m5": ("u_eq._05069_/B", "u_eq._05088_/A1"),
-          "m6n": ("u_eq._05071_/B", "u_eq._05090_/A1"),
-          "ones78": ("u_eq._05075_/A", "u_eq._05075_/B"),
-          "zeros78": ("u_eq._05081_/A", "u_eq._05081_/C")},
-    "i": {"m2": ("u_eq._05167_/B", "u_eq._05168_/A1"),
-          "m3": ("u_eq._05167_/A", "u_eq._05168_/A2"),
-          "m4n": ("u_eq._05171_/A", "u_eq._05190_/A2"),
-          "m5": ("u_eq._05172_/B", "u_eq._05192_/A1"),
-          "m6n": ("u_eq._05174_/B", "u_eq._05194_/A1"),
-          "ones78": ("u_eq._05178_/A", "u_eq._05178_/B"),
-          "zeros78n": ("u_eq._05185_/B", "u_eq._05185_/C")},
+    "r": {"m2": ("u_eq._05117_/B", "u_eq._05118_/A1"),
+          "m3": ("u_eq._05117_/A", "u_eq._05118_/A2"),
+          "m4n": ("u_eq._05121_/A", "u_eq._05140_/A2"),
+          "m5": ("u_eq._05122_/B", "u_eq._05142_/A1"),
+          "m6n": ("u_eq._05124_/B", "u_eq._05144_/A1"),
+          "ones78": ("u_eq._05128_/A", "u_eq._05128_/B"),
+          "zeros78": ("u_eq._05136_/A", "u_eq._05136_/C")},
+    "i": {"m2": ("u_eq._05227_/B", "u_eq._05228_/A1"),
+          "m3": ("u_eq._05227_/A", "u_eq._05228_/A2"),
+          "m4n": ("u_eq._05231_/A", "u_eq._05250_/A2"),
+          "m5": ("u_eq._05232_/B", "u_eq._05252_/A1"),
+          "m6n": ("u_eq._05234_/B", "u_eq._05254_/A1"),
+          "ones78": ("u_eq._05238_/A", "u_eq._05238_/B"),
+          "zeros78n": ("u_eq._05245_/B", "u_eq._05245_/C")},
 }
 
 
