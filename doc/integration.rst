@@ -186,7 +186,7 @@ and ``outline.txt`` its position.
      - ``llr_valid``, ``llr_ready``, ``llr_data[23:0]``, ``llr_qam``,
        ``llr_slot[4:0]``, ``llr_first``, ``llr_last``
      - 34
-     - met2, x = 2,221.04 to 2,265.34, over the west end of the fourth
+     - met2, x = 2,872.40 to 2,902.90, over the east end of the fourth
        macro column
    * - West
      - AHB-Lite interconnect
@@ -194,22 +194,22 @@ and ``outline.txt`` its position.
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
        ``hresp``, ``hrdata[31:0]``
      - 86
-     - met3, ``haddr`` at y = 5.63 to 78.01, ``hrdata`` at y = 89.95 to
-       461.53, ``hwdata`` at y = 425.87 to 479.21, ``htrans[0]`` at
-       y = 1,050.26 (the north-west corner), the others near the south-west
+     - met3, ``haddr`` at y = 882.98 to 1,025.78, ``hwdata`` at y = 791.86 to
+       1,029.86, ``hrdata`` at y = 65.62 to 479.06, ``htrans[0]`` at
+       y = 12.58 (the south-west corner), the others near the north-west
        corner
    * - West
      - clock and reset sources
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
      - 4
-     - met3, ``clk`` at y = 499.46, ``rst_n`` at 447.78, ``hresetn`` at
-       239.70 and ``hclk`` at 152.66 (pin centres)
+     - met3, ``clk`` at y = 540.26, ``rst_n`` at 513.06, ``hresetn`` at
+       338.98 and ``hclk`` at 955.06 (pin centres)
    * - West
      - scan controller
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met3, the chain pins near the south-west and north-west corners,
-       ``scan_en`` at y = 413.78 and ``test_mode`` at 37.06 (pin
+       ``scan_en`` at y = 413.78 and ``test_mode`` at 363.46 (pin
        centres)
    * - West and east
      - your supply straps
@@ -578,6 +578,6 @@ From the test controller:
 * Both clocks driven in phase at 20 MHz in scan test, with ``test_mode`` and
   ``rst_n`` at 1, and ``scan_en`` at 1 to shift and 0 to capture, changed
   within 20 ns of a clock edge. Chain 7 holds the 83 ``hclk`` flops, chains
-  0 to 6 the 5,330 ``clk`` flops (764 in chain 0, 762 in chains 1 to 5 and
-  756 in chain 6).
+  0 to 6 the 5,357 ``clk`` flops (766 in chains 0 and 2, 765 in the
+  others).
 * ``rst_n`` changed only while the clocks are stopped in test mode.

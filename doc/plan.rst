@@ -1576,7 +1576,7 @@ are in the records of the two changes.
        and the routed netlist
      - ``make xstate``
    * - scan shift simulation
-     - 8 chains flushed, 5,413 scan flops in all
+     - 8 chains flushed, 5,440 scan flops in all
      - ``make scan-check``
    * - die area
      - 3,849,989 um² against 3,850,000

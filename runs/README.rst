@@ -99,6 +99,10 @@ Records:
   tree, five attempts and what limits insertion, skew, clock power and setup.
 - ``2026-12-24-release-1.4.rst``: the release run of 4d94ab3, its two failed levels and the fix
   after it.
+- ``2026-12-25-placement-guides.rst``: the base's placement on the new netlist, why the
+  release 1.4 flow no longer routed, and the guides, pin spans and reset stages that route it.
+- ``2026-12-25-release-1.5.rst``: the release run of 4e641a6: the base and changes 1 and 2 pass
+  every physical check, change 3 misses setup and slew, and the locked bench's reset runs fail.
 - ``2026-12-24-release-1.3.rst``: the release run 1.3.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
@@ -168,6 +172,10 @@ efc2020     clock tree         SIGNOFF PARTIAL +0.378 ns     +0.128 ns   none of
 4d94ab3     release run 1.4    SIGNOFF PASS    +0.355 ns     +0.073 ns   none; change 1
 4d94ab3     release run 1.4    SIGNOFF FAIL    +0.337 ns     +0.070 ns   frozen (a slew buffer on a clock net); change 2
 4d94ab3     release run 1.4    SIGNOFF PASS    +0.339 ns     +0.070 ns   none; change 3
+4e641a6     release run 1.5    SIGNOFF FAIL    +0.291 ns     +0.119 ns   record; bench, coverage, mutants, gatesim, goals open; base
+4e641a6     release run 1.5    SIGNOFF FAIL    +0.269 ns     +0.087 ns   record; bench, coverage, mutants, gatesim open; change 1
+4e641a6     release run 1.5    SIGNOFF FAIL    +0.269 ns     +0.087 ns   record; bench, coverage, mutants, gatesim open; change 2
+4e641a6     release run 1.5    SIGNOFF FAIL    -0.043 ns     +0.087 ns   slack, electrical (43 slew pins), record; open as above; change 3
 7642d84     pin via fix        SIGNOFF PARTIAL --            --          none of drc, routing (``--only``); base
 ==========  =================  ==============  ============  ==========  ==========================================
 

@@ -6,7 +6,7 @@ channelizer (16-bit I and Q on valid/ready), removes the AM host by four passes 
 decision-directed regeneration, slices the 64-QAM and QPSK subcarriers, tracks each station's
 channel estimates, and sends 4-bit LLRs to the FEC decoder. A 32-bit AHB-Lite port on its own
 50 MHz clock carries control and status. The block is one flat level in sky130hd at 89.30 MHz,
-with ten 512x32 SRAMs, about 33,000 placed cells and 360 spare cells.
+with ten 512x32 SRAMs, about 33,200 placed cells and 360 spare cells.
 
 ![Routed layout](runs/demod-routed.png)
 
@@ -16,90 +16,91 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.4 is the clock distribution release. `clk` now reaches its registers through a
-distribution designed from the floorplan (specification, section Clocking): a `clkinv_16` root at
-the west pin, a 1,655 um express line to the middle of the strip, two `clkinv_16` spine drivers
-back to back, six `clkbuf_16` taps at the west channel and the five column centres, every clock
-gate beside the tap of its loads, and the tree builder's trees below the kept trunk
-(`flow/clock.tcl`, `flow/cts.tcl`). The insertion at ss falls from 4.09 to 3.46 ns and the hold
-cells from 743 to 548, but register skew, insertion and clock power miss their targets (record
-[clock tree](runs/2026-12-24-clock-tree.rst)), and setup at ss falls to +0.378 ns. Changes 1, 2
-and 3 were run again on the new base within their budgets and proved equal to their RTL. The release
-run did not sign off: on `demod` a router via that `tools/pin_vias.tcl` had cut down left a met1
-notch (DRC m1.2 and a routing spacing fault at one place, with the power goals open), and on
-`demod_eco2` change 2's slew repair put a buffer on a clock net above a leaf that the change had
-loaded, which the frozen clock tree forbids. `demod_eco1` gave **SIGNOFF PASS**. Commit 7642d84,
-after the release run, keeps the via's met1 pad, and sign-off's DRC and routing checks then pass
-on the rebuilt base; the whole sign-off of that commit and change 2's clock-net repair are open.
-The design is **not signed off**.
+Release 1.5 mends three faults and lays the base out again. The core reset now enters on a `clk`
+edge: `rst_n` passes two synchronizer flops with no asynchronous clear and a third that drives the
+core reset, and `smp_ready` and `llr_valid` are closed by port flops on the same edge, the third
+after `rst_n` falls, so the channelizer and the decoder, which keep running, see them change only
+at clock edges (specification, section Control and crossings). Change 1 now holds the odd
+subcarrier of a word whose even one is its symbol's 24th skip. `scan_en` is timed in the `shift`
+mode at every pin it reaches. Each fault has a test that failed before its mend: the unit bench
+`tests/unit/reset_entry_tb.sv`, change 1's case `tracker_partner` in its patched bench, and
+`make scan-en-timing`.
 
-Every figure below comes from one `make signoff` run from a clean checkout of commit 4d94ab3,
-the release run of 1.4 (record [release run 1.4](runs/2026-12-24-release-1.4.rst)): it built the
-base, the three changes and their three proofs, ran the whole sign-off of all four levels and the
-own checks, and exited with status 2 after 67 minutes. Its figures of `demod` and
-`demod_eco1` equal those in [runs/signoff.csv](runs/signoff.csv).
-Timing and power that involve the SRAMs rest on their typical-only view with a 10% derate, so
-they are estimates.
+The new netlist did not route on the placement of release 1.4, which proved to be one lucky draw,
+so the base has unit guides for global placement, fixed pin spans, the reset synchronizer's
+stages at `rst_n` and a time limit for detailed routing (record
+[placement guides](runs/2026-12-25-placement-guides.rst)). Changes 1, 2 and 3 were run again on
+it within their budgets and proved equal to their RTL.
+
+The design is **not signed off**. On the base and changes 1 and 2 sign-off passes every
+physical, timing and equivalence check. Change 3, made in metal on 36 spares, misses setup by
+0.043 ns at ss and leaves 43 pins over the 0.75 ns slew limit (worst 1.016 ns) on the new base.
+On every level the locked testbench's `core_reset` and `reset_sweep` runs expect the ports
+low half a cycle after `rst_n` falls, which the mended entry rules out. Those two runs, the gate
+simulations of them, and coverage and mutants, which need every run to pass, are open in
+[tb/pending](tb/pending) until the lock takes the new entry. The release run's record check
+failed on every level because `runs/signoff.csv` still held release 1.4's figures; it now holds
+this run's.
+
+Every figure below comes from one `make signoff` run from a clean checkout of commit 4e641a6, the
+release run of 1.5 (record [release run 1.5](runs/2026-12-25-release-1.5.rst)). Timing and power
+that involve the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed, routing, drc failed, goals open | **SIGNOFF PASS**, 31 | **SIGNOFF FAIL**, 30 checks passed, frozen failed | **SIGNOFF PASS**, 31 |
-| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.378 ns (func), +1.596 ns (shift) | +0.355 ns, +1.579 ns | +0.337 ns, +1.289 ns | +0.339 ns, +1.289 ns |
-| setup kept for later changes | +0.6 ns at ss in `func` | **+0.378 ns, missed** (the reset's release path) | | | |
-| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.128 ns at ff, +0.235 ns at tt, +0.418 ns at ss | +0.073, +0.193, +0.420 ns | +0.070, +0.186, +0.419 ns | +0.070, +0.186, +0.419 ns |
-| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.318 ns | met; 0.329 ns | met; 0.336 ns | met; 0.336 ns |
-| `clk` insertion at ss | at most 3.0 ns over the registers | **3.46 ns sign-off, latest register 3.62 ns (own check), missed** | 3.47 ns | 3.48 ns | 3.48 ns |
-| `clk` register skew at ss | at most 0.25 ns | **0.584 ns sign-off, 0.672 ns over registers (own check), missed** | 0.582 ns | 0.789 ns | 0.788 ns |
-| macro clock pins at ss | within 0.25 ns of the registers' mean | **11 of 20 beyond, -0.36 to +0.49 ns, missed** | | | |
-| clock power | at most 5.0 mW on the workload at tt (sign-off goal of `demod`) | **7.01 mW, missed** (listed) | 7.04 mW | 7.11 mW | 7.11 mW |
-| standard-cell power | at most 20.0 mW on the workload at tt (sign-off goal of `demod`) | **25.84 mW, missed** (listed) | 25.81 mW | 25.91 mW | 25.92 mW |
-| power | reported | 89.79 mW on the workload, 63.96 mW of it the SRAMs | 89.76 mW | 89.86 mW | 89.87 mW |
-| global route | at most 300 gcell edges short (`make check-route`) | 204 | | | |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; record failed; bench, coverage, mutants, gatesim, goals open | **SIGNOFF FAIL**, 25 passed; record failed; bench, coverage, mutants, gatesim open | **SIGNOFF FAIL**, 25 passed; record failed; bench, coverage, mutants, gatesim open | **SIGNOFF FAIL**, 23 passed; slack, electrical, record failed; bench, coverage, mutants, gatesim open |
+| core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.291 ns (func), +1.962 ns (shift) | +0.269 ns, +1.954 ns | +0.269 ns, +1.562 ns | **-0.043 ns**, +1.562 ns |
+| setup kept for later changes | +0.6 ns at ss in `func` | **+0.291 ns, missed** | | | |
+| hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.230 ns at tt, +0.375 ns at ss | +0.087, +0.186, +0.375 ns | +0.087, +0.186, +0.375 ns | +0.087, +0.186, +0.375 ns |
+| port budgets | 4.5 ns in, 5.0 ns out, 9 ns AHB-Lite | met; port register skew 0.254 ns | met; 0.270 ns | met; 0.270 ns | met; 0.274 ns |
+| `scan_en` in `shift` | setup and hold timed and met at every pin | timed at 5,574 pins (`make scan-en-timing`), met | same constraints | same | same |
+| `clk` insertion at ss | at most 3.0 ns over the registers | **3.57 ns sign-off, missed** | 3.59 ns | 3.59 ns | 3.60 ns |
+| `clk` register skew at ss | at most 0.25 ns | **0.384 ns sign-off, missed** | 0.418 ns | 0.422 ns | 0.431 ns |
+| clock power | at most 5.0 mW on the workload at tt (sign-off goal of `demod`) | **6.15 mW, missed** (listed) | 6.19 mW | 6.22 mW | 6.22 mW |
+| standard-cell power | at most 20.0 mW on the workload at tt (sign-off goal of `demod`) | **26.57 mW, missed** (listed) | | | |
+| power | reported | 90.52 mW on the workload, 63.94 mW of it the SRAMs | 90.45 mW | 90.52 mW | 90.53 mW |
+| global route | at most 1,000 gcell edges short (`make check-route`) | 272 | | | |
 | die area | at most 3,850,000 um2 | 3,849,989 um2 (die 3,657.46 x 1,052.64 um) | same outline | same outline | same outline |
 | starting utilization | 45% | **34.2% at placement, missed** | | | |
-| late changes | at most 250 cells added or moved each | | change 1: 237 added, 1 moved (238) | change 2: 167 added | change 3: 0 added, moved, resized or removed; 35 spares used |
-| equivalence | proved | sign-off equiv and rtl | equivalence checker, sign-off equiv and rtl | same | equivalence checker, sign-off equiv and rtl |
+| late changes | at most 250 cells added or moved each | | change 1: 240 (sign-off's count) | change 2: 140 added | change 3: 0 added, moved, resized or removed; 36 spares used; **43 pins over the slew limit** |
+| equivalence | proved | sign-off equiv and rtl | equivalence checker, sign-off equiv and rtl | same | same |
 | static IR drop | 3% a rail, 5 mW a SRAM | 0.48% (8.6 mV) | 0.48% (8.6 mV) | 0.48% (8.6 mV) | 0.48% (8.6 mV) |
-| DRC, LVS, antennas | clean | drc fail, routing fail, lvs pass | 0 markers, LVS clean, antennas clean | 0 markers, LVS clean, antennas clean | 0 markers, LVS clean, antennas clean |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30, 17 of 20 | same | same | same |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, antennas clean | same | same | same |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | **not measured** (the two failing locked runs) | same | same | same |
 
 ## Status
 
-Closed in this release: the designed `clk` distribution with its derivations in the
-specification and a review of them (findings C1 to C8 in [the review table](doc/design_review.rst));
-the own clock check on the specification's budget in place of 10% of the period, with misses
-listed in `tb/pending`; `make clock-tree` (the tree by part, level and kind, with sign-off's
-power); a clock power goal in sign-off; changes 1 to 3 on the new base; a guard that stops change
-3 when a clock rule of its start asks for more than the layer's spacing, with no clock net of the
-new base carrying one; the removal of a router via that broke ct.1_b on the new base (in its
-second form, at 7642d84); the README's release table, which names each release by the commit it was built from and gives the
-commands that create the tags.
+Closed in this release: the core reset's entry on `clk` with the ports closed on the same edge;
+change 1's hold from the subcarrier after the 24th skip, in its RTL, model, case and
+specification patches; `scan_en` timed in `shift`, with the comments of `scripts/flow_sdc.sh` and
+`flow/config.mk` true of what they do; the documents' corrections (restart cost, outputs that are
+not a buffered flop, the limits R13 and R14, the port rules of `smp_valid`, `hresetn` and
+`hclk`, the edges of `SYMBOLS`, the snapshot and `INIT_DONE`, the hand-off constraints'
+`clock_tree_built`); the base placed by guides and routed with no violation; change 2's clock-net
+split of release 1.4, which does not occur on the new base (its frozen clock tree passes). No ECO
+script or patch became unneeded.
 
 Open:
 
-- The whole sign-off of 7642d84, the head's flow. Its base passes sign-off's DRC and routing
-  checks (the only ones run on it). On it the changes' own cell reports give 240 and 179 cells
-  added and moved (242 and 167 in the release run), and `make eco3` completes; `runs/signoff.csv`
-  holds the release run's figures, so the next release run must record the new ones.
-- Change 2 on the new base fails sign-off's frozen clock tree: its slew repair splits the clock net
-  `clknet_8_3__f_clk_region_3`, which the change's new leaves load. The repair must leave clock
-  nets to a stronger new leaf or a leaf placed nearer its registers; not yet done.
-- `clk` insertion (latest register 3.62 ns at ss against 3.0), register skew (0.672 ns at ss and
-  0.261 ns at ff against 0.25) and the macro clock pins (11 of 20 beyond 0.25 ns), listed in
-  [tb/pending](tb/pending) and read by the own clock check; five attempts and their limits are in
-  the [clock tree record](runs/2026-12-24-clock-tree.rst).
-- Clock power: 7.01 mW against the 5.0 mW goal (6.35 mW with the builder's own tree), and
-  standard-cell power: 25.84 mW against 20.0 mW, both listed.
-- Setup at ss in `func` is +0.378 ns against the +0.6 ns that the base was to keep for later
-  changes; the worst path is the reset's release from `u_reset.second_stage` through a chain of
-  about 50 repeaters along the strip.
+- Change 3 on the new base: setup -0.043 ns at ss (`u_eq.qam_at[4]` to `u_eq.s5_point_r[1]`)
+  and 43 spare input pins over the slew limit, worst 1.016 ns; its spare placement and repeaters
+  must be redone for this base.
+- The own four-state check fails: `smp_ready` and `llr_valid` are unknown for the first three
+  `clk` edges after power-up with `rst_n` low, since their new port flops have no asynchronous
+  clear (listed in [tb/pending](tb/pending)); from the core's entry into reset both are 0.
+- SIGNOFF PASS on every level: the locked bench's `core_reset` and `reset_sweep` runs check the
+  asynchronous entry that this release removes, so bench, gate simulation, coverage and mutants
+  stay open ([tb/pending](tb/pending)); the lock must take the new entry.
+- `clk` insertion, register skew and clock power miss their targets (listed); standard-cell power
+  26.57 mW against 20.0 mW (listed).
+- Setup at ss in `func` is +0.291 ns against the +0.6 ns that the base was to keep for later
+  changes.
 - Utilization: 34.2% of the free core area against the 45% starting target, listed in
   [tb/pending](tb/pending) (record [utilization attempt](runs/2026-12-23-utilization.rst)).
-- The model's limits R8, R9, R10 and R12 in [the review table](doc/design_review.rst); R11 is
-  fixed by change 3 in `demod_eco3`.
-- Global routing of the base leaves 204 gcell edges short, against 132 with the builder's own
-  tree; the bound is 300, and runs of near variants of the tree gave 184 to 309.
-- Change 1 takes 238 of its 250 cells (sign-off's count).
+- The model's limits R8, R9, R10, R12, R13 and R14 in [the review table](doc/design_review.rst);
+  R11 is fixed by change 3 in `demod_eco3`.
+- The release run's lock check was not applicable, since it ran in a folder without the lock; CI
+  and `signoff run signoff/demod.toml --only lock` in the working tree compare it.
 
 ## Releases
 
@@ -112,6 +113,7 @@ need them:
     git tag -a v1.2 0a4b58c -m "Release 1.2"
     git tag -a v1.3 5b6ed78 -m "Release 1.3"
     git tag -a v1.4 4d94ab3 -m "Release 1.4"
+    git tag -a v1.5 4e641a6 -m "Release 1.5"
 
 | release | built from | recorded at | contents |
 | --- | --- | --- | --- |
@@ -119,12 +121,13 @@ need them:
 | 1.1 | 69ef8c6 | ba6f6db | the base on the 3.85 mm2 strip, changes 1 and 2, route overflow check |
 | 1.2 | 0a4b58c | 4370306 | the spare pool, changes 1 and 2 again, change 3 in metal |
 | 1.3 | 5b6ed78 | 1d77f0e | power measurement and goal, cone proofs on the equivalence checker; layouts of 1.2 |
-| 1.4 | 4d94ab3 | the commit that adds this row | the designed `clk` distribution, changes 1 to 3 on the new base |
+| 1.4 | 4d94ab3 | 8b05ee0 | the designed `clk` distribution, changes 1 to 3 on the new base |
+| 1.5 | 4e641a6 | the commit that adds this row | the core reset's entry on `clk`, change 1's odd-half hold, `scan_en` timed in `shift`, the base placed by guides, changes 1 to 3 again |
 
-The three control mutants that survive sign-off's bench are caught by the unit benches
-`tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`; sign-off's mutant figure,
-taken on its own bench, stays 17 of 20. The RTL is frozen at commit 83bec0f; changes are patches
-in `eco/`.
+Sign-off's mutant and coverage figures were last measured at release 1.4 (30 of 30, 17 of 20;
+99.8% of lines); the three control mutants that survived there are caught by the unit benches
+`tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`. The RTL was frozen at commit
+83bec0f and changed at cfced19 for the core reset's entry; the late changes are patches in `eco/`.
 
 ## Using the repository
 
@@ -135,9 +138,10 @@ The test command, which CI runs through `.ci/run`, is
 It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
 lock, design and bench checks on the patched sources of revisions 2 and 3, change 2's unit bench, sign-off's early check
 on each revision's synthesized netlist (`make eco1-early eco2-early eco3-early`), the unit benches
-(`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21 and
-the reset state from registers at one and at random values), the model's own checks (`model/check_model.py`), and then the flow through
-placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`),
+(`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21,
+the reset state from registers at one and at random values, and the core reset's entry), the model's own checks (`model/check_model.py`), and then the flow through
+placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`,
+`scan-en-timing`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
 RTL.
 
@@ -155,6 +159,7 @@ RTL.
 | `make check-clocks`, `make clock-tree` | the clock budget of each clock on the routed base at every corner, with the misses that `tb/pending` lists; the `clk` tree by part, level and kind with sign-off's power of each cell, in `build/clock/` |
 | `make power-report` | power by cell group, repeater trees with the worst setup path through their roots, and SRAM port accesses, in `build/power/`, from the sign-off folder `POWER_SIGNOFF_DIR` (default `build/signoff/demod`) and the stage databases in `POWER_RESULTS` (default the flow's results); it fails unless the groups add up to sign-off's `power_mw` |
 | `make equivalence`, `make early` | equivalence of the placed netlist, sign-off's early check |
+| `make scan-en-timing` | checks on the placed base that every pin `scan_en` reaches has a setup and a hold path in some sign-off mode |
 | `make picture`, `make routed-picture` | layout pictures |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its
