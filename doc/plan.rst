@@ -1059,7 +1059,7 @@ placement, since the wire from the pin has about 2.5 ns at ss, and a fence
 of them changed the whole placement. The units are measured by region after
 global placement (``make check-regions``), which fails when a region exceeds
 70%, five points over the placer's target density. The central channel is
-measured in five spans, one a column.
+measured in five spans, one a column. The table gives the release run 1.5.
 
 .. list-table:: Regions as built
    :header-rows: 1
@@ -1068,20 +1068,20 @@ measured in five spans, one a column.
      - Cells
      - Density
    * - Central channel, columns 1 to 5
-     - 25,606
-     - 54.1%, 46.5%, 63.0%, 63.2%, 19.1%
+     - 28,064
+     - 60.6%, 42.6%, 51.6%, 54.9%, 55.4%
    * - Vertical and east channels
-     - 2,853
-     - 29.0%
+     - 1,907
+     - 17.5%
    * - West channel
-     - 87
-     - 3.0%
+     - 265
+     - 9.1%
    * - South channel
-     - 297
-     - 6.5%
+     - 275
+     - 6.6%
    * - North channel
-     - 281
-     - 6.8%
+     - 255
+     - 6.6%
 
 Utilization
 -----------
@@ -1516,8 +1516,9 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The table gives the results of the release run 1.1 of the 3.85 mm² strip
-(commit 69ef8c6, record Release run 1.1), which ran the whole sign-off and
+The figures of release 1.5, in which the locked bench's two reset runs fail and change 3 misses
+setup and slew, are in record Release run 1.5. The table gives the results of the release run
+1.1 of the 3.85 mm² strip (commit 69ef8c6, record Release run 1.1), which ran the whole sign-off and
 the project's own checks from a clean checkout. The clock rows give the
 designed ``clk`` distribution of release 1.4 (record Release run 1.4). Timing and power figures that touch the SRAMs rest on their
 typical-only view, derated by 10%, and are estimates. The revisions' figures

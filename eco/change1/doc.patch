@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 5cc253e..52b0d43 100644
+index 5358950..de6bf4f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -255,9 +255,34 @@ In pass 3 the tracker updates each estimate from the final error::
@@ -102,7 +102,7 @@ index 5cc253e..52b0d43 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1596,6 +1651,8 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1597,6 +1652,8 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

@@ -79,7 +79,7 @@ index 5a7cbb5..2177cd7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 52b0d43..0739b56 100644
+index de6bf4f..7ac455f 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -287,7 +287,9 @@ sums are those without it.
@@ -122,7 +122,7 @@ index 52b0d43..0739b56 100644
  
  
  Verification
-@@ -1651,8 +1664,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1652,8 +1665,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.

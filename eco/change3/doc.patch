@@ -18,7 +18,7 @@ index 2177cd7..81e0151 100644
  
  AHB-Lite port
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 0739b56..a9af56d 100644
+index 7ac455f..4f6ef38 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -224,11 +224,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
@@ -113,7 +113,7 @@ index 0739b56..a9af56d 100644
  
  
  Verification
-@@ -1664,9 +1692,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
+@@ -1665,9 +1693,9 @@ the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
  Sign-off passes on the base and on each of its revisions, but the design is not signed off while
  the starting utilization, which the floorplan check judges, stays open in
  ``tb/pending``.
