@@ -10,17 +10,16 @@ around a core of 3,646.42 um by 1,041.76 um, and it contains ten SRAM
 macros, about 33,400 placed cells and 360 spare cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
-The outline and the pin positions below are those of the release runs 1.1
-to 1.4, whose DEFs have the same die and pins. The clock insertion delays were read from the
-Liberty views that ``make handoff`` wrote from the layouts of the release run of 1.4 (commit
-4d94ab3, record Release run 1.4), whose ``clk`` tree is the distribution designed from the
-floorplan. The late changes keep the base's outline and pins. The power figures come from the
-whole sign-off of that run's base layout, and the split of the clock network by part from
-``make clock-tree`` on it. Timing and power that touch the SRAMs rest on their
-typical-only view and are estimates. The third revision, ``demod_eco3``, makes change 3 in
-metal alone on ``demod_eco2``.
-The design is not signed off while its starting utilization target stays
-missed, which changes nothing at its boundary. Coordinates are in um from
+The outline below is that of the release runs 1.1 to 1.5, and the pin
+positions are those of release run 1.5 (commit 4e641a6, record Release run
+1.5). The clock insertion delays were read from the Liberty views that
+``make handoff`` wrote from that run's layouts, and the power figures come
+from its whole sign-off of the base layout. The late changes keep the base's
+outline and pins. Timing and power that touch the SRAMs rest on their
+typical-only view and are estimates. The third revision, ``demod_eco3``,
+makes change 3 in metal alone on ``demod_eco2``. The design is not signed
+off (the README's status gives what is open), and none of what is open
+changes its boundary. Coordinates are in um from
 the die's south-west corner.
 
 
@@ -393,27 +392,26 @@ the latest clocked pins inside the block are reached at:
      - ``clk``, ``demod_eco3``
      - ``hclk``, all three
    * - ss
-     - 2.89 to 3.78 ns
-     - 2.89 to 3.79 ns
-     - 2.90 to 3.79 ns
-     - 1.62 to 1.73 ns
+     - 3.13 to 3.74 ns
+     - 3.14 to 3.74 ns
+     - 3.15 to 3.74 ns
+     - 1.13 to 1.19 ns
    * - tt
-     - 1.58 to 2.04 ns
-     - 1.58 to 2.06 ns
-     - 1.58 to 2.07 ns
-     - 0.89 to 0.98 ns
+     - 1.72 to 2.01 ns
+     - 1.72 to 2.01 ns
+     - 1.72 to 2.01 ns
+     - 0.62 to 0.66 ns
    * - ff
-     - 1.02 to 1.32 ns
-     - 1.02 to 1.33 ns
-     - 1.02 to 1.33 ns
-     - 0.58 to 0.64 ns
+     - 1.12 to 1.29 ns
+     - 1.12 to 1.30 ns
+     - 1.12 to 1.30 ns
+     - 0.41 to 0.44 ns
 
 ``clk`` enters a root inverter at its pin and reaches the registers through an express line, two
 spine halves along the central channel and six taps (see *Brambling-DEMOD specification*, section
-Clocking). The register skew inside the block is 0.67 ns at ss and 0.26 ns at ff, over the
-block's own budget of 0.25 ns, and eleven of the twenty SRAM clock pins arrive up to 0.49 ns from
-the registers' mean at ss; both are listed as open. The earliest ``clk`` pins are capture registers of
-the estimate banks in the two east columns. Balance your tree against the figures of the revision that you integrate.
+Clocking). The register skew inside the block is 0.44 ns at ss, over the block's own budget of
+0.25 ns, and 0.19 ns at ff, and eight of the twenty SRAM clock pins arrive up to 0.45 ns after
+the registers' mean at ss; both are listed as open. Balance your tree against the figures of the revision that you integrate.
 
 Your chip-level tree must balance the channelizer and decoder flops against
 these delays. The block assumes 0.35 ns of setup uncertainty on ``clk``,
@@ -477,13 +475,13 @@ which join the cells' ``VPWR`` and ``VGND`` and the macros' ``vccd1`` and
    * - Item
      - Value
    * - Power, estimate
-     - 89.8 mW on the workload, with the ten macros counted at 5 mW each
+     - 90.5 mW on the workload, with the ten macros counted at 5 mW each
    * - Of which standard cells
-     - 25.8 mW (clock network 7.0 mW, flops 6.4 mW, the rest repair cells and logic)
+     - 26.6 mW (clock network 6.2 mW, flops 6.3 mW, the rest repair cells and logic)
    * - Of which SRAMs
-     - 50.0 mW of allowance and 14.0 mW of Liberty power
+     - 50.0 mW of allowance and 13.9 mW of Liberty power
    * - Current, estimate
-     - about 49 mA at 1.8 V
+     - about 50 mA at 1.8 V
    * - Static IR drop inside the block, estimate
      - 0.47% from the feed points (8.4 mV), limit 3%
 
