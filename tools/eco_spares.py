@@ -443,6 +443,9 @@ SLEW_IN_NS = 0.5
 # 3 in selects took a fifth group and left its worst patch pin at 0.722 ns at ss, against 0.694 ns
 # with 90%
 LOAD_MARGIN = 0.9
+# Wire that each reader of a net adds to it, in ranking the nets for repeaters: about the distance
+# between neighbouring spare groups along the strip (20 to 60 um around the changed registers)
+REPEATER_WIRE_UM = 40.0
 # Annealing: moves within this reach of the patch's ports, temperatures in units of the cost (um of
 # weighted wire, and 1,000 for each fF over a load limit), and its steps, from one fixed seed
 ANNEAL_REACH_UM = 800.0
@@ -953,40 +956,6 @@ def place_mapped(arguments, ports, spares, places):
             alternatives[name] = group
     print(f"eco_spares: {sum(len(group) - 1 for port, group in alternatives.items() if group[0] == port)} "
           f"copies of the patch's inputs found, which its gates may read in their place")
-    # Repeaters that the placement may use: a buf_4 spare on each net of the patch and on each of
-    # its inputs, as many as the pool holds buf_4, and an inv_2 spare from the register of each
-    # inverted tap; one that no gate reads is left out
-    repeaters = []
-    readers_of = {}
-    for name, master, pins in gates:
-        for pin, net in pins.items():
-            if pin not in OUTPUT_PINS:
-                readers_of[net] = readers_of.get(net, 0) + 1
-    internal = sorted(net for net, count in readers_of.items()
-                      if net not in ports and not net.startswith("1'b"))
-    offered = [net for net in internal] + [port for port in sorted(used) if port in alternatives and port in ports
-                                           and ports[port][0] == "source" and port not in ("select", "in_tap_select")]
-    free_buffers = sum(1 for master, _, _ in spares.values() if master == PREFIX + "buf_4") - \
-        sum(1 for _, master, _ in gates if master == PREFIX + "buf_4")
-    for port in offered[:free_buffers]:
-        name = f"rep_buf_{len(repeaters)}"
-        repeaters.append((f"p_{name}", PREFIX + "buf_4", {"A": port, "X": name}))
-        alternatives.setdefault(port, [port]).append(name)
-    for port in sorted(inverse_copies):
-        if port in used:
-            role, instance, pin = ports[port]
-            source = [p for p, (r, i, q) in ports.items() if r == "source" and not p.startswith("in_tap_")
-                      and net_of(instances, i, q) == net_of(instances, *inverse_source[port])]
-            if source:
-                name = f"rep_inv_{len(repeaters)}"
-                repeaters.append((f"p_{name}", PREFIX + "inv_2", {"A": source[0], "Y": name}))
-                alternatives[port].append(name)
-    for name, master, pins in repeaters:
-        output = pins.get("X") or pins.get("Y")
-        alternatives[output] = alternatives[pins["A"]] if master.endswith("buf_4") else \
-            next(group for group in alternatives.values() if output in group)
-    gates = gates + repeaters
-    print(f"eco_spares: {len(repeaters)} repeaters offered to the placement")
     pin_caps, limits = read_electrical(arguments.liberty)
 
     def cap_of(instance, pin):
@@ -1026,6 +995,58 @@ def place_mapped(arguments, ports, spares, places):
         if port in PORT_PLACES and port in existing:
             kept, load, master, wire = existing[port]
             existing[port] = ([PORT_PLACES[port]] + kept, load, master, wire)
+    # Repeaters that the placement may use: a buf_4 spare on each net of the patch and on each of
+    # its inputs, as many as the pool holds buf_4, offered first to the nets whose drivers have the
+    # least load to spare, and an inv_2 spare from the register of each inverted tap; one that no
+    # gate reads is left out
+    repeaters = []
+    readers_of = {}
+    for name, master, pins in gates:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                readers_of[net] = readers_of.get(net, 0) + 1
+    internal = sorted(net for net, count in readers_of.items()
+                      if net not in ports and not net.startswith("1'b"))
+    offered = [net for net in internal] + [port for port in sorted(used) if port in alternatives and port in ports
+                                           and ports[port][0] == "source" and port not in ("select", "in_tap_select")]
+    free_buffers = sum(1 for master, _, _ in spares.values() if master == PREFIX + "buf_4") - \
+        sum(1 for _, master, _ in gates if master == PREFIX + "buf_4")
+    # The load that each offered net's driver has to spare: a port keeps its extracted wire and the
+    # pins that stay on it, and each reader in the patch adds its pin and REPEATER_WIRE_UM of wire
+    reader_caps = {}
+    for name, master, pins in gates:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                reader_caps[net] = reader_caps.get(net, 0.0) + \
+                    (pin_caps.get(master, {}).get(pin, 0.0) or 3.0) + WIRE_FF_PER_UM * REPEATER_WIRE_UM
+    patch_drivers = {net: master for _, master, pins in gates for pin, net in pins.items() if pin in OUTPUT_PINS}
+
+    def headroom(net):
+        if net in existing:
+            _, load, master, wire = existing[net]
+            return limits.get(master, 1e9) - load - (wire or 0.0) - reader_caps.get(net, 0.0)
+        return limits.get(patch_drivers.get(net), 1e9) - reader_caps.get(net, 0.0)
+
+    offered.sort(key=lambda net: (headroom(net), net))
+    for port in offered[:free_buffers]:
+        name = f"rep_buf_{len(repeaters)}"
+        repeaters.append((f"p_{name}", PREFIX + "buf_4", {"A": port, "X": name}))
+        alternatives.setdefault(port, [port]).append(name)
+    for port in sorted(inverse_copies):
+        if port in used:
+            role, instance, pin = ports[port]
+            source = [p for p, (r, i, q) in ports.items() if r == "source" and not p.startswith("in_tap_")
+                      and net_of(instances, i, q) == net_of(instances, *inverse_source[port])]
+            if source:
+                name = f"rep_inv_{len(repeaters)}"
+                repeaters.append((f"p_{name}", PREFIX + "inv_2", {"A": source[0], "Y": name}))
+                alternatives[port].append(name)
+    for name, master, pins in repeaters:
+        output = pins.get("X") or pins.get("Y")
+        alternatives[output] = alternatives[pins["A"]] if master.endswith("buf_4") else \
+            next(group for group in alternatives.values() if output in group)
+    gates = gates + repeaters
+    print(f"eco_spares: {len(repeaters)} repeaters offered to the placement")
     report = []
 
     def polish(gates, chosen, where, free, ports, place_of):
