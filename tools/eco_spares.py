@@ -437,9 +437,6 @@ def set_distances(gates, chosen, where, ports, place_of):
 # it took 0.20 to 0.60 and 0.302 on average, taken as 0.30, since the router detours round the
 # held wires between the groups and the old logic.
 WIRE_FF_PER_UM = 0.30
-# Nets whose route in an earlier attempt took more wire than that: fF per um of the estimate's
-# length, from that attempt's parasitics (--calibrate)
-WIRE_FACTORS = {}
 SLEW_LIMIT_NS = 0.75
 SLEW_IN_NS = 0.5
 # Each driver's load is taken at 90% of the load that gives the limit. With 85%, a layout of change
@@ -586,15 +583,14 @@ def anneal(gates, chosen, where, free, ports, place_of, existing, electrical, al
                     tree.append(point)
                 if net in drivers:
                     driver_master = kinds[drivers[net]]
-                return load + kept_wire + WIRE_FACTORS.get(net, WIRE_FF_PER_UM) * added, \
-                    limits.get(driver_master, 1e9), added
+                return load + kept_wire + WIRE_FF_PER_UM * added, limits.get(driver_master, 1e9), added
             points = points + kept
         if net in drivers:
             driver_master = kinds[drivers[net]]
         xs = [p[0] for p in points] or [0.0]
         ys = [p[1] for p in points] or [0.0]
         length = (max(xs) - min(xs) + max(ys) - min(ys)) * steiner_factor(len(points))
-        return load + WIRE_FACTORS.get(net, WIRE_FF_PER_UM) * length, limits.get(driver_master, 1e9), length
+        return load + WIRE_FF_PER_UM * length, limits.get(driver_master, 1e9), length
 
     def cost(net):
         load, limit, length = measure(net)
@@ -720,9 +716,6 @@ def main():
     parser.add_argument("--taps", help="nets of the old logic that the mapped patch reads: lines 'tap PORT CELL/PIN'")
     parser.add_argument("--start-netlist", help="netlist of the start, for the taps' logic and the loads kept")
     parser.add_argument("--start-spef", help="parasitics of the start, for the wire that each old net keeps")
-    parser.add_argument("--calibrate", nargs=2, metavar=("PLAN", "SPEF"),
-                        help="an earlier attempt's plan and final parasitics, whose wire per um of estimate "
-                             "each net keeps where it exceeds the default")
     parser.add_argument("--select-copy", action="store_true",
                         help="read the select from its buffered copy that passes nearest the changed registers")
     arguments = parser.parse_args()
@@ -817,52 +810,6 @@ def main():
 
     write_plan(arguments.plan, ports, gates, chosen)
     prove_plan(arguments.plan, arguments.patch, arguments.liberty, arguments.work)
-
-
-def calibrate(plan_path, spef_path, spares, existing, ports, instances):
-    """Set WIRE_FACTORS from an earlier attempt: for each net of its plan, the routed wire over the
-    length that the estimate gives for the same places, where that exceeds WIRE_FF_PER_UM."""
-    wire = read_wire(spef_path)
-    members = {}
-    for line in open(plan_path):
-        words = line.split()
-        if not words or words[0] != "gate":
-            continue
-        match = re.match(r"gate (\S+) (\S+) \{(.*)\} \S+$", line.strip())
-        if not match or match.group(1) not in spares:
-            fail(f"{plan_path}: cannot place the line '{line.strip()}'")
-        spare, _, connections = match.groups()
-        pins = connections.split()
-        for pin, net in zip(pins[::2], pins[1::2]):
-            if not net.startswith("@"):
-                members.setdefault(net, []).append(spares[spare][1:])
-    raised = []
-    for net, points in sorted(members.items()):
-        if net in existing and existing[net][3] is not None:
-            kept, _, _, kept_wire = existing[net]
-            tree = list(kept)
-            length = 0.0
-            for point in points:
-                length += min((abs(point[0] - q[0]) + abs(point[1] - q[1]) for q in tree), default=0.0)
-                tree.append(point)
-            role, instance, pin = ports[net]
-            routed = wire.get(net_of(instances, instance, pin))
-            if routed is None:
-                fail(f"{spef_path} holds no net for {net}")
-            routed -= kept_wire
-        else:
-            if net in existing:
-                points = points + existing[net][0]
-            xs = [p[0] for p in points]
-            ys = [p[1] for p in points]
-            length = (max(xs) - min(xs) + max(ys) - min(ys)) * steiner_factor(len(points))
-            routed = wire.get(f"eco3_{net}")
-            if routed is None:
-                continue
-        if length > 20.0 and routed / length > WIRE_FF_PER_UM:
-            WIRE_FACTORS[net] = routed / length
-            raised.append(f"{net} {routed / length:.2f}")
-    print(f"eco_spares: {len(raised)} nets take their wire per um from the earlier attempt: {', '.join(raised)}")
 
 
 def write_plan(path, ports, gates, chosen, rewired=()):
@@ -1048,8 +995,6 @@ def place_mapped(arguments, ports, spares, places):
         if port in PORT_PLACES and port in existing:
             kept, load, master, wire = existing[port]
             existing[port] = ([PORT_PLACES[port]] + kept, load, master, wire)
-    if arguments.calibrate:
-        calibrate(arguments.calibrate[0], arguments.calibrate[1], spares, existing, ports, instances)
     # Repeaters that the placement may use: a buf_4 spare on each net of the patch and on each of
     # its inputs, as many as the pool holds buf_4, offered first to the nets whose drivers have the
     # least load to spare, and an inv_2 spare from the register of each inverted tap; one that no
