@@ -58,8 +58,8 @@ demod_eco3,exceptions,14
 demod_eco3,hold_slack_ns,0.08693
 demod_eco3,max_delays_ns,11.198
 demod_eco3,period_ns,11.198
-demod_eco3,power_mw,90.5311
-demod_eco3,setup_slack_ns,-0.043219
+demod_eco3,power_mw,90.5309
+demod_eco3,setup_slack_ns,0.184155
 demod_eco3,synth_cells,23168
 demod_eco3,timed_endpoints,29646
-demod_eco3,wire_length_um,2.52158e+06
+demod_eco3,wire_length_um,2.52169e+06

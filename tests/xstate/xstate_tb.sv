@@ -210,7 +210,7 @@ module xstate_tb;
     scan_in = '0;
 
     // Assert both resets from time 0
-    // Check the reset group before the first clock edge, because both resets act asynchronously
+    // Check the reset group from time 0, before the first clock edge
     rst_n = 1'b0;
     hresetn = 1'b0;
     $display("xstate: both resets asserted");
