@@ -265,7 +265,9 @@ typical-only view.
      - closed in ``demod_eco3`` by the sign-off run of change 3's layout
        of e6d6646 (record Change 3): the model check and the bench pass,
        its new case having failed on revision 2, and its layout in metal
-       alone, on 36 spares, is proved equal to its RTL and signs off
+       alone, on 36 spares, is proved equal to its RTL and signs off; on
+       the base of release 1.5 the layout misses the slew limit at 36 pins
+       (record Change 3 on the new base)
    * - R12
      - The tracker's rounding after ``>>> 12`` leaves a dead zone, so QPSK
        estimates settle up to 4 LSB away from the channel.

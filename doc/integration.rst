@@ -305,13 +305,14 @@ changed nets on met1 to met4. The router may move other signal wires on those la
 to make way; clock wires, met5 and via4 stay as they are. A group whose tie
 net already runs on met5 is left out, because freeing a spare from it would
 change that mask. A used spare flop keeps its clock and its place in its
-chain, and only ``D`` and ``Q`` are rewired. Change 3 takes 36 spares from
-``spare_eq_3`` to ``spare_eq_5`` and ``spare_llr_2`` and signs off (record
-Change 3). Its logic lies at the east end of the equalizer, where only
-``spare_eq_5`` stands within 30 um: there the pool serves a change of a few
-dozen gates whose inputs are read once and near, and earlier forms that
-read 38 weakly driven old nets from 65 spares up to 420 um away missed the
-slew limit.
+chain, and only ``D`` and ``Q`` are rewired. The repeaters go first to
+the nets whose drivers have the least load to spare. Change 3 takes 36
+spares from ``spare_eq_3`` to ``spare_eq_5`` and ``spare_llr_0``. Its logic
+lies at the east end of the equalizer, where only ``spare_eq_5`` stands
+within 100 um, and ten of the fourteen registers that it reads are
+``sdfxtp_1`` with about 25 fF left at the slew limit. On the base of
+release 1.5 the change meets timing and every physical check but leaves 36
+pins over the slew limit at ss (record Change 3 on the new base).
 
 Modes
 =====

@@ -1516,8 +1516,8 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The figures of release 1.5, in which the locked bench's two reset runs fail and change 3 misses
-setup and slew, are in record Release run 1.5. The table gives the results of the release run
+The figures of release 1.6, in which the locked bench's two reset runs fail and change 3 misses
+the slew limit, are in record Release run 1.6. The table gives the results of the release run
 1.1 of the 3.85 mm² strip (commit 69ef8c6, record Release run 1.1), which ran the whole sign-off and
 the project's own checks from a clean checkout. The clock rows give the
 designed ``clk`` distribution of release 1.4 (record Release run 1.4). Timing and power figures that touch the SRAMs rest on their
@@ -1594,8 +1594,10 @@ reset of ``u_work_ports.write_select`` and ``u_seq.he_start``) are caught by
 the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
 ``reset_state_tb`` (every register at one before ``rst_n`` asserts).
 
-Sign-off passes on the base and on each of its revisions, but the design is not signed off while
-the starting utilization, which the floorplan check judges, stays open in
+The design is not signed off. On every level the locked bench's ``core_reset`` and
+``reset_sweep`` runs expect the ports low before the core reset's entry on ``clk``, so the bench,
+the gate simulations, coverage and mutants stay open; change 3 misses the slew limit, and the
+starting utilization, which the floorplan check judges, is missed too. All stay open in
 ``tb/pending``.
 
 RTL freeze
