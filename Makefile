@@ -127,7 +127,7 @@ signoff: final
 	signoff run signoff/demod_eco2.toml --out build/signoff/demod_eco2 || status=1; \
 	signoff run signoff/demod_eco3.toml --out build/signoff/demod_eco3 || status=1; \
 	$(MAKE) power-report || status=1; \
-	$(MAKE) check-floorplan check-channels check-regions check-clocks xstate scan-check scan-en-timing || status=1; \
+	$(MAKE) -k check-floorplan check-channels check-regions check-clocks xstate scan-check scan-en-timing || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) eco3-checks || status=1; \

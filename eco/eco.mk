@@ -153,11 +153,14 @@ eco3-equivalence:
 eco2-unit: eco2-src
 	bash $(ECO2_SRC)/tests/unit/run_err_rise.sh
 
-# Own checks of each revision: four-state after reset, scan flush, clock arrival and skew
+# Own checks of each revision, each run even when one before it fails: four-state after reset,
+# scan flush, clock arrival and skew
 eco1-checks eco2-checks eco3-checks: eco%-checks:
-	tests/xstate/run.sh build/eco$*/synth/$(DESIGN).v
-	tests/scan/run.sh build/eco$*/$(ECO_RESULTS)/6_final.v
+	status=0; \
+	tests/xstate/run.sh build/eco$*/synth/$(DESIGN).v || status=1; \
+	tests/scan/run.sh build/eco$*/$(ECO_RESULTS)/6_final.v || status=1; \
 	CLOCK_LAYOUT=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.odb) \
 	  CLOCK_SDC=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.sdc) \
 	  CLOCK_SPEF=$(abspath build/eco$*/$(ECO_RESULTS)/6_final.spef) \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clocks_eco$*
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=check_clocks_eco$* || status=1; \
+	exit $$status
