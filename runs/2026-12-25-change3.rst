@@ -10,6 +10,9 @@ slew limit stays missed, and the miss is listed in ``tb/pending``.
 Each attempt ran ``make eco3`` on change 2's layout of release run 1.5 (the same layout that
 commit 4e641a6 builds), then ``signoff run signoff/demod_eco3.toml --only slack,electrical``.
 Attempts a and b ran in the working tree on the tool of 8ab05c6 and of 3e3e08a respectively.
+Attempt a's layout also had a whole sign-off run: SIGNOFF FAIL with 25 checks passed, electrical
+failed, record failed (``runs/signoff.csv`` still held the release run's setup of -0.043 ns), and
+the locked bench's runs open as on every level.
 
 Failing pins
 ------------

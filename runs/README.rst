@@ -103,6 +103,10 @@ Records:
   release 1.4 flow no longer routed, and the guides, pin spans and reset stages that route it.
 - ``2026-12-25-release-1.5.rst``: the release run of 4e641a6: the base and changes 1 and 2 pass
   every physical check, change 3 misses setup and slew, and the locked bench's reset runs fail.
+- ``2026-12-25-change3.rst``: change 3 on the new base: three placements of its patch, and why
+  the spare pool beside the rounding registers cannot meet the slew limit.
+- ``2026-12-25-release-1.6.rst``: the release run of 04ff65e: every level open on listed items
+  alone, change 3 with its slew miss.
 - ``2026-12-24-release-1.3.rst``: the release run 1.3.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
@@ -177,6 +181,12 @@ efc2020     clock tree         SIGNOFF PARTIAL +0.378 ns     +0.128 ns   none of
 4e641a6     release run 1.5    SIGNOFF FAIL    +0.269 ns     +0.087 ns   record; bench, coverage, mutants, gatesim open; change 2
 4e641a6     release run 1.5    SIGNOFF FAIL    -0.043 ns     +0.087 ns   slack, electrical (43 slew pins), record; open as above; change 3
 7642d84     pin via fix        SIGNOFF PARTIAL --            --          none of drc, routing (``--only``); base
+8ab05c6     change 3 new base  SIGNOFF FAIL    +0.184 ns     +0.087 ns   electrical (36 slew pins), record; open as above; change 3, attempt a
+3e3e08a     change 3 new base  SIGNOFF FAIL    -0.102 ns     +0.087 ns   slack, electrical (28 slew pins) (``--only``); change 3, attempt b
+04ff65e     release run 1.6    SIGNOFF OPEN    +0.291 ns     +0.119 ns   none; bench, coverage, mutants, gatesim, goals open; base
+04ff65e     release run 1.6    SIGNOFF OPEN    +0.269 ns     +0.087 ns   none; bench, coverage, mutants, gatesim open; change 1
+04ff65e     release run 1.6    SIGNOFF OPEN    +0.269 ns     +0.087 ns   none; bench, coverage, mutants, gatesim open; change 2
+04ff65e     release run 1.6    SIGNOFF OPEN    +0.184 ns     +0.087 ns   none; electrical (36 slew pins) open as well; change 3
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The
