@@ -2,7 +2,8 @@ Release run 1.6
 ===============
 
 Release 1.6 rests on one run of ``make signoff`` from a clean checkout of commit 04ff65e, with an
-empty ``build/`` folder, beside the shared lock. Against release 1.5 only change 3's spare
+empty ``build/`` folder, in a folder where sign-off's lock check could compare the locked files.
+Against release 1.5 only change 3's spare
 placement changed: its repeaters go first to the nets whose drivers have the least load to spare
 (record `change 3 on the new base <2026-12-25-change3.rst>`_), and ``tb/pending`` lists its slew
 miss. The run synthesized and laid out the base, ran changes 1, 2 and 3, proved the three changed
