@@ -5,8 +5,8 @@ Release 1.5 rests on one run of ``make signoff`` from a clean checkout of commit
 empty ``build/`` folder. The run synthesized and laid out the base with the unit guides of record
 Placement guides, ran changes 1, 2 and 3 on it, proved the three changed netlists equal to their
 patched RTL, ran the whole sign-off of each of the four levels, the power report of the base and
-the project's own checks. It ran on 15 cores beside other runs, in a folder without the shared
-lock, so sign-off's lock check was not applicable there; CI compares the lock.
+the project's own checks. It ran on 15 cores beside other runs, in a folder without the locked
+files, so sign-off's lock check was not applicable there; CI compares them.
 
 ==============  ==============  ===============  =============  ==============================
 level           verdict         setup, ss        hold, worst    cells of the change
