@@ -51,6 +51,8 @@ module demod_tb;
   localparam realtime HCLK_PHASE = 3.7;
   localparam int INIT_FIRST = 514;
   localparam int INIT_LAST = 530;
+  localparam int ENTRY_EDGES = 3;
+  localparam realtime RESET_LOW_MIN = 2.0 * HCLK_PERIOD + 28.0;
   localparam int AHB_WAIT_LIMIT = 40;
   localparam int TRANSFER_CYCLES = 20;
 
@@ -829,20 +831,56 @@ module demod_tb;
   longint ready_rise_hclk;
   longint ready_rise_cycle;
 
+  // The core enters reset at the third rising clk edge after rst_n falls, or with the pin in test mode
+  // Until then smp_ready and llr_valid may change only at clk edges, which the watch below checks.
+  longint reset_fall_cycle = -10;
+  bit entry_watch = 1'b0;
+  logic ready_after_edge;
+  logic valid_after_edge;
+
+  task automatic note_core_fall();
+    reset_fall_cycle = clk_cycle;
+    entry_watch = test_mode !== 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    #(0.5);
+    ready_after_edge = smp_ready;
+    valid_after_edge = llr_valid;
+    if (clk_cycle > reset_fall_cycle + ENTRY_EDGES)
+      entry_watch = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (entry_watch && (smp_ready !== ready_after_edge || llr_valid !== valid_after_edge))
+      fail("smp_ready or llr_valid changed between clk edges after rst_n fell");
+  end
+
+  task automatic wait_core_entry();
+    if (test_mode === 1'b1)
+      return;
+    while (clk_cycle < reset_fall_cycle + ENTRY_EDGES) begin
+      @(posedge clk);
+      #(0.01);
+    end
+  endtask
+
   task automatic assert_core_reset();
     @(posedge clk);
     #(3.1);
     rst_n = 1'b0;
+    note_core_fall();
     ready_after_reset = 1'b0;
   endtask
 
   task automatic quiet_during_reset(input int low_cycles);
+    wait_core_entry();
     repeat (low_cycles) begin
       @(negedge clk);
       if (smp_ready !== 1'b0)
-        fail("smp_ready is not low while rst_n is asserted");
+        fail("smp_ready is not low while the core is in reset");
       if (llr_valid !== 1'b0)
-        fail("llr_valid is not low while rst_n is asserted");
+        fail("llr_valid is not low while the core is in reset");
     end
   endtask
 
@@ -915,6 +953,7 @@ module demod_tb;
     repeat (4) @(posedge clk);
     #(DRIVE_SKEW);
     rst_n = 1'b0;
+    note_core_fall();
     hresetn = 1'b0;
     ready_after_reset = 1'b0;
     repeat (6) @(posedge hclk);
@@ -1141,9 +1180,12 @@ module demod_tb;
     int init_cycles;
     stop_feed();
     assert_core_reset();
+    note($sformatf("rst_n asserted %s", what));
+
+    // Check the beats taken until the core enters reset against the old stream
+    wait_core_entry();
     monitor_on = 1'b0;
     restart_monitor();
-    note($sformatf("rst_n asserted %s", what));
 
     // Offer the replay's first sample throughout the reset
     start_feed(0, sample_count - 1, FEED_SATURATED, 0);
@@ -1302,20 +1344,24 @@ module demod_tb;
   // Run: reset_sweep
   int sweep_resp;
   longint sweep_done_edge;
-  longint sweep_assert_edge;
+  longint sweep_entry_edge;
 
   task automatic sweep_write(input logic [31:0] data);
     ahb_write(CONTROL_ADDR, data, sweep_resp);
     sweep_done_edge = xfer_done_edge[0];
   endtask
 
+  // A low_cycles of 0 gives the shortest rst_n pulse that the ports and registers document allows
   task automatic sweep_core_point(input int offset, input int low_cycles);
     string what;
     int init_cycles;
     longint start_edge;
     longint release_cycle;
     int error_replies;
-    what = $sformatf("rst_n at handshake cycle %0d, %0d clk cycles low", offset, low_cycles);
+    if (low_cycles == 0)
+      what = $sformatf("rst_n at handshake cycle %0d, shortest pulse", offset);
+    else
+      what = $sformatf("rst_n at handshake cycle %0d, %0d clk cycles low in reset", offset, low_cycles);
     ahb_align();
     start_edge = hclk_cycle;
     release_cycle = 0;
@@ -1325,27 +1371,39 @@ module demod_tb;
         while (hclk_cycle < start_edge + offset)
           @(posedge hclk);
         #(7.0);
-        sweep_assert_edge = hclk_cycle;
         rst_n = 1'b0;
+        note_core_fall();
         ready_after_reset = 1'b0;
-        if (low_cycles <= 2) begin
-          #(low_cycles * period_ns + 0.7);
-          rst_n = 1'b1;
-          release_cycle = clk_cycle;
-        end
+        fork
+          begin
+            wait_core_entry();
+            sweep_entry_edge = hclk_cycle;
+          end
+          begin
+            if (low_cycles == 0) begin
+              #(RESET_LOW_MIN + 0.7);
+              rst_n = 1'b1;
+              release_cycle = clk_cycle;
+            end
+          end
+        join
       end
     join
-    if (sweep_resp == RESP_OKAY && sweep_done_edge > sweep_assert_edge + 3)
-      fail($sformatf("%s: write ended OKAY %0d hclk edges after rst_n", what, sweep_done_edge - sweep_assert_edge));
+
+    // Count hclk edges from the core's entry into reset, before which the core may still do the write
+    if (sweep_resp == RESP_OKAY && sweep_done_edge > sweep_entry_edge + 3)
+      fail($sformatf("%s: write ended OKAY %0d hclk edges after the core entered reset", what,
+                     sweep_done_edge - sweep_entry_edge));
     if (sweep_resp != RESP_OKAY && sweep_resp != RESP_ERROR)
       fail($sformatf("%s: write ended with %s", what, resp_text(sweep_resp)));
-    if (sweep_done_edge > sweep_assert_edge + 8)
-      fail($sformatf("%s: write still waiting %0d hclk edges after rst_n", what, sweep_done_edge - sweep_assert_edge));
-    note($sformatf("%s: write ended %s at edge %0d from rst_n", what, resp_text(sweep_resp),
-                   sweep_done_edge - sweep_assert_edge));
+    if (sweep_done_edge > sweep_entry_edge + 8)
+      fail($sformatf("%s: write still waiting %0d hclk edges after the core entered reset", what,
+                     sweep_done_edge - sweep_entry_edge));
+    note($sformatf("%s: write ended %s at edge %0d from the core's entry into reset", what, resp_text(sweep_resp),
+                   sweep_done_edge - sweep_entry_edge));
 
     // Wait for the initialization, with an access in the first cycle after a held reset
-    if (low_cycles <= 2) begin
+    if (low_cycles == 0) begin
       fork
         watch_init(release_cycle, init_cycles);
         wait_ahb_ready(what, error_replies);
@@ -1416,7 +1474,7 @@ module demod_tb;
       points = points + 1;
     end
     for (int offset = 0; offset < 10; offset = offset + 3) begin
-      sweep_core_point(offset, 2);
+      sweep_core_point(offset, 0);
       points = points + 1;
     end
     note($sformatf("%0d core reset points done", points));

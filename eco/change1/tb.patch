@@ -1,3 +1,5 @@
+diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
+index c66b3fa..02d4d6d 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -1,5 +1,10 @@
@@ -11,7 +13,7 @@
  module demod_tb;
  
    timeunit 1ns;
-@@ -233,7 +238,7 @@
+@@ -235,7 +240,7 @@ module demod_tb;
    task automatic load_case(input string name);
      string folder;
      int open_sos;
@@ -20,7 +22,7 @@
      for (int k = 0; k < 16; k++)
        meta[k] = 32'h0;
      sample_count = 0;
-@@ -242,7 +247,7 @@
+@@ -244,7 +249,7 @@ module demod_tb;
      symbol_total = 0;
      if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "stim.hex"}) || !file_exists({folder, "llr.hex"})
          || !file_exists({folder, "err.hex"})) begin
@@ -29,7 +31,7 @@
        finish_run("could not load its case");
      end
      $readmemh({folder, "meta.hex"}, meta);
-@@ -1836,6 +1841,33 @@
+@@ -1894,6 +1899,33 @@ module demod_tb;
                           checked_beats, checked_records));
    endtask
  
@@ -63,7 +65,7 @@
    // Select the run
    initial begin
      rst_n = 1'b1;
-@@ -1862,6 +1894,7 @@
+@@ -1920,6 +1952,7 @@ module demod_tb;
        "restart": run_restart();
        "snapshot": run_snapshot();
        "amplitude": run_amplitude();

@@ -1,5 +1,5 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index 85412bc..31145de 100644
+index 02d4d6d..aaff722 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -20,6 +20,7 @@ module demod_tb;
@@ -10,7 +10,7 @@ index 85412bc..31145de 100644
    localparam int REGISTER_COUNT = 11;
  
    // AHB encodings
-@@ -1868,6 +1869,199 @@ module demod_tb;
+@@ -1926,6 +1927,199 @@ module demod_tb;
                           checked_beats, checked_records));
    endtask
  
@@ -210,7 +210,7 @@ index 85412bc..31145de 100644
    // Select the run
    initial begin
      rst_n = 1'b1;
-@@ -1895,6 +2089,8 @@ module demod_tb;
+@@ -1953,6 +2147,8 @@ module demod_tb;
        "snapshot": run_snapshot();
        "amplitude": run_amplitude();
        "tracker_hold": run_tracker_hold();

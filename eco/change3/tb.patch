@@ -1,8 +1,8 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index 31145de..78b8013 100644
+index aaff722..e580dc3 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
-@@ -2055,10 +2055,226 @@ module demod_tb;
+@@ -2113,10 +2113,226 @@ module demod_tb;
    endtask
  
    // Run: late_changes
@@ -230,7 +230,7 @@ index 31145de..78b8013 100644
                           checked_beats, checked_records));
    endtask
  
-@@ -2091,6 +2307,7 @@ module demod_tb;
+@@ -2149,6 +2365,7 @@ module demod_tb;
        "tracker_hold": run_tracker_hold();
        "err_rise": run_err_rise();
        "late_changes": run_late_changes();
