@@ -75,5 +75,10 @@ if built_or_failed reset_entry reset_entry_tb "${design[@]}" tests/unit/reset_en
   run reset_entry reset_entry/bench
 fi
 
+# Port flops against the core reset delayed by a modelled reset tree, which the RTL's tree lacks
+if built_or_failed port_close port_close_tb "${design[@]}" tests/unit/port_close_tb.sv; then
+  run port_close port_close/bench
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
