@@ -435,9 +435,12 @@ when ``rst_n`` changes inside the synchronizer's setup and hold window.
 ``smp_ready`` and ``llr_valid`` fall at the edge at which the core enters
 reset, so your channelizer and decoder, which keep running, see them change
 only at ``clk`` edges, and a sample or beat that they take at that edge is
-lost with the core's state. ``rst_n`` must stay low for at least two
-``hclk`` periods and 28 ns, 68 ns with ``hclk`` at 50 MHz. After it rises,
-the block initializes and raises ``smp_ready`` at the 519th ``clk`` edge.
+lost with the core's state. At power-up ``smp_ready`` and ``llr_valid`` are
+undefined until the core first enters reset, at the third rising edge of
+``clk`` with ``rst_n`` low, and your channelizer and decoder must not act on
+them before that edge. ``rst_n`` must stay low for at least two ``hclk``
+periods and 28 ns, 68 ns with ``hclk`` at 50 MHz. After it rises, the block
+initializes and raises ``smp_ready`` at the 519th ``clk`` edge.
 
 ``hresetn`` resets the AHB-Lite port. It is asserted asynchronously, because
 the fabric is in reset with it and ``hclk`` may stop while it is low. It

@@ -439,6 +439,10 @@ change ``rst_n`` only while both clocks are stopped.
      - The AHB-Lite port returns to idle. A transfer in progress is
        abandoned, and the rules below give its outcome.
 
+At power-up ``smp_ready`` and ``llr_valid`` are undefined until the core
+first enters reset, at the third rising edge of ``clk`` with ``rst_n`` low,
+and the channelizer and the decoder must not act on them before that edge.
+
 .. list-table:: Ports in and after reset
    :header-rows: 1
 

@@ -1487,15 +1487,20 @@ The model rewrites every case deterministically with fixed seeds.
      - error sums read during the next symbol, ``HOLD`` and the sequence
        number
    * - core_reset, fabric_reset, reset_sweep
-     - each reset alone, in mid-traffic, at every cycle of a handshake, as a
-       two-cycle pulse, and an access in the first cycle after it ends;
-       core_reset and reset_sweep expect the ports low from the first falling
-       ``clk`` edge after ``rst_n`` falls, before the core enters reset, and
-       fail (listed in ``tb/pending``)
+     - each reset alone, in mid-traffic, at every cycle of a handshake, as the
+       shortest pulse that the section Resets of *Brambling-DEMOD ports and
+       registers* allows, and an access in the first cycle after it ends;
+       ``smp_ready`` and ``llr_valid`` change only at ``clk`` edges after
+       ``rst_n`` falls and are low from the core's entry into reset at the
+       third edge, and a write's refusal is counted from that entry
    * - reset entry unit test
      - ``rst_n`` falls 1.3, 5.6 and 9.9 ns after an edge with samples and
        beats flowing; both ports change only at ``clk`` edges, fall at the
        third, and no transfer is taken after it
+   * - port close unit test
+     - the sample input and the LLR output with the core reset delayed by a
+       modelled reset tree of 0.5, 2.0 and 5.0 ns: both ports still fall at
+       the entry edge and change only at ``clk`` edges
    * - bank map unit test
      - every butterfly stage and every paired read
    * - butterfly latency unit test

@@ -1,5 +1,5 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 48675df..3923ead 100644
+index 17a79cb..6303fab 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -255,9 +255,34 @@ In pass 3 the tracker updates each estimate from the final error::
@@ -102,7 +102,7 @@ index 48675df..3923ead 100644
  #. A sticky status bit with a slot field is set when the last pass's error
     sum exceeds the first pass's. It goes into ``STATUS[31:8]`` and is about
     130 cells. It belongs to the next stepping.
-@@ -1599,6 +1654,8 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
+@@ -1604,6 +1659,8 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
  the gate simulations, coverage and mutants stay open; change 3 misses the slew limit, and the
  starting utilization, which the floorplan check judges, is missed too. All stay open in
  ``tb/pending``.

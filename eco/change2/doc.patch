@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5a7cbb5..2177cd7 100644
+index d7d0c4f..efb9f6a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -319,11 +319,13 @@ the core clock domain and takes its reset value when the core enters reset.
@@ -53,7 +53,7 @@ index 5a7cbb5..2177cd7 100644
  
  Resets
  ======
-@@ -473,6 +502,10 @@ change ``rst_n`` only while both clocks are stopped.
+@@ -477,6 +506,10 @@ and the channelizer and the decoder must not act on them before that edge.
         before ``smp_ready`` (one edge later when the first edge misses the
         rise), so every read that completes shows 1
       - unaffected
@@ -64,7 +64,7 @@ index 5a7cbb5..2177cd7 100644
  
  A symbol whose LLR beats were partly sent when the core entered reset ends
  without ``llr_last``. The next symbol starts with ``llr_first``, so the
-@@ -499,6 +532,13 @@ Where requests meet
+@@ -503,6 +536,13 @@ Where requests meet
     * - Write to ``CONTROL.HOLD`` and a snapshot copy in the same cycle
       - The copy uses the old ``HOLD``. After the write completes no copy is
         taken while ``HOLD`` is 1.
@@ -79,7 +79,7 @@ index 5a7cbb5..2177cd7 100644
       - All five registers are copied together in one cycle, so one read
         returns either the old or the new value of its register, never a
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 3923ead..2027f3c 100644
+index 6303fab..f87a767 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -287,7 +287,9 @@ sums are those without it.
@@ -122,7 +122,7 @@ index 3923ead..2027f3c 100644
  
  
  Verification
-@@ -1654,8 +1667,9 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
+@@ -1659,8 +1672,9 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
  the gate simulations, coverage and mutants stay open; change 3 misses the slew limit, and the
  starting utilization, which the floorplan check judges, is missed too. All stay open in
  ``tb/pending``.

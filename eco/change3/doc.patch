@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2177cd7..81e0151 100644
+index efb9f6a..5ebc587 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -256,9 +256,11 @@ enough fills the receive buffers, and ``smp_ready`` then falls.
@@ -18,7 +18,7 @@ index 2177cd7..81e0151 100644
  
  AHB-Lite port
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 2027f3c..02cf104 100644
+index f87a767..ca54d3d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -224,11 +224,17 @@ For each axis value q (ur or ui of U) the decided point component P is::
@@ -113,7 +113,7 @@ index 2027f3c..02cf104 100644
  
  
  Verification
-@@ -1667,9 +1695,9 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
+@@ -1672,9 +1700,9 @@ The design is not signed off. On every level the locked bench's ``core_reset`` a
  the gate simulations, coverage and mutants stay open; change 3 misses the slew limit, and the
  starting utilization, which the floorplan check judges, is missed too. All stay open in
  ``tb/pending``.
