@@ -10,16 +10,17 @@ around a core of 3,646.42 um by 1,041.76 um, and it contains ten SRAM
 macros, about 33,400 placed cells and 360 spare cells. The function of every port is
 specified in *Brambling-DEMOD ports and registers*.
 
-The outline below is that of the release runs 1.1 to 1.5, and the pin
-positions are those of release run 1.5 (commit 4e641a6, record Release run
-1.5). The clock insertion delays were read from the Liberty views that
+The outline below is that of the release runs 1.1 to 1.7, and the pin
+positions are those of release runs 1.5 to 1.7, which built the same layouts
+(commit 4e641a6, record Release run 1.5). The clock insertion delays were read from the Liberty views that
 ``make handoff`` wrote from that run's layouts, and the power figures come
 from its whole sign-off of the base layout. The late changes keep the base's
 outline and pins. Timing and power that touch the SRAMs rest on their
 typical-only view and are estimates. The third revision, ``demod_eco3``,
-makes change 3 in metal alone on ``demod_eco2``. The design is not signed
-off (the README's status gives what is open), and none of what is open
-changes its boundary. Coordinates are in um from
+makes change 3 in metal alone on ``demod_eco2``. Sign-off passes on
+``demod_eco1`` and ``demod_eco2`` in release run 1.7 (commit ef239bd), but
+the design is not signed off (the README's status gives what is open), and
+none of what is open changes its boundary. Coordinates are in um from
 the die's south-west corner.
 
 

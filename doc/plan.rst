@@ -1521,13 +1521,11 @@ The model rewrites every case deterministically with fixed seeds.
 Results
 -------
 
-The figures of release 1.6, in which the locked bench's two reset runs fail and change 3 misses
-the slew limit, are in record Release run 1.6. The table gives the results of the release run
-1.1 of the 3.85 mm² strip (commit 69ef8c6, record Release run 1.1), which ran the whole sign-off and
-the project's own checks from a clean checkout. The clock rows give the
-designed ``clk`` distribution of release 1.4 (record Release run 1.4). Timing and power figures that touch the SRAMs rest on their
-typical-only view, derated by 10%, and are estimates. The revisions' figures
-are in the records of the two changes.
+The table gives the results of release run 1.7 (commit ef239bd, record Release run 1.7), which
+ran the whole sign-off of the base and of the three revisions and the project's own checks from a
+clean checkout. The figures are the base's unless a row names a revision; the revisions' other
+figures are in that record. Timing and power figures that touch the SRAMs rest on their
+typical-only view, derated by 10%, and are estimates.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1536,10 +1534,13 @@ are in the records of the two changes.
      - Result
      - Run
    * - sign-off, both modes, three corners
-     - SIGNOFF PASS, 30 checks passed
-     - commit 69ef8c6
+     - ``demod_eco1`` and ``demod_eco2``: SIGNOFF PASS, 31 checks passed;
+       ``demod``: SIGNOFF OPEN, 29 passed, the two power goals open;
+       ``demod_eco3``: SIGNOFF OPEN, 30 passed, the slew limit open
+     - release run 1.7
    * - testbench on the RTL and on both netlists
-     - all 11 runs pass, from zero, from ones and from three random starts
+     - all 11 runs pass (12 on each revision), from zero, from ones and
+       from three random starts
      - sign-off bench and gate simulation
    * - ``symbol_cycles``, ``symbol_latency``
      - 6,704 cycles (bound 8,100), 6,700 cycles
@@ -1548,42 +1549,50 @@ are in the records of the two changes.
      - 7 cycles for all 16,128 pairs (bound 8)
      - butterfly latency unit test
    * - coverage
-     - 99.8% of lines, 99.3% of branches
+     - 99.8% of lines, 99.3% of branches, on every level
      - sign-off coverage
    * - mutants
-     - 30 of 30 over all modules, 17 of 20 in control logic
+     - 30 of 30 over all modules, 16 of 20 in control logic, on every level
      - sign-off mutants
    * - equivalence and RTL comparison
-     - proved, final netlist to synthesis and to the RTL
-     - sign-off equiv and rtl
+     - proved, final netlist to synthesis and to the RTL, and each
+       revision's netlist to its patched RTL
+     - sign-off equiv and rtl, ``make eco1-equivalence`` to
+       ``eco3-equivalence``
    * - setup at ss, func and shift
-     - +0.077 ns and +3.360 ns
+     - +0.291 ns and +1.962 ns (+0.6 ns kept for later changes: missed)
      - sign-off slack
    * - hold at ff, tt and ss
-     - +0.124 ns, +0.201 ns and +0.446 ns
+     - +0.119 ns, +0.230 ns and +0.375 ns
      - sign-off slack
-   * - clock tree (release 1.4)
-     - ``clk`` latency 3.46 ns at ss, skew 0.58 ns, port register skew
-       0.318 ns, clock slew 119 ps at tt; 7.01 mW of clock power
-     - sign-off clocks and power, release run 1.4 (commit 7b56df8)
-   * - clock budget (release 1.4)
-     - register skew 0.672 ns at ss and 0.261 ns at ff, latest register
-       0.62 ns over the 3.0 ns budget, 11 of 20 macro pins beyond 0.25 ns
-       of the registers' mean at ss; each miss listed
-     - own clock check, release run 1.4
+   * - clock tree
+     - ``clk`` latency 3.57 ns at ss, skew 0.384 ns, port register skew
+       0.254 ns, clock slew 124 ps; 6.15 mW of clock power against the
+       5.0 mW goal (open)
+     - sign-off clocks and power
+   * - clock budget
+     - register skew 0.441 ns at ss and 0.186 ns at ff, latest register
+       3.616 ns against the 3.0 ns budget, 8 of 20 macro pins beyond
+       0.25 ns of the registers' mean at ss; each miss listed
+     - own clock check
    * - power and static IR drop
-     - 88.94 mW on the workload (63.97 mW in the SRAMs), 0.46% (8.3 mV)
+     - 90.52 mW on the workload (63.94 mW in the SRAMs, 26.57 mW of
+       standard-cell power against the 20.0 mW goal, open), 0.48% (8.6 mV)
      - sign-off power and ir
    * - DRC, LVS, routing, antenna
      - 0 markers, clean, 0 router markers, 0 violations
      - sign-off decks and layout checks
    * - four-state simulation
-     - no control output unknown after reset on the RTL, the synthesized
-       and the routed netlist
+     - ``smp_ready`` and ``llr_valid`` unknown from power-up until the core
+       first enters reset at the third ``clk`` edge, on the RTL and on the
+       netlists of every level, and known from there (listed)
      - ``make xstate``
    * - scan shift simulation
      - 8 chains flushed, 5,440 scan flops in all
      - ``make scan-check``
+   * - ``scan_en`` timing
+     - setup and hold timed at all 5,577 pins that ``scan_en`` reaches
+     - ``make scan-en-timing``
    * - die area
      - 3,849,989 um² against 3,850,000
      - sign-off goals
@@ -1591,19 +1600,19 @@ are in the records of the two changes.
      - 34.2% of the free area at placement (target 45%, open)
      - ``make check-floorplan``
    * - size
-     - 22,858 synthesized and 32,596 placed cells
+     - 22,882 synthesized and 33,198 placed cells
      - sign-off size and placement
 
-The three that survive sign-off's bench (bit 21 of ``SYMBOLS``, and the lost
-reset of ``u_work_ports.write_select`` and ``u_seq.he_start``) are caught by
-the unit benches ``symbol_count_tb`` (2^21 + 1 symbols) and
-``reset_state_tb`` (every register at one before ``rst_n`` asserts).
+The four control mutants that survive sign-off's bench (bit 21 of ``SYMBOLS``, the lost reset of
+``u_work_ports.write_select`` and ``u_seq.he_start``, and ``u_input.port_open`` held at 1) are
+caught by the unit benches ``symbol_count_tb`` (2^21 + 1 symbols), ``reset_state_tb`` (every
+register at one before ``rst_n`` asserts) and ``port_close_tb`` (the core reset delayed by a
+modelled reset tree).
 
-The design is not signed off. On every level the locked bench's ``core_reset`` and
-``reset_sweep`` runs expect the ports low before the core reset's entry on ``clk``, so the bench,
-the gate simulations, coverage and mutants stay open; change 3 misses the slew limit, and the
-starting utilization, which the floorplan check judges, is missed too. All stay open in
-``tb/pending``.
+The design is not signed off. Sign-off passes on ``demod_eco1`` and ``demod_eco2``, but the base
+misses its two power goals and change 3 misses the slew limit; the starting utilization, which
+the floorplan check judges, and the four-state check, which finds the two ports unknown before
+the first entry into reset, are missed too. All stay open in ``tb/pending``.
 
 RTL freeze
 ----------

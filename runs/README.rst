@@ -107,6 +107,9 @@ Records:
   the spare pool beside the rounding registers cannot meet the slew limit.
 - ``2026-12-25-release-1.6.rst``: the release run of 04ff65e: every level open on listed items
   alone, change 3 with its slew miss.
+- ``2026-12-25-release-1.7.rst``: the release run of ef239bd on the locked testbench that
+  checks the ports from the core's entry into reset: changes 1 and 2 pass, the base's power goals
+  and change 3's slew stay open, and coverage and mutants are measured again.
 - ``2026-12-24-release-1.3.rst``: the release run 1.3.
 
 - ``2026-12-22-plan-floorplan-overflow.rst``: the plan's floorplan does not route.
@@ -187,6 +190,10 @@ efc2020     clock tree         SIGNOFF PARTIAL +0.378 ns     +0.128 ns   none of
 04ff65e     release run 1.6    SIGNOFF OPEN    +0.269 ns     +0.087 ns   none; bench, coverage, mutants, gatesim open; change 1
 04ff65e     release run 1.6    SIGNOFF OPEN    +0.269 ns     +0.087 ns   none; bench, coverage, mutants, gatesim open; change 2
 04ff65e     release run 1.6    SIGNOFF OPEN    +0.184 ns     +0.087 ns   none; electrical (36 slew pins) open as well; change 3
+ef239bd     release run 1.7    SIGNOFF OPEN    +0.291 ns     +0.119 ns   none; goals open; base
+ef239bd     release run 1.7    SIGNOFF PASS    +0.269 ns     +0.087 ns   none; change 1
+ef239bd     release run 1.7    SIGNOFF PASS    +0.269 ns     +0.087 ns   none; change 2
+ef239bd     release run 1.7    SIGNOFF OPEN    +0.184 ns     +0.087 ns   none; electrical (36 slew pins) open; change 3
 ==========  =================  ==============  ============  ==========  ==========================================
 
 The strip rows name the commit whose flow built the layout; the RTL is that of 83bec0f. The

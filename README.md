@@ -16,45 +16,47 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.6 places change 3 again on the base of release 1.5, with its repeaters offered first
-to the nets whose drivers have the least load to spare: change 3 now meets setup (+0.184 ns at
-ss), and its slew miss, which the spare pool beside the rounding registers cannot close, is listed
-(record [change 3 on the new base](runs/2026-12-25-change3.rst)). The base and changes 1 and 2
-are the layouts of release 1.5.
+Release 1.7 signs off against the locked testbench whose `core_reset` and `reset_sweep` runs check
+`smp_ready` and `llr_valid` from the core's entry into reset, at the third rising `clk` edge
+after `rst_n` falls, and check that both change only at `clk` edges before it. Its RTL, constraints
+and layouts are those of release 1.6. With it the changed levels `demod_eco1` and `demod_eco2`
+reach **SIGNOFF PASS**, and coverage and mutants are measured again on every level. The mutant
+that holds the sample input's port flop open survives every top-level run, because the RTL's
+reset tree has no delay; the unit bench `tests/unit/port_close_tb.sv`, which delays it, catches it
+(record [release run 1.7](runs/2026-12-25-release-1.7.rst)).
 
-Release 1.5 mends three faults and lays the base out again. The core reset now enters on a `clk`
+Release 1.6 placed change 3 again on the base of release 1.5, with its repeaters offered first
+to the nets whose drivers have the least load to spare: change 3 meets setup (+0.184 ns at ss),
+and its slew miss, which the spare pool beside the rounding registers cannot close, is listed
+(record [change 3 on the new base](runs/2026-12-25-change3.rst)).
+
+Release 1.5 mended three faults and laid the base out again. The core reset enters on a `clk`
 edge: `rst_n` passes two synchronizer flops with no asynchronous clear and a third that drives the
 core reset, and `smp_ready` and `llr_valid` are closed by port flops on the same edge, the third
 after `rst_n` falls, so the channelizer and the decoder, which keep running, see them change only
-at clock edges (specification, section Control and crossings). Change 1 now holds the odd
-subcarrier of a word whose even one is its symbol's 24th skip. `scan_en` is timed in the `shift`
-mode at every pin it reaches. Each fault has a test that failed before its mend: the unit bench
-`tests/unit/reset_entry_tb.sv`, change 1's case `tracker_partner` in its patched bench, and
-`make scan-en-timing`.
+at clock edges (specification, section Control and crossings). At power-up both ports are
+undefined until that first entry, and the channelizer and the decoder must not act on them before
+it (ports and registers, section Resets). Change 1 holds the odd subcarrier of a word whose even
+one is its symbol's 24th skip. `scan_en` is timed in the `shift` mode at every pin it reaches.
+The base has unit guides for global placement, fixed pin spans, the reset synchronizer's stages
+at `rst_n` and a time limit for detailed routing (record
+[placement guides](runs/2026-12-25-placement-guides.rst)).
 
-The new netlist did not route on the placement of release 1.4, which proved to be one lucky draw,
-so the base has unit guides for global placement, fixed pin spans, the reset synchronizer's
-stages at `rst_n` and a time limit for detailed routing (record
-[placement guides](runs/2026-12-25-placement-guides.rst)). Changes 1, 2 and 3 were run again on
-it within their budgets and proved equal to their RTL.
+The design is **not signed off**. On the base, sign-off passes every check but its two power
+goals (standard-cell power 26.57 mW against 20.0, clock power 6.15 mW against 5.0). Change 3,
+made in metal on 36 spares, passes every check but the slew limit, with 36 pins over 0.75 ns at
+ss (worst 1.441 ns): only one spare group lies within 100 um of the rounding registers that it
+reads, and ten of them are weak `sdfxtp_1`. The project's four-state check finds the two ports
+unknown before the core first enters reset, and the starting utilization is 34.2% against 45%.
+Each is listed in [tb/pending](tb/pending).
 
-The design is **not signed off**: every level is SIGNOFF OPEN, failing only items listed in
-[tb/pending](tb/pending). On the base and changes 1 and 2 sign-off passes every physical, timing
-and equivalence check. Change 3, made in metal on 36 spares, passes every check but the slew
-limit, with 36 pins over 0.75 ns at ss (worst 1.441 ns): only one spare group lies within 100 um
-of the rounding registers that it reads, and ten of them are weak `sdfxtp_1`. On every level the
-locked testbench's `core_reset` and `reset_sweep` runs expect the ports low half a cycle after
-`rst_n` falls, which the mended entry rules out. Those two runs, the gate simulations of them,
-and coverage and mutants, which need every run to pass, stay open until the lock takes the new
-entry.
-
-Every figure below comes from one `make signoff` run from a clean checkout of commit 04ff65e, the
-release run of 1.6 (record [release run 1.6](runs/2026-12-25-release-1.6.rst)). Timing and power
+Every figure below comes from one `make signoff` run from a clean checkout of commit ef239bd, the
+release run of 1.7 (record [release run 1.7](runs/2026-12-25-release-1.7.rst)). Timing and power
 that involve the SRAMs rest on their typical-only view with a 10% derate, so they are estimates.
 
 | target | required | base `demod` | `demod_eco1` | delivered `demod_eco2` | `demod_eco3` |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks passed; bench, coverage, mutants, gatesim, goals open | **SIGNOFF OPEN**, 27 passed; bench, coverage, mutants, gatesim open | **SIGNOFF OPEN**, 27 passed; bench, coverage, mutants, gatesim open | **SIGNOFF OPEN**, 26 passed; bench, coverage, mutants, gatesim, electrical open |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 29 checks passed; goals open | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | **SIGNOFF OPEN**, 30 passed; electrical open |
 | core clock at ss, 1.60 V, 100 C with 5% OCV | 89.30 MHz (11.198 ns), setup met | +0.291 ns (func), +1.962 ns (shift) | +0.269 ns, +1.954 ns | +0.269 ns, +1.562 ns | +0.184 ns, +1.562 ns |
 | setup kept for later changes | +0.6 ns at ss in `func` | **+0.291 ns, missed** | | | |
 | hold at ff, also at ss and tt | 50 ps uncertainty, met | +0.119 ns at ff, +0.230 ns at tt, +0.375 ns at ss | +0.087, +0.186, +0.375 ns | +0.087, +0.186, +0.375 ns | +0.087, +0.186, +0.375 ns |
@@ -72,14 +74,18 @@ that involve the SRAMs rest on their typical-only view with a 10% derate, so the
 | equivalence | proved | sign-off equiv and rtl | equivalence checker, sign-off equiv and rtl | same | same |
 | static IR drop | 3% a rail, 5 mW a SRAM | 0.48% (8.6 mV) | 0.48% (8.6 mV) | 0.48% (8.6 mV) | 0.48% (8.6 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, antennas clean | same | same | same |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | **not measured** (the two failing locked runs) | same | same | same |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.8% of lines, 99.3% of branches; 30 of 30 and 16 of 20 | same | same | same |
 
 ## Status
 
+Closed in release 1.7: the locked testbench's `core_reset` and `reset_sweep` runs pass on
+every level, on the RTL and on both netlists, and the testbench patches of changes 1 to 3 apply
+to it without offset; `demod_eco1` and `demod_eco2` are SIGNOFF PASS; coverage and mutants are
+measured on every level, and the one new survivor has a unit bench that catches it. The ports and
+registers and the integration notes say what `smp_ready` and `llr_valid` do at power-up.
+
 Closed in release 1.6: change 3's setup on the new base (+0.184 ns at ss, from -0.043 ns), with
-its repeaters offered by need. Commit 6d4926e, after the release, makes `make signoff` run every
-own check even when one before it fails: in the release run the four-state check's listed failure
-stopped the scan and clock checks after it, which passed when run by hand in the same folder.
+its repeaters offered by need; `make signoff` runs every own check even when one before it fails.
 
 Closed in release 1.5: the core reset's entry on `clk` with the ports closed on the same edge;
 change 1's hold from the subcarrier after the 24th skip, in its RTL, model, case and
@@ -93,19 +99,19 @@ script or patch became unneeded.
 
 Open:
 
-- Change 3 on the new base: 36 pins over the 0.75 ns slew limit at ss (worst 1.441 ns) and 3 at
+- SIGNOFF PASS on the base: standard-cell power 26.57 mW against 20.0 mW and clock power 6.15 mW
+  against 5.0 mW on the workload at tt, sign-off goals of `demod` (listed; records
+  [power recovery](runs/2026-12-24-power.rst) and [clock tree](runs/2026-12-24-clock-tree.rst)).
+- SIGNOFF PASS on change 3: 36 pins over the 0.75 ns slew limit at ss (worst 1.441 ns) and 3 at
   tt, listed in [tb/pending](tb/pending). Only `spare_eq_5` lies within 100 um of the rounding
   registers, whose ten `sdfxtp_1` outputs have about 25 fF left at the limit; three placements
   missed it (record [change 3 on the new base](runs/2026-12-25-change3.rst)). Closing it needs
   more spares beside those registers in the base.
-- The own four-state check fails: `smp_ready` and `llr_valid` are unknown for the first three
-  `clk` edges after power-up with `rst_n` low, since their new port flops have no asynchronous
-  clear (listed in [tb/pending](tb/pending)); from the core's entry into reset both are 0.
-- SIGNOFF PASS on every level: the locked bench's `core_reset` and `reset_sweep` runs check the
-  asynchronous entry that this release removes, so bench, gate simulation, coverage and mutants
-  stay open ([tb/pending](tb/pending)); the lock must take the new entry.
-- `clk` insertion, register skew and clock power miss their targets (listed); standard-cell power
-  26.57 mW against 20.0 mW (listed).
+- The own four-state check fails: `smp_ready` and `llr_valid` are unknown from power-up until the
+  core first enters reset at the third `clk` edge, since their port flops have no asynchronous
+  clear (listed in [tb/pending](tb/pending)); the documents give both undefined until that entry,
+  and from it both are 0.
+- `clk` insertion, register skew and macro clock pins miss their budgets (listed).
 - Setup at ss in `func` is +0.291 ns against the +0.6 ns that the base was to keep for later
   changes.
 - Utilization: 34.2% of the free core area against the 45% starting target, listed in
@@ -126,6 +132,7 @@ need them:
     git tag -a v1.4 4d94ab3 -m "Release 1.4"
     git tag -a v1.5 4e641a6 -m "Release 1.5"
     git tag -a v1.6 04ff65e -m "Release 1.6"
+    git tag -a v1.7 ef239bd -m "Release 1.7"
 
 | release | built from | recorded at | contents |
 | --- | --- | --- | --- |
@@ -135,11 +142,12 @@ need them:
 | 1.3 | 5b6ed78 | 1d77f0e | power measurement and goal, cone proofs on the equivalence checker; layouts of 1.2 |
 | 1.4 | 4d94ab3 | 8b05ee0 | the designed `clk` distribution, changes 1 to 3 on the new base |
 | 1.5 | 4e641a6 | ebd1a9f | the core reset's entry on `clk`, change 1's odd-half hold, `scan_en` timed in `shift`, the base placed by guides, changes 1 to 3 again |
-| 1.6 | 04ff65e | the commit that adds this row | change 3's repeaters offered by need, its slew miss listed; layouts of 1.5 for the base and changes 1 and 2; 6d4926e, after it, makes `make signoff` run every own check |
+| 1.6 | 04ff65e | 21a31e7 | change 3's repeaters offered by need, its slew miss listed; layouts of 1.5 for the base and changes 1 and 2; 6d4926e, after it, makes `make signoff` run every own check |
+| 1.7 | ef239bd | the commit that adds this row | the locked testbench's reset runs from the core's entry into reset, the patches rebased onto it, the port close unit bench, the power-up state of the two ports in the documents; layouts of 1.6 |
 
-Sign-off's mutant and coverage figures were last measured at release 1.4 (30 of 30, 17 of 20;
-99.8% of lines); the three control mutants that survived there are caught by the unit benches
-`tests/unit/symbol_count_tb.sv` and `tests/unit/reset_state_tb.sv`. The RTL was frozen at commit
+The four control mutants that survive sign-off's bench in release 1.7 (16 of 20 caught) are
+caught by the unit benches `tests/unit/symbol_count_tb.sv`, `tests/unit/reset_state_tb.sv` and
+`tests/unit/port_close_tb.sv`. The RTL was frozen at commit
 83bec0f and changed at cfced19 for the core reset's entry; the late changes are patches in `eco/`.
 
 ## Using the repository
@@ -152,7 +160,7 @@ It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, 
 lock, design and bench checks on the patched sources of revisions 2 and 3, change 2's unit bench, sign-off's early check
 on each revision's synthesized netlist (`make eco1-early eco2-early eco3-early`), the unit benches
 (`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21,
-the reset state from registers at one and at random values, and the core reset's entry), the model's own checks (`model/check_model.py`), and then the flow through
+the reset state from registers at one and at random values, the core reset's entry, and the port flops against a delayed reset tree), the model's own checks (`model/check_model.py`), and then the flow through
 placement with its checks (`check-place`, `check-floorplan`, `check-regions`, `check-channels`,
 `scan-en-timing`),
 sign-off's early check on the placed DEF and the equivalence proof of the placed netlist against the
