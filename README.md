@@ -156,7 +156,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about ten minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
+It takes 10 to 15 minutes on 15 cores and runs sign-off's lock, design, bench, mutants and coverage checks, the same
 lock, design and bench checks on the patched sources of revisions 2 and 3, change 2's unit bench, sign-off's early check
 on each revision's synthesized netlist (`make eco1-early eco2-early eco3-early`), the unit benches
 (`tests/run_unit.sh`: bank map, butterfly latency, amplitude, the `SYMBOLS` count across bit 21,
