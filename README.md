@@ -16,7 +16,7 @@ vertical channels (picture from `make routed-picture`).
 
 ## Targets and results
 
-Release 1.7 signs off against the locked testbench whose `core_reset` and `reset_sweep` runs check
+Release 1.7 is judged by the locked testbench whose `core_reset` and `reset_sweep` runs check
 `smp_ready` and `llr_valid` from the core's entry into reset, at the third rising `clk` edge
 after `rst_n` falls, and check that both change only at `clk` edges before it. Its RTL, constraints
 and layouts are those of release 1.6. With it the changed levels `demod_eco1` and `demod_eco2`
